@@ -1,0 +1,242 @@
+.. ==========================================================================
+.. interface.rst  Limestone-DSE ports, registers and transfer rules
+.. ==========================================================================
+
+=====================================
+Limestone-DSE interface specification
+=====================================
+
+1. Ports
+========
+
+All data ports are sampled and driven on the rising edge of their clock. The
+AXI4-Stream and AXI4-Lite handshakes follow the AXI4 protocol: a transfer
+takes place on an edge where valid and ready are both high, and a source holds
+its payload while valid is high and ready is low.
+
+1.1 Clocks and resets
+---------------------
+
+============= === ===== ====================================================
+Port          Dir Width Description
+============= === ===== ====================================================
+``clk``       in  1     core clock, 133 MHz
+``rst_n``     in  1     core reset, active low
+``clk_cfg``   in  1     configuration clock, 66.5 MHz, rising edges on every
+                        second rising edge of ``clk``
+``rst_cfg_n`` in  1     configuration reset, active low
+============= === ===== ====================================================
+
+1.2 Pattern stream (AXI4-Stream slave, ``clk``)
+-----------------------------------------------
+
+============== === ===== ===================================================
+Port           Dir Width Description
+============== === ===== ===================================================
+``pat_tdata``  in  64    16 pattern pixels, column ``16b+i`` in bits
+                         ``4i+3:4i``
+``pat_tvalid`` in  1     beat valid
+``pat_tlast``  in  1     last beat of a pattern row
+``pat_tuser``  in  1     first beat of a frame's pattern
+``pat_tready`` out 1     beat accepted; low while idle or in reset
+============== === ===== ===================================================
+
+1.3 Pixel stream (AXI4-Stream master, ``clk``)
+----------------------------------------------
+
+============== === ===== ===================================================
+Port           Dir Width Description
+============== === ===== ===================================================
+``pix_tdata``  out 32    8 pixels, column ``8w+i`` in bits ``4i+3:4i``
+``pix_tvalid`` out 1     beat valid; low in reset
+``pix_tlast``  out 1     last beat (word 255) of a row
+``pix_tuser``  out 1     first beat of a frame (row 0, word 0)
+``pix_tready`` in  1     beat accepted
+============== === ===== ===================================================
+
+A frame is ``FRAME_ROWS`` rows of 256 beats, in row order and in ascending word
+order. ``pix_tvalid`` may fall between beats.
+
+1.4 Through bus (``clk``)
+-------------------------
+
+============ === ===== ====================================================
+Port         Dir Width Description
+============ === ===== ====================================================
+``xbus_i``   in  128   exposure bus from the engine to the west
+``xbus_o``   out 128   ``xbus_i`` of exactly two ``clk`` cycles earlier
+============ === ===== ====================================================
+
+1.5 Configuration (AXI4-Lite slave, ``clk_cfg``)
+------------------------------------------------
+
+============================ === ===== ======================================
+Port                         Dir Width Description
+============================ === ===== ======================================
+``cfg_awvalid``              in  1     write address valid
+``cfg_awready``              out 1     write address ready
+``cfg_awaddr``               in  12    write byte address
+``cfg_awprot``               in  3     ignored
+``cfg_wvalid``               in  1     write data valid
+``cfg_wready``               out 1     write data ready
+``cfg_wdata``                in  32    write data
+``cfg_wstrb``                in  4     byte strobes
+``cfg_bvalid``               out 1     write response valid
+``cfg_bready``               in  1     write response ready
+``cfg_bresp``                out 2     OKAY (00) or SLVERR (10)
+``cfg_arvalid``              in  1     read address valid
+``cfg_arready``              out 1     read address ready
+``cfg_araddr``               in  12    read byte address
+``cfg_arprot``               in  3     ignored
+``cfg_rvalid``               out 1     read data valid
+``cfg_rready``               in  1     read data ready
+``cfg_rdata``                out 32    read data
+``cfg_rresp``                out 2     OKAY (00) or SLVERR (10)
+``cfg_irq``                  out 1     interrupt, active high, level
+============================ === ===== ======================================
+
+1.6 Test
+--------
+
+============== === ===== ===================================================
+Port           Dir Width Description
+============== === ===== ===================================================
+``test_mode``  in  1     selects the scan clocks, bypasses the reset
+                         synchronizers, holds macros disabled
+``scan_en``    in  1     shift enable
+``scan_in``    in  16    chain inputs
+``scan_out``   out 16    chain outputs, low unless ``test_mode``
+``clk_scan0``  in  1     scan clock of group 0 (to ``clk_scan3``)
+============== === ===== ===================================================
+
+``test_mode`` and ``scan_en`` are held low in functional operation.
+
+2. Registers
+============
+
+The registers are 32 bits wide at word addresses. The two address bits below
+the word are ignored. A write uses ``cfg_wstrb`` byte by byte. Bits not
+listed read as 0 and ignore writes. An access to an address that is not listed
+returns SLVERR, reads 0 and writes nothing.
+
+2.1 Map
+-------
+
+====== ============== ====== ==============================================
+Offset Name           Access Reset
+====== ============== ====== ==============================================
+0x000  CTRL           W      0
+0x004  STATUS         R      see fields
+0x008  IRQ_STATUS     R/W1C  0
+0x00C  IRQ_ENABLE     R/W    0
+0x010  FRAME_ROWS     R/W    0
+0x014  PAT_BEATS      R/W    0x7F
+0x018  BIST_RESULT    R      0
+0x100  DIE_TABLE      R/W    none; entry ``i`` at ``0x100 + 16i``
+====== ============== ====== ==============================================
+
+2.2 Fields
+----------
+
+========================= ====== =========================================
+Field                     Bits   Description
+========================= ====== =========================================
+CTRL.START                0      1 starts a frame if STATUS.READY is 1 and
+                                 FRAME_ROWS is not 0; otherwise ignored
+CTRL.BIST_START           1      1 starts a BIST run if STATUS.READY is 1;
+                                 otherwise ignored
+STATUS.BUSY               0      a frame is running
+STATUS.BIST_BUSY          1      a BIST run is in progress
+STATUS.READY              2      the core is out of reset, its output
+                                 buffers are clear, and neither a frame nor
+                                 a BIST run is in progress
+IRQ_STATUS.FRAME_DONE     0      the last beat of a frame was accepted
+IRQ_STATUS.BIST_DONE      1      a BIST run ended
+IRQ_STATUS.PAT_ERR        2      a pattern stream framing error (section 3.3)
+IRQ_STATUS.TABLE_ERR      3      a die-table write was refused
+IRQ_ENABLE                3:0    enables for the IRQ_STATUS bits
+FRAME_ROWS                15:0   output rows in a frame
+PAT_BEATS                 6:0    beats per pattern row, less one
+BIST_RESULT.FAIL          13:0   fail bit per macro (plan, section 9)
+BIST_RESULT.VALID         16     a BIST run has completed since the last
+                                 core reset
+========================= ====== =========================================
+
+``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A
+write of 1 to CTRL.START and CTRL.BIST_START together starts the frame only.
+
+2.3 Die table
+-------------
+
+Entry ``i`` occupies four words at ``0x100 + 16i``. The fields are defined in
+the plan, section 2.2.
+
+====== ======= ==========================================================
+Word   Bits    Field
+====== ======= ==========================================================
++0x0   7:0     ``X0``
++0x0   15:8    ``WM1``
++0x0   31:16   ``Y0``
++0x4   11:0    ``HM1``
++0x4   17:12   ``SX``
++0x4   21:18   ``SY``
++0x4   31      ``VALID``
++0x8   11:0    ``SH``
++0x8   27:16   ``SV``
++0xC   5:0     ``OL``
++0xC   13:8    ``OR``
++0xC   21:16   ``OT``
++0xC   29:24   ``OB``
+====== ======= ==========================================================
+
+The die table has no reset. A write while a frame or a BIST run is in
+progress, counted from the CTRL write that started it, returns SLVERR,
+changes nothing and sets IRQ_STATUS.TABLE_ERR. Reads are always allowed.
+
+3. Where requests meet
+======================
+
+3.1 AXI4-Lite
+-------------
+
+The write and read channels are independent. A write is accepted when both
+its address and its data have arrived, and ``cfg_awready`` and ``cfg_wready``
+rise together for that cycle. One write and one read are outstanding at most.
+When a read and a write to the same register are accepted on the same edge,
+the read returns the value from before the write. A W1C write to IRQ_STATUS
+on the same edge as a new event leaves the new event's bit set.
+
+3.2 Die table and engine
+------------------------
+
+The engine reads the die table throughout a frame, and the table refuses
+writes while the frame runs (section 2.3), so the engine always sees the table
+as it was at START.
+
+3.3 Pattern stream and cache
+----------------------------
+
+The pattern rows, their order and their framing are defined in the plan,
+section 4. When ingest and the pass-one reader want one cache macro in the
+same cycle, the reader is served and the beat waits with ``pat_tready`` low.
+
+3.4 Merge
+---------
+
+Consecutive writes of the merge to one output word combine as if each had been
+written and read back before the next: the word ends with the larger level of
+each pixel.
+
+4. Resets at the ports
+======================
+
+While ``rst_n`` is asserted and for the two ``clk`` cycles that its
+synchronizer takes after release, ``pat_tready`` and ``pix_tvalid`` are low. A
+beat offered in the first cycle after release waits and is taken later.
+
+While ``rst_cfg_n`` is asserted and for the two ``clk_cfg`` cycles after
+release, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+``cfg_rvalid`` are low and ``cfg_irq`` is low. An access offered in the first
+cycle after release waits and is taken later.
+
+``xbus_o`` follows ``xbus_i`` by two cycles through either reset.

@@ -1,0 +1,485 @@
+.. ==========================================================================
+.. plan.rst  Limestone-DSE specification, floorplan and clocking
+.. ==========================================================================
+
+=====================================
+Limestone-DSE die-stamping engine
+=====================================
+
+1. Overview
+===========
+
+Limestone-DSE is one die-stamping engine of a panel-level direct-imaging
+rasterizer. It stamps one rasterized die pattern at every die site of a
+reconstituted panel. Each stamp is moved by the die's measured subpixel shift
+and rotated by up to 1 mrad, done as three shears (horizontal, vertical,
+horizontal). Pixels are 4-bit gray levels, and the engine produces eight
+pixels per cycle at 133 MHz.
+
+The block is one flat hardened level in IHP SG13G2 with 14 SRAM macros. The
+level, the top module and the sign-off configuration are named
+``limestone``.
+
+The sign-off targets are these, at the slow corner (1.08 V, 125 C), with hold
+also at the fast corner.
+
+========================== ===================================================
+Item                       Target
+========================== ===================================================
+Core clock ``clk``         133 MHz (7.518 ns)
+Configuration clock        66.5 MHz (15.036 ns), divided from ``clk`` outside
+Scan clocks                25 MHz (40 ns), four staggered groups in shift
+Uncertainty                setup 3% of the period, hold 50 ps
+Port budgets               pattern 3.8 ns, pixels 3.0 ns, through bus 3.4 ns,
+                           AXI4-Lite 6.0 ns, scan 16 ns
+Throughput                 one row per 256 cycles plus at most 8 per segment
+Outline                    rectangle 1.4:1, long side east-west, 53% utilized
+Signal layers              Metal1 to Metal5
+Static IR drop             2% per rail at 1.25 times the workload's power
+Hold buffers               under 10% of the cell area
+========================== ===================================================
+
+2. Data formats
+===============
+
+2.1 Pixels and words
+--------------------
+
+A pixel is a 4-bit unsigned level, 0 (dark) to 15. A row holds 2,048 pixels.
+A word is 32 bits and holds 8 pixels. Pixel ``i`` of a word occupies bits
+``4i+3`` to ``4i``, so the lowest-numbered column is in the lowest bits. Word
+``w`` of a row holds columns ``8w`` to ``8w+7``. A row is 256 words.
+
+The 64-bit pattern beat holds 16 pixels in the same order. Beat ``b`` of a
+pattern row holds pattern columns ``16b`` to ``16b+15``.
+
+2.2 Die table entry
+-------------------
+
+The die table has 16 entries. Each entry describes one die site as a box of
+whole words and rows, the stamp's shift and shear, and the window of the box
+that the die owns.
+
+================ ====== ======== ============================================
+Field            Bits   Range    Meaning
+================ ====== ======== ============================================
+``X0``           8      0..255   site column, in words
+``WM1``          8      0..255   width minus one, in words (``W = WM1+1``)
+``Y0``           16     0..65535 site row, including the integer part of the
+                                 vertical shift
+``HM1``          12     0..4095  height minus one, in rows (``H = HM1+1``)
+``SX``           6      -32..31  horizontal shift, 1/16 pixel, signed
+``SY``           4      -8..7    vertical subpixel shift, 1/16 pixel, signed
+``SH``           12     signed   horizontal shear, 2^-20 pixel per row
+``SV``           12     signed   vertical shear, 2^-20 pixel per column
+``OL`` ``OR``    6 each 0..63    owned window trim at left and right, pixels
+``OT`` ``OB``    6 each 0..63    owned window trim at top and bottom, rows
+``VALID``        1               the entry takes part in the frame
+================ ====== ======== ============================================
+
+The box of a die covers words ``X0`` to ``X0+W-1`` and rows ``Y0`` to
+``Y0+H-1``. The stamp uses pattern columns ``0`` to ``8W-1`` and pattern rows
+``0`` to ``H-1``. For a rotation by ``theta``, ``SH = round(-tan(theta/2) *
+2^20)`` and ``SV = round(sin(theta) * 2^20)``, so 1 mrad gives ``SH = -524``
+and ``SV = 1049``.
+
+The owned window covers columns ``8*X0+OL`` to ``8*(X0+W)-OR-1`` and rows
+``Y0+OT`` to ``Y0+H-OB-1``.
+
+2.3 Rules for a valid table
+---------------------------
+
+The host writes a table that keeps the rules below. The engine does not check
+them, and the pixels of a frame that breaks one are not specified.
+
+* ``X0 + W <= 256`` and ``Y0 + H <= FRAME_ROWS``.
+* ``8W <= 16 * PAT_BEATS``, so the pattern row holds the die's columns.
+* ``OL + OR < 8W`` and ``OT + OB < H``.
+* Owned windows of different entries do not overlap.
+* Entries whose box rows overlap stand in the table in ascending ``X0``.
+* At most four segments cover any word of any row.
+* Any row needs at most four distinct pattern rows (section 4.2).
+* ``|SH| <= 1049`` and ``|SV| <= 1049`` (1 mrad).
+
+Guard bands of neighbouring dies may overlap by up to 32 pixels (4 words) side
+by side. Whole rows may overlap where the lower guard band of one die row
+meets the upper guard band of the next (stacked segments). The host sets the
+trims so that owned windows tile each overlap, normally at its middle.
+
+3. Resampling
+=============
+
+3.1 Interpolator
+----------------
+
+Each pass uses one 4-tap interpolator per pixel. It takes four source pixels
+``P0`` to ``P3`` and a phase ``f`` (0 to 15) and gives::
+
+    acc = K[f][0]*P0 + K[f][1]*P1 + K[f][2]*P2 + K[f][3]*P3
+    out = min(15, max(0, (acc + 64) >> 7))
+
+The shift is arithmetic. The coefficients are the cubic convolution kernel
+(Keys, a = -0.5) at ``f/16``, scaled by 128 and rounded to the nearest
+integer, with the tap nearest the sample (tap 1 for ``f < 8``, tap 2 from 8)
+set so that every row of the table sums to 128. They are 9-bit signed values.
+
+===== ====== ====== ====== ======
+f     K0     K1     K2     K3
+===== ====== ====== ====== ======
+0     0      128    0      0
+1     -4     127    5      0
+2     -6     123    12     -1
+3     -8     118    20     -2
+4     -9     111    29     -3
+5     -9     102    39     -4
+6     -9     93     50     -6
+7     -9     83     61     -7
+8     -8     72     72     -8
+9     -7     61     83     -9
+10    -6     50     93     -9
+11    -4     39     102    -9
+12    -3     29     111    -9
+13    -2     20     118    -8
+14    -1     12     123    -6
+15    0      5      127    -4
+===== ====== ====== ====== ======
+
+A source position ``s`` in 1/16 pixel is split into ``base = s >> 4`` and
+``f = s & 15``. The four taps are at ``base-1`` to ``base+2``. A phase of 0
+copies the pixel at ``base`` exactly, level 15 included.
+
+3.2 Shear terms
+---------------
+
+For a die and a row ``n`` of the panel, the die-local row is ``v = n - Y0``
+and the row centre is ``vc = H >> 1``. For a die-local column ``u`` (0 to
+``8W-1``) the column centre is ``uc = 4W``. All products are exact signed
+integers and every ``>>`` is arithmetic (rounding toward minus infinity)::
+
+    sh(v) = (SH * (v - vc)) >> 16            horizontal shear, 1/16 pixel
+    sv(u) = (SV * (u - uc)) >> 16            vertical shear, 1/16 pixel
+
+The three passes then use these source offsets, each clamped::
+
+    pass one    p1 = clamp(-(SX + sh(v)), -64, 63)    per die and row
+    pass two    p2 = clamp(-(SY + sv(u)), -32, 31)    per die and column
+    pass three  p3 = clamp(-sh(v), -64, 63)           per die and row
+
+In pass one and pass three, ``o = p >> 4`` (-4 to 3) and ``f = p & 15``. In
+pass two, ``k = p2 >> 4`` (-2 to 1) and ``f = p2 & 15``. Within the ranges of
+section 2.3 no clamp is reached: ``|sh| <= 9`` and ``|sv| <= 17``.
+
+3.3 Pass one
+------------
+
+Pass one builds one row of the line-buffer ring for every panel row ``r`` from
+``-3`` to ``FRAME_ROWS+2``. A die takes part in row ``r`` when it is valid and
+``Y0 <= r < Y0+H``. It then resamples pattern row ``v = r - Y0`` into the words
+of its box. For die-local column ``u``, the taps are pattern columns
+``u + o1 - 1`` to ``u + o1 + 2`` with phase ``f1``. A pattern column outside
+``0`` to ``8W-1`` reads as 0.
+
+The pass-one row holds, at every column, the largest level that any die
+taking part gives there, and 0 where no die covers the column::
+
+    L[r][x] = max over dies d covering x in row r of A_d(r, x), else 0
+
+3.4 Pass two
+------------
+
+Pass two works on output row ``y`` and reads the pass-one rows ``y-3`` to
+``y+3``. For a die-local column ``u`` of a die that owns part of row ``y``,
+the taps are ``L[y+k-1][x]`` to ``L[y+k+2][x]`` with ``x = 8*X0 + u`` and
+phase ``f``, both from ``p2`` at that column. The pass-one rows are read in
+full, so inside an overlap they hold the larger level of the overlapping dies.
+
+3.5 Pass three and the owner rule
+---------------------------------
+
+A die owns output row ``y`` when it is valid and ``Y0+OT <= y < Y0+H-OB``. It
+then writes the columns of its owned window in that row, and only those. For
+an owned column ``x`` (die-local ``u``), the output is the interpolation of
+pass-two results ``B[y][x + o3 - 1]`` to ``B[y][x + o3 + 2]`` with phase
+``f3``. A pass-two result outside the die's box reads as 0. Pass two is
+computed with the same die's parameters for every column it feeds, so pass
+two covers the owned words and one word of margin on each side, inside the
+box. Margin results feed pass three and are never written to the output.
+
+The output row is the largest value written to each column, and 0 where no
+owned window lies::
+
+    OUT[y][x] = max over dies d owning (y, x) of C_d(y, x), else 0
+
+With owned windows that do not overlap, at most one die writes a column. The
+maximum stands for windows that a host lets overlap.
+
+3.6 Accuracy
+------------
+
+Where one die covers the whole footprint of all three interpolators (a window
+of 3 rows and 3 columns around a pixel after the pass-one and pass-three
+shifts), the output equals the three-shear resampling of that die alone. In
+an overlap the result is the owning die's resampling of the larger pass-one
+level. Near a seam the owner may therefore resample up to three rows of its
+neighbour's pass-one image. The deviation from the per-die maximum is bounded
+by the level of the neighbour's guard band, which is blank by construction,
+so an overlap of blank guard bands stamps exactly.
+
+4. Pattern stream and cache
+===========================
+
+4.1 Rows and beats
+------------------
+
+A pattern row is ``PAT_BEATS`` beats on the pattern stream, and
+``pat_tlast`` is set on its last beat. ``pat_tuser`` is set on the first beat
+of a frame's pattern, and only there.
+
+4.2 Order of rows
+-----------------
+
+The rows needed by pass-one row ``r`` are::
+
+    need(r) = { r - Y0 : entry valid and Y0 <= r < Y0+H }
+
+The pattern store sends rows in the order in which pass one first needs them.
+For ``r`` from ``-3`` to ``FRAME_ROWS+2``, it sends every row of
+``need(r)`` that is not in ``need(r-1)``, in ascending order. A row that is
+needed again after a gap is sent again. Every ``need(r)`` holds at most four
+rows.
+
+The cache holds eight row slots. A row stays in its slot while consecutive
+pass-one rows need it, and its slot is released when pass one finishes row
+``r`` and ``need(r+1)`` does not hold it. Ingest writes the rows for ``r+1``
+while pass one reads those of ``r``, so four slots are read and four fill.
+
+4.3 Ingest
+----------
+
+``pat_tready`` is low while the engine is idle or in reset. At the start of a
+frame, ingest accepts and discards beats until a beat with ``pat_tuser`` set.
+That beat is word 0 of the first row. From then on each row ends at its
+``PAT_BEATS``-th beat. A ``pat_tlast`` elsewhere, a missing ``pat_tlast`` at
+the end of a row, or a ``pat_tuser`` after the first beat sets ``PAT_ERR``
+and ingest goes on by count. Beats that arrive while every slot for the next
+row is full wait.
+
+4.4 Cache layout
+----------------
+
+Each slot takes 32 addresses of each of the four single-port macros. 64-bit
+word ``j`` of slot ``s`` is at macro ``j mod 4``, address ``32s + (j >> 2)``.
+When the pass-one reader and the ingest writer want one macro in the same
+cycle, the reader is served and the write waits.
+
+5. Units and memories
+=====================
+
+5.1 Data flow
+-------------
+
+Pass one (``u_hshear1``) reads the pattern cache and writes row ``r`` of the
+line-buffer ring while pass two (``u_vshear``) reads rows ``r-7`` to ``r-1``
+for output row ``r-4``. Pass three (``u_hshear3``) follows pass two word by
+word, and ``u_merge`` writes owned words into one output row buffer while
+``u_output_row`` streams the other on ``pix_*``. A row with no owned window
+streams as zeros without taking a buffer.
+
+============== ============================================== ==================
+Unit           Job                                            Memory
+============== ============================================== ==================
+pattern_ingest AXI4-Stream slave, writes pattern rows          
+pattern_cache  eight row slots, reader priority               4 x 256x64, 1 port
+hshear         pass one (two datapaths) and pass three        
+line_buffer    ring of eight pass-one rows                    8 x 256x32, 2 port
+vshear         per-lane row select and vertical interpolator  
+merge          read-modify-write of owned words, larger level 
+output_row     two row buffers, pixel stream, clear           2 x 256x32, 2 port
+sequencer      walks the die table once per row per pass      
+die_table      16 entries, no reset, written while stopped    
+cfg_regs       AXI4-Lite slave, control, status, interrupt    
+mbist          March C- of all 14 macros                      
+through_bus    ``xbus_i`` to ``xbus_o`` in two cycles         
+============== ============================================== ==================
+
+5.2 Pass one
+------------
+
+Pass one writes every word of each ring row once, in ascending order. Its two
+datapaths take the segments of a row alternately in table order. A word that
+one datapath must resample for two segments costs one extra cycle, which
+happens only where more than two segments cover the word (a four-die corner).
+
+5.3 Merge
+---------
+
+The merge takes one word every cycle. It reads the target word, keeps the
+larger level of each pixel of the old and new words inside the owned pixel
+mask, and writes the word back three cycles later. A write to a word that is
+still in flight (the last word of one segment and the first of the next share
+a word when a seam falls inside it) is forwarded from the newest write, so
+back-to-back writes to one word never stall.
+
+5.4 Output rows
+---------------
+
+Each output buffer is streamed in ascending word order and cleared behind the
+reader. Both buffers are cleared after every core reset and every BIST run
+before the first merge. ``pix_tuser`` is set on the first beat of a frame and
+``pix_tlast`` on the last beat of every row.
+
+5.5 Memories
+------------
+
+Every macro read is registered next to the macro before any logic, so a read
+takes two cycles from address to data. ``A_DLY`` and ``B_DLY`` are tied to 1
+and the bit masks are tied on.
+
+============================== ========= ===================================
+Macro                          Count     Use
+============================== ========= ===================================
+RM_IHPSG13_1P_256x64_c2_bm_bist 4        pattern cache
+RM_IHPSG13_2P_256x32_c2_bm_bist 8        line-buffer ring, port A written by
+                                         pass one, port B read by pass two
+RM_IHPSG13_2P_256x32_c2_bm_bist 2        output rows, port B read, port A
+                                         written
+============================== ========= ===================================
+
+6. Throughput
+=============
+
+6.1 Figure
+----------
+
+The workload run prints ``FIGURE row_overhead_cycles N``. ``N`` is the largest,
+over the steady-state output rows, of the cycles from the previous row's first
+``pix_*`` beat to this row's first beat, less ``ceil(2048 / LANES)`` and less
+eight for each segment of the row, with ``pix_tready`` held high and the
+pattern stream never starved. Each interval is charged to the row whose first
+beat ends it. The goal is ``N <= 0``.
+
+6.2 Cost of a row
+-----------------
+
+The pixel stream takes 256 cycles a row. Pass two and pass three spend one
+cycle on every owned word and margin word, and no setup cycle between
+segments. A row with ``n`` segments therefore costs at most ``256 + 3n``
+cycles there: the owned words tile the row, a seam inside a word adds one
+word, and two margin words go with each segment. Pass one spends 256 cycles
+on every ring row, plus one for each word that more than two segments cover.
+With side-by-side overlaps of at most 4 words, a four-die corner adds at most
+4 cycles, and such a row of the ring belongs to an output row four rows
+later that also has at least four segments. The worst row is therefore
+within ``256 + 8n`` cycles, with ``5n`` cycles left for pipeline turnaround
+between rows.
+
+7. Configuration and status
+===========================
+
+The registers are listed in the interface specification. ``START`` begins a
+frame when the engine is idle and ready, and is otherwise ignored. The engine
+latches ``FRAME_ROWS`` and ``PAT_BEATS`` at the start of the frame. The die
+table is read during the frame and accepts no write until the frame ends.
+
+8. Resets
+=========
+
+8.1 Reset scheme
+----------------
+
+Each clock domain has its own reset pin. The pin passes through two flip-flops
+of that domain, with no asynchronous reset, and every register of the domain
+resets synchronously from the second. A reset is therefore asserted and
+released on the domain's own clock edge, so registers that the other domain
+reads change only on their own edge. The clocks must run while a reset is
+asserted, and a reset pin must stay low for at least four cycles of its clock.
+Clock gates are held open while their domain is in reset.
+
+In test mode the synchronizers are bypassed, so the reset pins drive the
+registers directly.
+
+8.2 Core reset alone
+--------------------
+
+``rst_n`` stops the engine at once. ``pat_tready`` and ``pix_tvalid`` are low
+while the core is in reset, and a pixel row in progress ends without
+``pix_tlast``. A BIST run is abandoned and its result is cleared. The die
+table and the configuration registers keep their values. No ``FRAME_DONE``
+or ``BIST_DONE`` is reported for the frame or run that the reset stopped.
+After release, the output buffers are cleared, and ``STATUS.READY`` rises
+when that is done. A ``START`` before then is ignored.
+
+8.3 Configuration reset alone
+-----------------------------
+
+``rst_cfg_n`` returns the configuration registers to their reset values and
+drops any AXI4-Lite transfer in progress. The die table has no reset and
+keeps its contents. A running frame finishes on the ``FRAME_ROWS`` and
+``PAT_BEATS`` latched at its start and the die table, and its ``FRAME_DONE``
+is lost if it ends while the configuration domain is in reset.
+
+8.4 Through bus
+---------------
+
+The through bus is never reset. It keeps its two-cycle latency through either
+reset.
+
+9. Memory BIST
+==============
+
+The BIST runs March C- on all 14 macros at once, through their BIST ports::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A 0 writes all zeros and a 1 all ones. Dual-port macros are written through
+port A and read through port B. Read data passes the macro's capture register
+and is compared there, and each macro has a sticky fail bit. ``BIST_EN``
+changes only with the macro idle for a cycle on either side. The run takes
+about 2,600 cycles. A BIST run is started only while the engine is idle.
+
+============= ================================
+Fail bit      Macro
+============= ================================
+0 to 3        pattern cache macros 0 to 3
+4 to 11       line-buffer macros 0 to 7
+12, 13        output row buffers 0 and 1
+============= ================================
+
+10. Clocks and test modes
+=========================
+
+10.1 Functional clocks
+----------------------
+
+``clk`` clocks the engine, the through bus and the BIST. ``clk_cfg`` enters as
+its own port with its rising edges on every second rising edge of ``clk``. It
+clocks ``cfg_regs`` and the die table. Paths between the two clocks are timed
+single-cycle on ``clk`` with no synchronizer. The SDC adds 0.2 ns to the setup
+and hold uncertainty of those paths, and the chip must keep the pin skew of
+``clk_cfg`` against ``clk`` within it.
+
+10.2 Scan
+---------
+
+The scan flip-flops form four groups, each one place on the floorplan and
+each under 30% of the scan flip-flops. Group ``g`` has a clock root
+``clock_mux`` for each functional clock it holds, which selects
+``clk_scan<g>`` when ``test_mode`` is high. Sixteen chains, four per group,
+are equal in length within one flip-flop and never cross a group.
+``scan_out`` is gated by ``test_mode``. In test mode every macro's memory
+enable is held off.
+
+============ ============ ===========================================
+Group        Place        Contents
+============ ============ ===========================================
+0            north tier   pattern ingest and cache, pass one
+1            centre band  line-buffer capture, pass two, sequencer, die
+                          table
+2            east         pass three, merge, output rows
+3            south band   configuration registers, BIST, resets
+============ ============ ===========================================
+
+The tester drives the scan clocks with edges 2.5 ns apart in shift and
+aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
+uncertainty between different scan clocks, and the tester must keep their
+skew at the block pins within it.

@@ -1,0 +1,48 @@
+# ============================================================================
+# limestone.toml  Sign-off configuration of the limestone level
+# ============================================================================
+
+include = "signoff/limestone.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/ihp-sg13g2/limestone/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "reset pins enter through two-flop synchronizers of their own domain"
