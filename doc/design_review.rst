@@ -59,7 +59,7 @@ The table lists every finding in the order in which it was raised.
        stamps a zero-shift die blank.
      - serious
      - Coefficients are 9-bit signed and each phase sums to 128.
-     - ``basic``: a zero-shift die reproduces the pattern, level 15
+     - ``basics``: a zero-shift die reproduces the pattern, level 15
        included, and every phase is exercised against the model
    * - DR-05
      - With pass one writing behind the read address, a segment left of the
@@ -67,7 +67,7 @@ The table lists every finding in the order in which it was raised.
      - minor
      - The vertical window is seven rows and pass one writes the eighth ring
        row, which pass two never reads.
-     - ``basic``: a lane at row offset -2 and phase 15 at a segment boundary
+     - ``basics``: a lane at row offset -2 and phase 15 at a segment boundary
    * - DR-06
      - A configuration reset in mid-frame cleared control flops near a
        ``clk`` edge and the live die table. A core reset raised a false
@@ -76,7 +76,7 @@ The table lists every finding in the order in which it was raised.
      - The die table has no reset and refuses writes while a frame runs. The
        engine latches frame fields at start. Both domains reset
        synchronously (see R-04).
-     - ``resets``: each reset alone in mid-frame, no false interrupt, an
+     - ``core_reset`` and ``cfg_reset``: each reset alone in mid-frame, no false interrupt, an
        access in the first cycle after each reset ends
    * - DR-07
      - After a core reset, power-up or a BIST run the output buffers held old
@@ -84,7 +84,7 @@ The table lists every finding in the order in which it was raised.
      - serious
      - Both output buffers are cleared after every core reset and BIST run.
        Pass one writes blank ring rows at frame start.
-     - ``resets`` and ``bist``: a frame after each compared with the model;
+     - ``core_reset`` and ``bist``: a frame after each compared with the model;
        gate-level runs start from random memory contents
    * - DR-08
      - Scan flops and clock gates keep their D and GATE checks in shift, so
@@ -149,7 +149,7 @@ The table lists every finding in the order in which it was raised.
      - serious
      - Margin words only feed pass three. Each die writes only the pixels of
        its owned window (specification section 3.5), in the RTL and the model.
-     - ``basic``: a one-row line at a seam with opposite vertical shifts
+     - ``basics``: a one-row line at a seam with opposite vertical shifts
    * - R-02
      - The pattern row order was not defined for stacked dies, and sending
        each die row's pattern whole fills the cache and hangs pass one.
@@ -164,7 +164,7 @@ The table lists every finding in the order in which it was raised.
      - serious
      - ``pat_tuser`` marks the first beat of a frame. Ingest discards beats
        until it sees it.
-     - ``stream``: a stale beat before the frame is discarded
+     - ``pattern``: a stale beat before the frame is discarded
    * - R-04
      - Crossing registers were reset synchronously by an asynchronously
        asserted reset, so a reset near the other clock's edge could corrupt
@@ -173,7 +173,7 @@ The table lists every finding in the order in which it was raised.
      - Each reset pin passes two flops with no asynchronous reset, and every
        register resets synchronously on its own clock (specification
        section 8.1).
-     - sign-off crossings; ``resets``
+     - sign-off crossings; ``core_reset`` and ``cfg_reset``
    * - R-05
      - In capture, paths between groups are launched and captured by
        different scan clock pins with no allowance for their skew.

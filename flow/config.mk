@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  OpenROAD-flow-scripts settings for Limestone-DSE
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_ROOT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = limestone
+export DESIGN_NICKNAME = limestone
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+export NUM_CORES       = 4
+
+# ----------------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------------
+# Synthesis maps against the slow corner, where sign-off judges setup.
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_GDS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/gds/$(cell).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/lib/$(cell)_slow_1p08V_125C.lib)
+# The SRAMs are characterised at -55 C only; that view stands in for -40 C.
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/lib/$(cell)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_ROOT)/lib/$(cell)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core of 4,792 sites by 434 rows (2,300.16 x 1,640.52 um, aspect 1.40), with
+# a margin of whole tracks (32 x 0.48 um, 36 x 0.42 um) for pins.
+CORE_SITES   = 4792
+CORE_ROWS    = 434
+MARGIN_X     = 15.36
+MARGIN_Y     = 15.12
+CORE_WIDTH  := $(shell echo "$(CORE_SITES) * 0.48" | bc)
+CORE_HEIGHT := $(shell echo "$(CORE_ROWS) * 3.78" | bc)
+DIE_WIDTH   := $(shell echo "$(CORE_WIDTH) + 2 * $(MARGIN_X)" | bc)
+DIE_HEIGHT  := $(shell echo "$(CORE_HEIGHT) + 2 * $(MARGIN_Y)" | bc)
+
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
+                   $(shell echo "$(MARGIN_X) + $(CORE_WIDTH)" | bc) \
+                   $(shell echo "$(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+
+export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/blockages.tcl
+export MACRO_PLACE_HALO     = 20 20
+export PDN_TCL              = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/supply_taps.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.65
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/release_channels.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

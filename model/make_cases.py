@@ -1,0 +1,173 @@
+# ============================================================================
+# make_cases.py  Writes the testbench cases into tests/cases
+# ============================================================================
+
+import pathlib
+import sys
+
+import numpy as np
+
+from limestone_model import (Die, ROW_WORDS, WORD_MASKS, pattern_beats, row_words,
+                             segments, stamp_frame, stream_rows, table_faults,
+                             table_words)
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+MAX_SHEAR = 1049
+
+
+# ----------------------------------------------------------------------------
+# Pattern
+# ----------------------------------------------------------------------------
+def make_pattern(rng, rows, beats):
+    """Dark, full and random gray levels, so that both clamps are reached."""
+    kind = rng.integers(0, 10, size=(rows, 16 * beats))
+    gray = rng.integers(0, 16, size=(rows, 16 * beats))
+    return np.where(kind < 3, 0, np.where(kind < 6, 15, gray))
+
+
+def random_shift(rng, die):
+    die.sx = int(rng.integers(-32, 32))
+    die.sy = int(rng.integers(-8, 8))
+    die.sh = int(rng.choice([-MAX_SHEAR, MAX_SHEAR, rng.integers(-MAX_SHEAR, MAX_SHEAR + 1)]))
+    die.sv = int(rng.choice([-MAX_SHEAR, MAX_SHEAR, rng.integers(-MAX_SHEAR, MAX_SHEAR + 1)]))
+    return die
+
+
+# ----------------------------------------------------------------------------
+# Panels
+# ----------------------------------------------------------------------------
+def die_rows(rng, columns, bands, width, height):
+    """Columns hold (X0, OL, OR) and bands (Y0 choices, first and end owned row)."""
+    dies = []
+    for y0_choices, first_row, end_row in bands:
+        for x0, ol, orr in columns:
+            y0 = int(rng.choice(y0_choices))
+            die = Die(x0=x0, wm1=width - 1, y0=y0, hm1=height - 1, ol=ol, orr=orr,
+                      ot=first_row - y0, ob=y0 + height - end_row)
+            dies.append(random_shift(rng, die))
+
+    # entries whose rows overlap must stand in ascending X0
+    return sorted(dies, key=lambda d: d.x0)
+
+
+def workload(rng):
+    # 66-word dies overlap by 4, 2 and 3 words, with seams at columns 512, 1013 and 1524
+    columns = [(0, 4, 16), (62, 16, 11), (126, 5, 12), (189, 12, 4)]
+    bands = [((3, 5), 5, 17), ((15, 17), 17, 30), ((37, 39), 39, 51), ((49, 51), 51, 64)]
+    dies = die_rows(rng, columns, bands, 66, 16)
+    return dies, 68, 33
+
+
+def dense_row(rng):
+    # 16 dies at a 128-pixel pitch overlapping by one word, seams 4 pixels into it
+    dies = []
+    for i in range(16):
+        y0 = int(rng.choice((2, 3)))
+        die = Die(x0=16 * i, wm1=16 if i < 15 else 15, y0=y0, hm1=9, ol=4 if i else 0,
+                  orr=4 if i < 15 else 0, ot=4 - y0, ob=y0 - 2)
+        dies.append(random_shift(rng, die))
+    return dies, 16, 9
+
+
+def basics(rng):
+    dies = []
+
+    # band of 14 dies, one pass-one phase each, offsets -2 to 1
+    for i in range(14):
+        offset = (0, -1, 1, -2)[i % 4]
+        p1 = i + 16 * offset
+        f2 = 0 if i == 0 else (5 * i + 3) % 16
+        p2 = f2 if f2 <= 8 else f2 - 16
+        die = Die(x0=18 * i, wm1=17, y0=2 + i % 2, hm1=11, sx=-p1, sy=-p2)
+        if i:
+            die.ol, die.orr = int(rng.integers(0, 8)), int(rng.integers(0, 8))
+            die.ot, die.ob = int(rng.integers(0, 3)), int(rng.integers(0, 3))
+        if i % 3 == 2:
+            die.sv = int(rng.choice([-MAX_SHEAR, MAX_SHEAR]))
+        if i % 5 == 4:
+            die.sh = int(rng.choice([-MAX_SHEAR, MAX_SHEAR]))
+        dies.append(die)
+
+    # Vertical offset -2 at phase 15 on the right edge of the wide die, where
+    # the next segment starts four words left of its end.
+    dies.append(Die(x0=0, wm1=159, y0=17, hm1=11, sx=-14, sy=7, sh=-MAX_SHEAR,
+                    sv=MAX_SHEAR, orr=4))
+    dies.append(Die(x0=156, wm1=99, y0=18, hm1=11, sx=-15, sy=-8, sh=MAX_SHEAR,
+                    sv=-MAX_SHEAR, ol=28, ot=1))
+    return dies, 32, 80
+
+
+def edges(rng):
+    # Boxes and owned windows reach the frame's first and last rows and both
+    # ends of the row, with the largest shifts.
+    dies = [
+        Die(x0=0, wm1=39, y0=0, hm1=11, sx=31, sy=-8, sh=MAX_SHEAR, sv=-MAX_SHEAR),
+        Die(x0=100, wm1=59, y0=2, hm1=9, sx=-17, sy=-5, sh=-MAX_SHEAR, sv=MAX_SHEAR),
+        Die(x0=216, wm1=39, y0=0, hm1=11, sx=-32, sy=7, sh=MAX_SHEAR, sv=MAX_SHEAR),
+    ]
+    return dies, 12, 30
+
+
+def small(rng):
+    # 86-word dies overlap by 2 words, with seams at columns 680 and 1349
+    columns = [(0, 3, 8), (84, 8, 11), (168, 5, 7)]
+    bands = [((2, 3), 3, 12), ((9, 11), 12, 20)]
+    dies = die_rows(rng, columns, bands, 86, 10)
+    return dies, 24, 43
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+def write_hex(path, description, lines):
+    ruler = "// " + "=" * 76
+    header = [ruler, f"// {path.name}  {description}", ruler]
+    path.write_text("\n".join(header + lines) + "\n")
+
+
+def write_case(name, dies, frame_rows, beats, seed):
+    rng = np.random.default_rng(seed + 1000)
+    faults = table_faults(dies, frame_rows, beats)
+    if faults:
+        sys.exit(f"{name}: " + "; ".join(faults))
+
+    height = max(d.h for d in dies if d.valid)
+    pattern = make_pattern(rng, height, beats)
+    out = stamp_frame(dies, frame_rows, pattern)
+    order = stream_rows(dies, frame_rows)
+
+    table = [f"{w & m:08x}" for w, m in zip(table_words(dies), WORD_MASKS * 16)]
+    write_hex(CASES / f"{name}_table.hex", "Die table, generated by model/make_cases.py", table)
+
+    stream = []
+    for n, v in enumerate(order):
+        for b, data in enumerate(pattern_beats(pattern[v])):
+            user = int(n == 0 and b == 0)
+            last = int(b == beats - 1)
+            stream.append(f"{user << 1 | last:01x}{data:016x}")
+    write_hex(CASES / f"{name}_pattern.hex", "Pattern beats, generated by model/make_cases.py", stream)
+
+    pixels = []
+    for y in range(frame_rows):
+        if out[y].any():
+            pixels.append(f"@{y * ROW_WORDS:x}")
+            pixels += [f"{w:08x}" for w in row_words(out[y])]
+    write_hex(CASES / f"{name}_pixels.hex", "Expected pixel words, generated by model/make_cases.py", pixels)
+
+    run = [frame_rows, beats - 1, len(stream), len(order)]
+    run += [segments(dies, y) for y in range(frame_rows)]
+    write_hex(CASES / f"{name}_run.hex", "Run parameters, generated by model/make_cases.py",
+              [f"{w:08x}" for w in run])
+    print(f"{name}: {len(dies)} dies, {frame_rows} rows, {len(order)} pattern rows, "
+          f"{len(stream)} beats")
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for seed, build in enumerate((workload, basics, small, dense_row, edges)):
+        dies, frame_rows, beats = build(np.random.default_rng(seed))
+        write_case(build.__name__, dies, frame_rows, beats, seed)
+
+
+if __name__ == "__main__":
+    main()
