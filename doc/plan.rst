@@ -92,6 +92,8 @@ The owned window covers columns ``8*X0+OL`` to ``8*(X0+W)-OR-1`` and rows
 The host writes a table that keeps the rules below. The engine does not check
 them, and the pixels of a frame that breaks one are not specified.
 
+* All 16 entries are written before the first frame, because the table has no
+  reset. An unused entry has ``VALID`` at 0.
 * ``X0 + W <= 256`` and ``Y0 + H <= FRAME_ROWS``.
 * ``8W <= 16 * PAT_BEATS``, so the pattern row holds the die's columns.
 * ``OL + OR < 8W`` and ``OT + OB < H``.
@@ -356,7 +358,9 @@ over the steady-state output rows, of the cycles from the previous row's first
 ``pix_*`` beat to this row's first beat, less ``ceil(2048 / LANES)`` and less
 eight for each segment of the row, with ``pix_tready`` held high and the
 pattern stream never starved. Each interval is charged to the row whose first
-beat ends it. The goal is ``N <= 0``.
+beat ends it. Steady state begins after the first row of the frame that has an
+owned window, because the rows before it stream while pass one fills the ring.
+The goal is ``N <= 0``.
 
 6.2 Cost of a row
 -----------------
@@ -388,12 +392,14 @@ table is read during the frame and accepts no write until the frame ends.
 ----------------
 
 Each clock domain has its own reset pin. The pin passes through two flip-flops
-of that domain, with no asynchronous reset, and every register of the domain
-resets synchronously from the second. A reset is therefore asserted and
+of that domain, with no asynchronous reset, and every control register of the
+domain resets synchronously from the second. A reset is therefore asserted and
 released on the domain's own clock edge, so registers that the other domain
-reads change only on their own edge. The clocks must run while a reset is
-asserted, and a reset pin must stay low for at least four cycles of its clock.
-Clock gates are held open while their domain is in reset.
+reads change only on their own edge. Datapath registers have no reset. Their
+contents are qualified by control registers that do, so no value left in them
+reaches a port. The clocks must run while a reset is asserted, and a reset pin
+must stay low for at least four cycles of its clock. Clock gates are held
+open while their domain is in reset.
 
 In test mode the synchronizers are bypassed, so the reset pins drive the
 registers directly.
