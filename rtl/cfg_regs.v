@@ -100,9 +100,21 @@ module cfg_regs (
         end
     end
 
+    // The address is taken while ready is low. A master holds it stable
+    // until the handshake, so the decode starts from a register rather
+    // than behind the 6 ns input budget.
+    reg  [9:0] write_word;
+    reg  [3:0] write_strb;
+
+    always @(posedge clk) begin
+        if (!write_ready) begin
+            write_word <= cfg_awaddr[11:2];
+            write_strb <= cfg_wstrb;
+        end
+    end
+
     wire       write_fire  = write_ready & cfg_awvalid & cfg_wvalid;
-    wire [9:0] write_word  = cfg_awaddr[11:2];
-    wire       write_table = (cfg_awaddr[11:8] == 4'h1);
+    wire       write_table = (write_word[9:6] == 4'h1);
     wire       write_reg   = (write_word <= BIST_RESULT);
 
     wire table_open    = ~frame_running & ~bist_running;
@@ -131,9 +143,9 @@ module cfg_regs (
     // Die table write port
     // ------------------------------------------------------------------------
     assign table_write      = write_fire & write_table & table_open;
-    assign table_write_addr = cfg_awaddr[7:2];
+    assign table_write_addr = write_word[5:0];
     assign table_write_data = cfg_wdata;
-    assign table_write_strb = cfg_wstrb;
+    assign table_write_strb = write_strb;
 
     // ------------------------------------------------------------------------
     // Frame parameters
@@ -252,11 +264,19 @@ module cfg_regs (
         end
     end
 
-    wire       read_fire  = read_ready & cfg_arvalid;
-    wire [9:0] read_word  = cfg_araddr[11:2];
-    wire       read_table = (cfg_araddr[11:8] == 4'h1);
+    // Registered address, as on the write channel
+    reg  [9:0] read_word;
 
-    assign table_read_addr = cfg_araddr[7:2];
+    always @(posedge clk) begin
+        if (!read_ready) begin
+            read_word <= cfg_araddr[11:2];
+        end
+    end
+
+    wire       read_fire  = read_ready & cfg_arvalid;
+    wire       read_table = (read_word[9:6] == 4'h1);
+
+    assign table_read_addr = read_word[5:0];
 
     // Values before any write on the same edge
     reg [31:0] read_mux;

@@ -175,7 +175,8 @@ module hshear #(
             localparam [2:0] JOBS_FULL      = 3'd6;
             localparam [2:0] JOBS_LAST      = 3'd5;
 
-            wire [16:0] total_rows = {1'b0, frame_rows} + 17'd6;
+            reg  [16:0] total_rows;
+            reg  [16:0] ring_limit;
             wire [16:0] walked_rows [0:1];
             wire [1:0]  result_ready;
             wire [63:0] result_head;
@@ -214,6 +215,8 @@ module hshear #(
                 // order each keep a pattern window context, so that a word
                 // covered by both is resampled twice, once per context.
                 reg  [16:0] row_index;
+                reg  [16:0] row_after;
+                reg  [16:0] row_step;
                 reg  [8:0]  word;
                 reg         second;
                 reg         current_valid;
@@ -234,9 +237,10 @@ module hshear #(
                 reg  [2:0]  next_offset;
                 reg  [3:0]  next_phase;
 
-                wire [16:0]  row_after     = row_index + 17'd1;
-                wire         row_ok        = (filled_rows > row_index) & (row_index < total_rows);
-                wire         next_row_ok   = (filled_rows > row_after) & (row_after < total_rows);
+                reg          row_ok;
+                reg          next_row_ok;
+                wire         row_ready     = (filled_rows > row_index) & (row_index < total_rows);
+                wire         next_ready    = (filled_rows > row_after) & (row_after < total_rows);
                 wire         in_row        = ~word[8];
                 wire         settled       = row_ok & in_row & next_known & (current_valid | ~next_valid);
                 wire         promote       = row_ok & in_row & ~current_valid & next_known & next_valid;
@@ -289,6 +293,33 @@ module hshear #(
                 wire fill         = row_ok & ~row_end & (vacate | ~next_known);
                 wire take         = fill & segment_valid[d];
 
+                // The row count steps from a register rather than through an
+                // adder behind the late row end. Row ends are a row apart, so
+                // the step is always current.
+                always @(posedge clk) begin
+                    if (!rst_n || frame_start) begin
+                        row_step <= 17'd2;
+                    end else begin
+                        row_step <= row_after + 17'd1;
+                    end
+                end
+
+                // Both row tests are registered, so a filled row is seen a
+                // cycle late. The next-row test is never read in the cycle
+                // after a row end, which lets it clear there.
+                always @(posedge clk) begin
+                    if (!rst_n || frame_start) begin
+                        row_ok      <= 1'b0;
+                        next_row_ok <= 1'b0;
+                    end else if (row_end) begin
+                        row_ok      <= next_ready;
+                        next_row_ok <= 1'b0;
+                    end else begin
+                        row_ok      <= row_ready;
+                        next_row_ok <= next_ready;
+                    end
+                end
+
                 assign segment_ready[d]       = take | take_next;
                 assign fetch_request[d]       = job_ready & fetch;
                 assign fetch_slot[3*d +: 3]   = select_slot;
@@ -298,6 +329,7 @@ module hshear #(
                 always @(posedge clk) begin
                     if (!rst_n || frame_start) begin
                         row_index       <= 17'd0;
+                        row_after       <= 17'd1;
                         word            <= 9'd0;
                         second          <= 1'b0;
                         current_valid   <= 1'b0;
@@ -307,6 +339,7 @@ module hshear #(
                         next_end        <= 1'b0;
                     end else if (row_end) begin
                         row_index     <= row_after;
+                        row_after     <= row_step;
                         word          <= 9'd0;
                         second        <= 1'b0;
                         current_valid <= 1'b0;
@@ -555,8 +588,22 @@ module hshear #(
             integer     q;
 
             // Row i overwrites row i-8, whose last reader is output row i-8
-            wire ring_free = (write_row <= vertical_rows + 17'd7) & (write_row < total_rows);
+            wire ring_free = (write_row < ring_limit) & (write_row < total_rows);
             assign assemble = result_ready[0] & result_ready[1] & ring_free;
+
+            // Row bounds are registered off the adders, so the ring frees a
+            // row one cycle after pass two has finished its reader.
+            always @(posedge clk) begin
+                total_rows <= {1'b0, frame_rows} + 17'd6;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || frame_start) begin
+                    ring_limit <= 17'd8;
+                end else begin
+                    ring_limit <= vertical_rows + 17'd8;
+                end
+            end
 
             always @(*) begin
                 for (q = 0; q < 8; q = q + 1) begin

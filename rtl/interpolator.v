@@ -19,15 +19,11 @@ module interpolator (
     wire [7:0]  inner_right = coefficients[19:12];
     wire [3:0]  outer_right = coefficients[23:20];
 
-    wire [11:0] product0 = {4'd0, outer_left} * {8'd0, taps[3:0]};
-    wire [11:0] product1 = {4'd0, inner_left} * {8'd0, taps[7:4]};
-    wire [11:0] product2 = {4'd0, inner_right} * {8'd0, taps[11:8]};
-    wire [11:0] product3 = {4'd0, outer_right} * {8'd0, taps[15:12]};
-
     reg  signed [13:0] sum;
 
+    // One sum of four products maps to a single adder tree
     always @(posedge clk) begin
-        sum <= $signed({2'b00, product1 + product2}) - $signed({2'b00, product0 + product3});
+        sum <= inner_left * taps[7:4] + inner_right * taps[11:8] - outer_left * taps[3:0] - outer_right * taps[15:12];
     end
 
     // ------------------------------------------------------------------------

@@ -26,7 +26,7 @@ module pattern_ingest (
     // Slots and progress
     output reg  [7:0]  slot_busy,
     output wire [95:0] slot_rows,
-    output wire [16:0] filled_rows,
+    output reg  [16:0] filled_rows,
     input  wire [16:0] read_rows,
 
     // Cache writes
@@ -59,7 +59,6 @@ module pattern_ingest (
     wire release_slots = set_loaded & ((released_rows + 17'd1) == set_index) & (read_rows >= set_index);
 
     assign need_ready  = load;
-    assign filled_rows = set_index + {16'd0, set_complete};
 
     genvar g;
     generate
@@ -200,6 +199,15 @@ module pattern_ingest (
             end else if (~keep_beat & pop) begin
                 skid_count <= skid_count - 2'd1;
             end
+        end
+    end
+
+    // Progress reaches pass one a cycle late, off the completion adder
+    always @(posedge clk) begin
+        if (!rst_n || frame_start) begin
+            filled_rows <= 17'd0;
+        end else begin
+            filled_rows <= set_index + {16'd0, set_complete};
         end
     end
 

@@ -95,11 +95,17 @@ module sequencer (
     wire [1:0]  one_room;
     wire        two_room;
 
-    wire [16:0] ring_rows = {1'b0, frame_rows} + 17'd6;
+    reg  [16:0] ring_rows;
 
     wire [2:0]  scan_active;
     wire [2:0]  scan_want;
     wire [2:0]  scan_finish;
+
+    // The walks wait out the frame_start cycle, so the registered bound is
+    // in place before they read it.
+    always @(posedge clk) begin
+        ring_rows <= {1'b0, frame_rows} + 17'd6;
+    end
 
     assign scan_active[NEED] = run & (scan_row[NEED] < ring_rows);
     assign scan_active[ONE]  = run & (scan_row[ONE] < ring_rows);
