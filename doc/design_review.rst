@@ -182,3 +182,41 @@ The table lists every finding in the order in which it was raised.
        different scan clocks, and the integration notes bound the tester's
        pin skew.
      - sign-off timing in ``capture`` at both corners
+
+3. Changes after review
+=======================
+
+Later work changed the plan in the places below. Each change was checked by
+the cases that the table names, worked again on the changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-01
+     - Pass one alone held about 31% of the scan flip-flops, and the centre
+       band about 42%, against the limit of 30% per scan group.
+     - serious
+     - The two pass-one datapaths are clocked from groups 0 and 1, pass two
+       from group 2, and the die table from group 3 (specification section
+       10.2).
+     - scan group check on the stitched database
+   * - C-02
+     - Stacked die rows whose dies do not line up give one pass-one datapath
+       two segments over words that only two segments cover, so rows of the
+       overlap run 6 to 23 cycles over the throughput bound.
+     - minor
+     - Not fixed. The limitation is stated in specification sections 5.2 and
+       6.2, and the miss is listed.
+     - ``basics``: the stacked case prints each row's overhead
+   * - C-03
+     - Three segments of one pass-one datapath over one word exceed its two
+       segment contexts, and the third is stamped wrongly.
+     - serious
+     - A table rule excludes it (specification section 2.3, last rule).
+     - reference model's table check

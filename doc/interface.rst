@@ -237,6 +237,8 @@ beat offered in the first cycle after release waits and is taken later.
 While ``rst_cfg_n`` is asserted and for the two ``clk_cfg`` cycles after
 release, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
 ``cfg_rvalid`` are low and ``cfg_irq`` is low. An access offered in the first
-cycle after release waits and is taken later.
+cycle after release waits and is taken later. A master drops its valid signals
+in reset, so an address that meets a high ready only as ``rst_cfg_n`` asserts
+is not taken, and no response rises while ``rst_cfg_n`` is asserted.
 
 ``xbus_o`` follows ``xbus_i`` by two cycles through either reset.

@@ -102,6 +102,8 @@ them, and the pixels of a frame that breaks one are not specified.
 * At most four segments cover any word of any row.
 * Any row needs at most four distinct pattern rows (section 4.2).
 * ``|SH| <= 1049`` and ``|SV| <= 1049`` (1 mrad).
+* Taking the segments of each row in table order and numbering them from 0,
+  no three segments of the same parity cover one word.
 
 Guard bands of neighbouring dies may overlap by up to 32 pixels (4 words) side
 by side. Whole rows may overlap where the lower guard band of one die row
@@ -309,8 +311,15 @@ through_bus    ``xbus_i`` to ``xbus_o`` in two cycles
 
 Pass one writes every word of each ring row once, in ascending order. Its two
 datapaths take the segments of a row alternately in table order. A word that
-one datapath must resample for two segments costs one extra cycle, which
-happens only where more than two segments cover the word (a four-die corner).
+one datapath must resample for two segments costs one extra cycle. Where the
+dies of two stacked die rows line up, this happens only where more than two
+segments cover the word (a four-die corner). Where they do not line up, the
+alternate assignment can give one datapath two segments over words that only
+two segments cover, and each such word costs its extra cycle too.
+
+Each datapath holds two segment contexts, the current and the next. A table
+in which three segments of one datapath cover one word is therefore outside
+the rules of section 2.3 (see its last rule).
 
 5.3 Merge
 ---------
@@ -336,6 +345,12 @@ before the first merge. ``pix_tuser`` is set on the first beat of a frame and
 Every macro read is registered next to the macro before any logic, so a read
 takes two cycles from address to data. ``A_DLY`` and ``B_DLY`` are tied to 1
 and the bit masks are tied on.
+
+The memory maps are these. The pattern cache is laid out as section 4.4 gives.
+Ring row ``r`` of pass one is held in line-buffer macro ``(r + 3) mod 8``, so
+rows -3 to 4 of a frame fill macros 0 to 7, and word ``w`` of the row is at
+address ``w``. Output rows that have owned windows take the two output
+buffers in turn, with word ``w`` at address ``w``.
 
 ============================== ========= ===================================
 Macro                          Count     Use
@@ -376,6 +391,13 @@ With side-by-side overlaps of at most 4 words, a four-die corner adds at most
 later that also has at least four segments. The worst row is therefore
 within ``256 + 8n`` cycles, with ``5n`` cycles left for pipeline turnaround
 between rows.
+
+Two cases fall outside this derivation. In stacked die rows whose dies do not
+line up, pass one spends extra cycles on words that two segments cover
+(section 5.2), and a row of such an overlap can exceed the bound. The first
+rows of a frame whose owned windows start at row 0 also run while pass one is
+still ahead of the ring by less than a row. The testbench measures both and
+reports them as misses (the stacked and edges cases).
 
 7. Configuration and status
 ===========================
@@ -440,8 +462,10 @@ The BIST runs March C- on all 14 macros at once, through their BIST ports::
 A 0 writes all zeros and a 1 all ones. Dual-port macros are written through
 port A and read through port B. Read data passes the macro's capture register
 and is compared there, and each macro has a sticky fail bit. ``BIST_EN``
-changes only with the macro idle for a cycle on either side. The run takes
-about 2,600 cycles. A BIST run is started only while the engine is idle.
+changes only with the macro idle for a cycle on either side. Every March
+operation takes one cycle, so the elements take 2,560 cycles, and the run takes
+fewer than 2,600 cycles from the edge of the CTRL write to the edge that sets
+``BIST_DONE``. A BIST run is started only while the engine is idle.
 
 ============= ================================
 Fail bit      Macro
@@ -475,15 +499,23 @@ are equal in length within one flip-flop and never cross a group.
 ``scan_out`` is gated by ``test_mode``. In test mode every macro's memory
 enable is held off.
 
-============ ============ ===========================================
-Group        Place        Contents
-============ ============ ===========================================
-0            north tier   pattern ingest and cache, pass one
-1            centre band  line-buffer capture, pass two, sequencer, die
-                          table
-2            east         pass three, merge, output rows
-3            south band   configuration registers, BIST, resets
-============ ============ ===========================================
+============ ======================== ======================================
+Group        Place                    Contents
+============ ======================== ======================================
+0            north tier, centre west  pattern ingest and cache, pass one
+                                      datapath 0 and its row assembly
+1            centre band              pass one datapath 1, sequencer,
+                                      line-buffer capture, through-bus west
+                                      stage
+2            centre east and east     pass two, pass three, merge, output
+                                      rows, through-bus east stage
+3            south band               configuration registers, die table,
+                                      BIST, reset synchronizers
+============ ======================== ======================================
+
+Pass one alone holds about 31% of the scan flip-flops, so its two datapaths
+are clocked from different groups. The die table sits in the south band with
+the configuration registers, which write it.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold

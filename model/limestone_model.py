@@ -240,11 +240,15 @@ def table_faults(dies, frame_rows, pat_beats):
 
     for r in range(-3, frame_rows + 3):
         cover = np.zeros(ROW_WORDS, dtype=int)
-        for _, d in valid:
-            if d.covers_row(r):
-                cover[d.x0:d.x0 + d.w] += 1
+        parity_cover = np.zeros((2, ROW_WORDS), dtype=int)
+        row_segments = [d for _, d in valid if d.covers_row(r)]
+        for index, d in enumerate(row_segments):
+            cover[d.x0:d.x0 + d.w] += 1
+            parity_cover[index % 2, d.x0:d.x0 + d.w] += 1
         if cover.max() > 4:
             faults.append(f"row {r}: more than four segments on a word")
+        if parity_cover.max() > 2:
+            faults.append(f"row {r}: three segments of one parity on a word")
         if len(need(dies, r)) > 4:
             faults.append(f"row {r}: more than four pattern rows")
     return faults
@@ -293,6 +297,10 @@ def self_check():
 
     assert stream_rows([Die(0, 3, 2, 4), Die(8, 3, 4, 4)], 10) == [0, 1, 0, 2, 1, 3, 2, 4, 3, 4]
     assert not table_faults([die], 20, 16)
+
+    # three nested segments of one parity break the last table rule
+    nested = [Die(0, 63, 0, 9), Die(1, 7, 0, 9), Die(2, 40, 0, 9), Die(3, 7, 0, 9), Die(4, 7, 0, 9)]
+    assert any("three segments of one parity" in fault for fault in table_faults(nested, 20, 128))
     print("model self-check passed")
 
 

@@ -6,6 +6,7 @@ module hshear #(
     parameter PASS = 1
 ) (
     input  wire         clk,
+    input  wire         clk_second,
     input  wire         rst_n,
     input  wire         frame_start,
 
@@ -116,6 +117,10 @@ module hshear #(
     // ------------------------------------------------------------------------
     generate
         for (d = 0; d < DATAPATHS; d = d + 1) begin : g_resample
+
+            // Datapath 1 runs on its own group clock
+            wire datapath_clk = (d == 0) ? clk : clk_second;
+
             reg             funnel_valid;
             reg  [43:0]     funnel_taps;
             reg  [23:0]     funnel_coefficients;
@@ -130,7 +135,7 @@ module hshear #(
             wire [3:0]  start        = {offset[2], offset} + 4'd7;
             wire [23:0] coefficients = kernel(job_phase[4*d +: 4]);
 
-            always @(posedge clk) begin
+            always @(posedge datapath_clk) begin
                 if (!rst_n || frame_start) begin
                     funnel_valid <= 1'b0;
                     mac_valid    <= 1'b0;
@@ -142,7 +147,7 @@ module hshear #(
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge datapath_clk) begin
                 funnel_taps         <= job_window[96*d + 4*start +: 44];
                 funnel_coefficients <= coefficients;
                 funnel_tags         <= job_tags[TAGS*d +: TAGS];
@@ -152,7 +157,7 @@ module hshear #(
 
             for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
                 interpolator u_interpolator (
-                    .clk          (clk),
+                    .clk          (datapath_clk),
                     .taps         (funnel_taps[4*lane +: 16]),
                     .coefficients (funnel_coefficients),
                     .pixel        (result_pixels[32*d + 4*lane +: 4])
@@ -184,10 +189,53 @@ module hshear #(
 
             for (d = 0; d < 2; d = d + 1) begin : g_datapath
 
+            // Datapath 1 runs on its own group clock
+            wire datapath_clk = (d == 0) ? clk : clk_second;
+
+
                 // ------------------------------------------------------------
-                // Segment descriptor at the queue head
+                // Landing queue for segment descriptors
                 // ------------------------------------------------------------
-                wire [43:0] head         = segment_desc[44*d +: 44];
+                // Descriptors from the sequencer land in a two-entry queue
+                // here, and the ready it sees is a register, so no walker
+                // decision travels back to the centre band in the same cycle.
+                reg  [43:0] landed [0:1];
+                reg         land_read;
+                reg         land_write;
+                reg  [1:0]  land_count;
+                reg         land_ready;
+                wire        land_pop;
+
+                wire       land_push  = segment_valid[d] & land_ready;
+                wire       head_valid = (land_count != 2'd0);
+                wire [1:0] land_after = land_count + {1'b0, land_push} - {1'b0, land_pop};
+
+                always @(posedge datapath_clk) begin
+                    if (!rst_n || frame_start) begin
+                        land_read  <= 1'b0;
+                        land_write <= 1'b0;
+                        land_count <= 2'd0;
+                        land_ready <= 1'b1;
+                    end else begin
+                        land_read  <= land_read ^ land_pop;
+                        land_write <= land_write ^ land_push;
+                        land_count <= land_after;
+                        land_ready <= (land_after != 2'd2);
+                    end
+                end
+
+                always @(posedge datapath_clk) begin
+                    if (land_push) begin
+                        landed[land_write] <= segment_desc[44*d +: 44];
+                    end
+                end
+
+                assign segment_ready[d] = land_ready;
+
+                // ------------------------------------------------------------
+                // Segment descriptor at the landing queue head
+                // ------------------------------------------------------------
+                wire [43:0] head         = landed[land_read];
                 wire        head_marker  = head[0];
                 wire [7:0]  head_first   = head[8:1];
                 wire [7:0]  head_last    = head[16:9];
@@ -218,10 +266,11 @@ module hshear #(
                 reg  [16:0] row_after;
                 reg  [16:0] row_step;
                 reg  [8:0]  word;
+                reg  [8:0]  current_local;
+                reg  [8:0]  next_local;
                 reg         second;
                 reg         current_valid;
                 reg         current_context;
-                reg  [7:0]  current_first;
                 reg  [7:0]  current_last;
                 reg  [7:0]  current_width;
                 reg  [2:0]  current_slot;
@@ -230,7 +279,6 @@ module hshear #(
                 reg         next_known;
                 reg         next_valid;
                 reg         next_end;
-                reg  [7:0]  next_first;
                 reg  [7:0]  next_last;
                 reg  [7:0]  next_width;
                 reg  [2:0]  next_slot;
@@ -247,16 +295,18 @@ module hshear #(
                 wire         tail_end      = row_ok & ~in_row & next_known & next_end;
                 wire         drop          = row_ok & ~in_row & next_known & next_valid;
 
-                wire [7:0]   select_first  = second ? next_first : current_first;
+                // Each context keeps the word less its first word, with a
+                // sign bit, so that no subtractor sits before the cache
+                // arbitration.
+                wire [7:0]   local_word    = second ? next_local[7:0] : current_local[7:0];
                 wire [7:0]   select_width  = second ? next_width : current_width;
                 wire [2:0]   select_slot   = second ? next_slot : current_slot;
                 wire [2:0]   select_offset = second ? next_offset : current_offset;
                 wire [3:0]   select_phase  = second ? next_phase : current_phase;
 
-                wire         covered       = second | (current_valid & (current_first <= word[7:0]));
-                wire         next_covered  = next_valid & (next_first <= word[7:0]);
+                wire         covered       = second | (current_valid & ~current_local[8]);
+                wire         next_covered  = next_valid & ~next_local[8];
                 wire         split         = ~second & next_covered;
-                wire [7:0]   local_word    = word[7:0] - select_first;
                 wire         first_word    = (local_word == 8'd0);
                 wire         last_word     = (local_word == select_width);
                 wire         fetch         = covered & (first_word | (local_word[0] & ~last_word));
@@ -285,18 +335,25 @@ module hshear #(
                 // A row ends with its last word when the marker is already in
                 // hand, and the next row's first segment loads in that cycle.
                 wire row_end      = tail_end | (advance & (word[7:0] == 8'd255) & next_end);
-                wire take_next    = row_end & next_row_ok & segment_valid[d];
+                wire take_next    = row_end & next_row_ok & head_valid;
 
                 wire current_end  = advance & current_valid & (word[7:0] == current_last);
                 wire next_end_now = advance & second & (word[7:0] == next_last);
                 wire vacate       = promote | (current_end & next_valid & ~next_end_now) | next_end_now | drop;
                 wire fill         = row_ok & ~row_end & (vacate | ~next_known);
-                wire take         = fill & segment_valid[d];
+                wire take         = fill & head_valid;
+                wire promote_next = promote | (current_end & next_valid & ~next_end_now);
+
+                wire [8:0] step_local   = {8'd0, advance};
+                wire [8:0] head_local   = word - {1'b0, head_first};
+                wire [8:0] head_stepped = head_local + 9'd1;
+
+                assign land_pop = take | take_next;
 
                 // The row count steps from a register rather than through an
                 // adder behind the late row end. Row ends are a row apart, so
                 // the step is always current.
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         row_step <= 17'd2;
                     end else begin
@@ -307,7 +364,7 @@ module hshear #(
                 // Both row tests are registered, so a filled row is seen a
                 // cycle late. The next-row test is never read in the cycle
                 // after a row end, which lets it clear there.
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         row_ok      <= 1'b0;
                         next_row_ok <= 1'b0;
@@ -320,13 +377,12 @@ module hshear #(
                     end
                 end
 
-                assign segment_ready[d]       = take | take_next;
                 assign fetch_request[d]       = job_ready & fetch;
                 assign fetch_slot[3*d +: 3]   = select_slot;
                 assign fetch_beat[7*d +: 7]   = beat;
                 assign walked_rows[d]         = row_index;
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         row_index       <= 17'd0;
                         row_after       <= 17'd1;
@@ -341,12 +397,12 @@ module hshear #(
                         row_index     <= row_after;
                         row_after     <= row_step;
                         word          <= 9'd0;
+                        next_local    <= 9'd0 - {1'b0, head_first};
                         second        <= 1'b0;
                         current_valid <= 1'b0;
                         next_known    <= take_next;
                         next_valid    <= take_next & ~head_marker;
                         next_end      <= take_next & head_marker;
-                        next_first    <= head_first;
                         next_last     <= head_last;
                         next_width    <= head_width;
                         next_slot     <= head_slot;
@@ -360,11 +416,21 @@ module hshear #(
                             word <= word + 9'd1;
                         end
 
+                        if (promote_next) begin
+                            current_local <= next_local + step_local;
+                        end else begin
+                            current_local <= current_local + step_local;
+                        end
+                        if (take) begin
+                            next_local <= advance ? head_stepped : head_local;
+                        end else begin
+                            next_local <= next_local + step_local;
+                        end
+
                         // Current segment retires at its last word
-                        if (promote | (current_end & next_valid & ~next_end_now)) begin
+                        if (promote_next) begin
                             current_valid   <= 1'b1;
                             current_context <= ~current_context;
-                            current_first   <= next_first;
                             current_last    <= next_last;
                             current_width   <= next_width;
                             current_slot    <= next_slot;
@@ -379,7 +445,6 @@ module hshear #(
                             next_known  <= 1'b1;
                             next_valid  <= ~head_marker;
                             next_end    <= head_marker;
-                            next_first  <= head_first;
                             next_last   <= head_last;
                             next_width  <= head_width;
                             next_slot   <= head_slot;
@@ -396,7 +461,7 @@ module hshear #(
                 wire beat_lands = fetch_data_valid[d] & beat_pending[2];
                 wire pop;
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         job_write    <= 3'd0;
                         job_read     <= 3'd0;
@@ -425,7 +490,7 @@ module hshear #(
                     end
                 end
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     beat_index[0] <= job_write;
                     beat_index[1] <= beat_index[0];
                     beat_index[2] <= beat_index[1];
@@ -480,14 +545,14 @@ module hshear #(
                 wire [31:0] centre_word = info_odd ? old_beat[63:32] : new_beat[31:0];
                 wire [31:0] right_word  = (info_odd ? new_beat[31:0] : new_beat[63:32]) & {32{~info_last}};
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (pop) begin
                         older[info_context] <= old_beat;
                         newer[info_context] <= new_beat;
                     end
                 end
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         window_valid <= 1'b0;
                     end else begin
@@ -495,7 +560,7 @@ module hshear #(
                     end
                 end
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     window        <= {right_word, centre_word, left_word};
                     window_offset <= info_offset;
                     window_phase  <= info_phase;
@@ -533,7 +598,7 @@ module hshear #(
 
                 wire push = result_valid[d] & tags[0];
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (result_valid[d]) begin
                         partial <= combined;
                     end
@@ -542,7 +607,7 @@ module hshear #(
                     end
                 end
 
-                always @(posedge clk) begin
+                always @(posedge datapath_clk) begin
                     if (!rst_n || frame_start) begin
                         result_write    <= 3'd0;
                         result_read     <= 3'd0;

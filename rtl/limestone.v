@@ -69,12 +69,10 @@ module limestone (
     wire clk_g1;
     wire clk_g2;
     wire clk_g3;
-    wire clk_cfg_g1;
     wire clk_cfg_g3;
 
     clock_mux u_clock_mux_g0     (.clk_func(clk),     .clk_scan(clk_scan0), .test_mode(test_mode), .clk_out(clk_g0));
     clock_mux u_clock_mux_g1     (.clk_func(clk),     .clk_scan(clk_scan1), .test_mode(test_mode), .clk_out(clk_g1));
-    clock_mux u_clock_mux_cfg_g1 (.clk_func(clk_cfg), .clk_scan(clk_scan1), .test_mode(test_mode), .clk_out(clk_cfg_g1));
     clock_mux u_clock_mux_g2     (.clk_func(clk),     .clk_scan(clk_scan2), .test_mode(test_mode), .clk_out(clk_g2));
     clock_mux u_clock_mux_g3     (.clk_func(clk),     .clk_scan(clk_scan3), .test_mode(test_mode), .clk_out(clk_g3));
     clock_mux u_clock_mux_cfg_g3 (.clk_func(clk_cfg), .clk_scan(clk_scan3), .test_mode(test_mode), .clk_out(clk_cfg_g3));
@@ -183,7 +181,7 @@ module limestone (
     );
 
     die_table u_die_table (
-        .clk        (clk_cfg_g1),
+        .clk        (clk_cfg_g3),
         .scan_en    (scan_en),
         .write      (table_write),
         .write_addr (table_write_addr),
@@ -357,6 +355,7 @@ module limestone (
     /* verilator lint_off PINCONNECTEMPTY */
     hshear #(.PASS(1)) u_hshear1 (
         .clk               (gclk_north),
+        .clk_second        (gclk_centre),
         .rst_n             (core_rst_n),
         .frame_start       (frame_start),
         .frame_rows        (frame_rows),
@@ -437,7 +436,7 @@ module limestone (
     wire [31:0]  merge_data;
 
     vshear u_vshear (
-        .clk            (gclk_centre),
+        .clk            (gclk_east),
         .rst_n          (core_rst_n),
         .frame_start    (frame_start),
         .frame_rows     (frame_rows),
@@ -463,6 +462,7 @@ module limestone (
     /* verilator lint_off PINCONNECTEMPTY */
     hshear #(.PASS(3)) u_hshear3 (
         .clk               (gclk_east),
+        .clk_second        (gclk_east),
         .rst_n             (core_rst_n),
         .frame_start       (frame_start),
         .frame_rows        (frame_rows),

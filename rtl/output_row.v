@@ -35,7 +35,7 @@ module output_row (
     output wire        pix_tlast,
     output wire        pix_tuser,
     input  wire        pix_tready,
-    output wire        frame_end,
+    output reg         frame_end,
 
     // BIST
     input  wire        bist_en,
@@ -254,8 +254,8 @@ module output_row (
 
     wire        arrive   = flight_valid[1];
     wire [31:0] arriving = flight_blank[1] ? 32'd0 : read_data[flight_buffer[1]];
+    wire [34:0] incoming = {flight_final[1], flight_user[1], flight_last[1], arriving};
     wire        take_out = pix_tvalid & pix_tready;
-    wire [1:0]  slot     = out_count[1:0] - {1'b0, take_out};
 
     always @(posedge clk) begin
         if (!rst_n || frame_start) begin
@@ -267,14 +267,29 @@ module output_row (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_out) begin
-            out_entry[0] <= out_entry[1];
-            out_entry[1] <= out_entry[2];
-            out_entry[2] <= out_entry[3];
+    // Both next states of each entry are formed from registers, and
+    // pix_tready, which arrives late from the port, only picks one.
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_out_entry
+            localparam [2:0] HERE  = e;
+            localparam       ABOVE = (e == 3) ? 3 : e + 1;
+
+            wire [34:0] shifted = (arrive & (out_count == HERE + 3'd1)) ? incoming : out_entry[ABOVE];
+            wire [34:0] held    = (arrive & (out_count == HERE)) ? incoming : out_entry[e];
+
+            always @(posedge clk) begin
+                out_entry[e] <= take_out ? shifted : held;
+            end
         end
-        if (arrive) begin
-            out_entry[slot] <= {flight_final[1], flight_user[1], flight_last[1], arriving};
+    endgenerate
+
+    // The end of the frame reaches the sequencer from a register
+    always @(posedge clk) begin
+        if (!rst_n || frame_start) begin
+            frame_end <= 1'b0;
+        end else begin
+            frame_end <= take_out & out_entry[0][34];
         end
     end
 
@@ -282,6 +297,5 @@ module output_row (
     assign pix_tdata  = out_entry[0][31:0];
     assign pix_tlast  = out_entry[0][32];
     assign pix_tuser  = out_entry[0][33];
-    assign frame_end  = take_out & out_entry[0][34];
 
 endmodule

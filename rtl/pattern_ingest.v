@@ -21,7 +21,7 @@ module pattern_ingest (
     input  wire [47:0] need_rows,
     input  wire [3:0]  need_present,
     input  wire [3:0]  need_fresh,
-    output wire        need_ready,
+    output reg         need_ready,
 
     // Slots and progress
     output reg  [7:0]  slot_busy,
@@ -58,7 +58,16 @@ module pattern_ingest (
     // Pass one has left ring row set_index-1, so rows it alone needed go
     wire release_slots = set_loaded & ((released_rows + 17'd1) == set_index) & (read_rows >= set_index);
 
-    assign need_ready  = load;
+    // The sequencer sees the load a cycle late, from a register. The set is
+    // loaded by then, so the list still offered in that cycle is not taken
+    // twice.
+    always @(posedge clk) begin
+        if (!rst_n || frame_start) begin
+            need_ready <= 1'b0;
+        end else begin
+            need_ready <= load;
+        end
+    end
 
     genvar g;
     generate
@@ -112,11 +121,14 @@ module pattern_ingest (
     // ------------------------------------------------------------------------
     // Beat acceptance and framing
     // ------------------------------------------------------------------------
-    // Beats pass through a two-entry queue, so pat_tready comes from
-    // registers and a beat that loses its macro to the reader waits here.
+    // Beats pass through a two-entry queue, so that a beat that loses its
+    // macro to the reader waits here. pat_tready is a register of its own,
+    // set from the next state of the queue and the target, because the run
+    // flag comes from the centre band.
     reg  [74:0] skid [0:1];
     reg         skid_head;
     reg  [1:0]  skid_count;
+    reg         stream_ready;
     reg  [1:0]  error_pulse;
 
     wire accept     = pat_tvalid & pat_tready;
@@ -128,7 +140,10 @@ module pattern_ingest (
     wire [74:0] head = skid[skid_head];
     wire        pop  = store_grant;
 
-    assign pat_tready    = run & target_valid & (skid_count != 2'd2);
+    wire [1:0]  skid_after   = skid_count + {1'b0, keep_beat} - {1'b0, pop};
+    wire        target_after = allocate | (target_valid & ~(keep_beat & last_beat));
+
+    assign pat_tready    = stream_ready;
     assign store_request = (skid_count != 2'd0);
     assign store_slot    = head[73:71];
     assign store_beat    = head[70:64];
@@ -152,7 +167,9 @@ module pattern_ingest (
             discarding    <= 1'b1;
             skid_head     <= 1'b0;
             skid_count    <= 2'd0;
+            stream_ready  <= 1'b0;
         end else begin
+            stream_ready <= run & target_after & (skid_after != 2'd2);
             if (advance) begin
                 set_index  <= set_index + 17'd1;
                 set_loaded <= 1'b0;
@@ -194,11 +211,7 @@ module pattern_ingest (
                     pending_fill <= pending_fill - 3'd1;
                 end
             end
-            if (keep_beat & ~pop) begin
-                skid_count <= skid_count + 2'd1;
-            end else if (~keep_beat & pop) begin
-                skid_count <= skid_count - 2'd1;
-            end
+            skid_count <= skid_after;
         end
     end
 

@@ -215,8 +215,7 @@ module vshear (
     reg  [7:0]  s2_mask;
     reg  [2:0]  s2_offset;
     reg  [3:0]  s2_phase;
-    reg  [2:0]  s2_ring;
-    reg  [1:0]  s2_row_offset [0:LANES-1];
+    reg  [7:0]  s2_select [0:LANES-1];
     reg  [3:0]  s2_lane_phase [0:LANES-1];
 
     always @(posedge clk) begin
@@ -245,7 +244,6 @@ module vshear (
         s2_mask    <= s1_mask;
         s2_offset  <= s1_offset;
         s2_phase   <= s1_phase;
-        s2_ring    <= s1_ring;
     end
 
     genvar lane;
@@ -264,6 +262,7 @@ module vshear (
             wire [5:0]         lane_clamped  = (lane_source < -10'sd32) ? 6'b100000 :
                                                (lane_source > 10'sd31)  ? 6'b011111 :
                                                lane_source[5:0];
+            wire [2:0]         lane_buffer   = s1_ring + {lane_clamped[5], lane_clamped[5:4]} + 3'd2;
 
             always @(posedge clk) begin
                 if (load) begin
@@ -273,7 +272,7 @@ module vshear (
 
             always @(posedge clk) begin
                 lane_shift         <= {lane_position[24], lane_position[24:16]} + {{6{shift_y[3]}}, shift_y};
-                s2_row_offset[lane] <= lane_clamped[5:4];
+                s2_select[lane]     <= 8'd1 << lane_buffer;
                 s2_lane_phase[lane] <= lane_clamped[3:0];
             end
         end
@@ -302,7 +301,10 @@ module vshear (
         end
     end
 
-    // Tap t of a lane comes from row y+k-1+t, held in buffer (y+k+2+t) mod 8
+    // Tap t of a lane comes from row y+k-1+t, held in buffer (y+k+2+t) mod 8.
+    // The buffer of tap 0 is decoded a stage early into a register per lane,
+    // and the other taps rotate it, so that no adder or shared select net
+    // sits in front of the crossbar.
     always @(posedge clk) begin
         s3_marker <= s2_marker;
         s3_emit   <= s2_emit;
@@ -317,12 +319,19 @@ module vshear (
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_crossbar
             for (tap = 0; tap < 4; tap = tap + 1) begin : g_tap
-                localparam [2:0] TAP = tap;
+                wire [7:0] select = (s2_select[lane] << tap) | (s2_select[lane] >> (8 - tap));
+                reg  [3:0] picked;
+                integer    source;
 
-                wire [2:0] buffer = s2_ring + {s2_row_offset[lane][1], s2_row_offset[lane]} + 3'd2 + TAP;
+                always @(*) begin
+                    picked = 4'd0;
+                    for (source = 0; source < 8; source = source + 1) begin
+                        picked = picked | (ring_read_data[32*source + 4*lane +: 4] & {4{select[source]}});
+                    end
+                end
 
                 always @(posedge clk) begin
-                    s3_taps[lane][4*tap +: 4] <= ring_read_data[32*buffer + 4*lane +: 4];
+                    s3_taps[lane][4*tap +: 4] <= picked;
                 end
             end
 

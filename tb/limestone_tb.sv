@@ -28,7 +28,7 @@ module limestone_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam int MAX_ROWS  = 128;
+  localparam int MAX_ROWS  = 136;
   localparam int MAX_BEATS = 8192;
 
   // ==========================================================================
@@ -276,6 +276,10 @@ module limestone_tb;
   int           cfg_low = 0;
   int           cfg_high = 0;
   bit           cfg_reset_seen = 0;
+  bit           rvalid_last = 1;
+  bit           bvalid_last = 1;
+  bit           irq_last = 0;
+  int           irq_rise_cycle = 0;
 
   always begin
     @(negedge clk);
@@ -323,6 +327,11 @@ module limestone_tb;
     pix_taken = pix_tvalid && pix_tready;
     pix_seen = {pix_tvalid, pix_tuser, pix_tlast, pix_tdata};
 
+    // cfg_irq rises on the clk_cfg edge that sets its IRQ_STATUS bit
+    if (cfg_irq === 1'b1 && !irq_last)
+      irq_rise_cycle = cycle;
+    irq_last = (cfg_irq === 1'b1);
+
     // core reset and idle engine
     if ((core_low >= 4 || (rst_n && core_high <= 2)) && (pat_tready || pix_tvalid))
       fail("pat_tready or pix_tvalid high in core reset");
@@ -344,6 +353,11 @@ module limestone_tb;
         fail("write response without a write");
       if (rst_cfg_n && cfg_high > 2 && cfg_rvalid && !read_open)
         fail("read data without a read");
+      if (!rst_cfg_n && ((cfg_rvalid && !rvalid_last && !read_open) ||
+                         (cfg_bvalid && !bvalid_last && !write_open)))
+        fail("AXI4-Lite response without a transfer, raised in configuration reset");
+      rvalid_last = cfg_rvalid;
+      bvalid_last = cfg_bvalid;
     end
   end
 
@@ -649,7 +663,7 @@ module limestone_tb;
   // pass one fills the ring at the frame start.
   int worst_overhead = -1000000;
 
-  task automatic row_overhead(string name, int row_cycles);
+  task automatic row_overhead(string name, int row_cycles, bit bounded = 0);
     int first_row = 0;
     int worst_row = 0;
     int worst = -1000000;
@@ -672,6 +686,8 @@ module limestone_tb;
              run_words[4 + worst_row], worst);
     if (worst > worst_overhead)
       worst_overhead = worst;
+    if (bounded && worst > 0)
+      fail($sformatf("%s: row %0d takes %0d cycles over its bound", name, worst_row, worst));
   endtask
 
   task automatic test_workload();
@@ -700,10 +716,20 @@ module limestone_tb;
     $display("FIGURE row_overhead_cycles %0d", worst_overhead);
   endtask
 
+  // Row intervals are held to the throughput bound, except in two frames
+  // that only print them. Edges has owned rows from row 0, so the ring fill
+  // reaches into its second steady-state row. Stacked gives one pass-one
+  // datapath two segments over the last 24 words of each overlap row.
   task automatic test_basics();
-    run_frame("basics");
-    run_frame("edges");
-    run_frame("small");
+    string cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
+    bit    bounded [6] = '{1, 0, 1, 1, 1, 0};
+    int    lanes = 8;
+
+    void'($value$plusargs("lanes=%d", lanes));
+    foreach (cases[i]) begin
+      run_frame(cases[i]);
+      row_overhead(cases[i], (2048 + lanes - 1) / lanes, bounded[i]);
+    end
   endtask
 
   task automatic test_stalls();
@@ -813,6 +839,41 @@ module limestone_tb;
     expect_reg(STATUS, BUSY | BIST_BUSY | READY, READY, "idle after the frame");
     idle_expected = 1;
     pat_on = 0;
+
+    // A master in reset drops its valid signals, so an address that meets
+    // ready on the reset edge is never transferred and gets no response.
+    for (int channel = 0; channel < 2; channel++) begin
+      int t = 0;
+
+      if (channel == 0) begin
+        cfg_arvalid = 1;
+        cfg_araddr = FRAME_ROWS;
+      end else begin
+        cfg_awvalid = 1;
+        cfg_awaddr = IRQ_ENABLE;
+        cfg_wvalid = 1;
+        cfg_wdata = 32'hF;
+        cfg_wstrb = 4'hF;
+      end
+      #0.002;
+      while (!(channel == 0 ? cfg_arready : cfg_awready) && t < 20) begin
+        cfg_cycle();
+        #0.002;
+        t++;
+      end
+      if (t == 20)
+        fail("address ready not seen before the withdrawal");
+      rst_cfg_n = 0;
+      cfg_arvalid = 0;
+      cfg_awvalid = 0;
+      cfg_wvalid = 0;
+      cfg_cycles(6);
+      rst_cfg_n = 1;
+      cfg_cycles(4);
+      if (cfg_rvalid || cfg_bvalid)
+        fail("response to a transfer withdrawn by a configuration reset");
+    end
+    expect_reg(IRQ_ENABLE, 32'hFFFF_FFFF, 0, "withdrawn write changed nothing");
     run_frame("small");
   endtask
 
@@ -941,6 +1002,9 @@ module limestone_tb;
   endtask
 
   task automatic test_bist();
+    int start;
+    int run_cycles;
+
     write_reg(IRQ_ENABLE, BIST_DONE);
 
     // a core reset abandons a run and clears its result
@@ -954,7 +1018,9 @@ module limestone_tb;
     expect_reg(IRQ_STATUS, 32'hF, 0, "no BIST_DONE for an abandoned run");
 
     // a whole run passes on every macro
+    irq_rise_cycle = 0;
     write_reg(CTRL, 32'h2);
+    start = write_cycle;
     cfg_cycles(200);
     expect_reg(STATUS, BIST_BUSY | READY, BIST_BUSY, "BIST running");
     expect_reg(BIST_RESULT, 32'hFFFF_FFFF, 0, "no BIST result while the first run goes on");
@@ -962,6 +1028,37 @@ module limestone_tb;
     expect_reg(BIST_RESULT, 32'hFFFF_FFFF, 32'h1_0000, "BIST passes on all 14 macros");
     expect_reg(IRQ_STATUS, 32'hF, BIST_DONE, "BIST_DONE");
     expect_irq(1, "BIST_DONE enabled");
+    write_reg(IRQ_STATUS, BIST_DONE);
+    expect_irq(0, "BIST_DONE cleared");
+
+    // March C- makes ten accesses an address, one a cycle on a single-port macro
+    run_cycles = irq_rise_cycle - 1 - start;
+    $display("BIST run of %0d cycles from the CTRL write to BIST_DONE", run_cycles);
+    if (run_cycles < 2560 || run_cycles >= 2600)
+      fail($sformatf("BIST run of %0d cycles, expected 2560 to 2599", run_cycles));
+
+    // A W1C write on the edge that sets BIST_DONE leaves it set. The run
+    // length is fixed, so the write is timed to meet that edge.
+    write_reg(CTRL, 32'h2);
+    start = write_cycle;
+    #0.002;
+    while (cycle < start + run_cycles - 2) begin
+      cfg_cycle();
+      #0.002;
+    end
+    if (cycle != start + run_cycles - 2)
+      fail("W1C write cannot be timed to the edge of BIST_DONE");
+    irq_rise_cycle = 0;
+    axi_delay = 0;
+    write_reg(IRQ_STATUS, BIST_DONE);
+    axi_delay = 3;
+    if (irq_rise_cycle - 1 != write_cycle)
+      fail($sformatf("BIST_DONE at cycle %0d, the W1C write at %0d", irq_rise_cycle - 1,
+                     write_cycle));
+    expect_reg(IRQ_STATUS, 32'hF, BIST_DONE, "BIST_DONE on the edge of a W1C write");
+    expect_irq(1, "BIST_DONE on the edge of a W1C write");
+    wait_reg(STATUS, BUSY | BIST_BUSY | READY, READY, 4000, "second BIST run ends");
+    expect_reg(BIST_RESULT, 32'hFFFF_FFFF, 32'h1_0000, "second BIST run passes");
     write_reg(IRQ_STATUS, BIST_DONE);
     expect_irq(0, "BIST_DONE cleared");
 
