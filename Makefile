@@ -16,12 +16,14 @@ cases:
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-.PHONY: bench mutants
+.PHONY: test bench mutants
+test: bench
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -33,18 +35,23 @@ synth floorplan global_place place cts route finish:
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
-.PHONY: check_floorplan early
-check_floorplan: global_place
-	$(FLOW) check_floorplan
+.PHONY: check_placed check_floorplan early placed_checks
+check_placed check_floorplan: global_place
+	$(FLOW) $@
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
+placed_checks: check_placed check_floorplan early
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
-ci: mutants check_floorplan early
+# ci-flow is the same run without the mutants, for work on the flow.
+.PHONY: ci ci-flow
+ci: mutants placed_checks
+
+ci-flow: bench placed_checks
 
 .PHONY: clean
 clean:

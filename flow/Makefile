@@ -32,17 +32,54 @@ CHECK_ARGS ?= --global-placement
 CHECK       = $(OPENROAD) -exit -no_init -python $(PROJECT_ROOT)/scripts/check_floorplan.py \
               --odb $(PLACED_ODB) $(CHECK_ARGS)
 
-.PHONY: check_floorplan check_floorplan_case early
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+           $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+MODE_SDC = $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/capture.sdc
+CHECK_PLACED = CHECK_ODB=$(PLACED_ODB) CHECK_LIBERTY="$(LIBERTY)" \
+               $(OPENROAD) -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/checks_placed.tcl
+
+.PHONY: check_floorplan check_placed early
 check_floorplan:
 	$(CHECK) --config $(PROJECT_ROOT)/flow/config.mk
+
+check_placed:
+	CHECK_SDC="$(FLOW_SDC)" CHECK_MODE_SDC="$(MODE_SDC)" $(CHECK_PLACED)
+
+early:
+	cd $(PROJECT_ROOT) && signoff run signoff/limestone.toml --early $(PLACED_ODB)
+
+# ----------------------------------------------------------------------------
+# Cases that the checks must reject
+# ----------------------------------------------------------------------------
+CASES    = $(PROJECT_ROOT)/tests/cases
+CASE_DIR = $(WORK_HOME)/cases
+
+.PHONY: check_cases check_floorplan_case
+check_cases: check_floorplan_case
+	CHECK_SDC="$(FLOW_SDC) $(CASES)/sdc_unconstrained.sdc" CHECK_MODE_SDC= $(CHECK_PLACED) \
+	  | grep "^FAIL  unconstrained endpoint pix_tvalid"
+	CHECK_SDC="$(FLOW_SDC)" CHECK_MODE_SDC="$(CASES)/sdc_missing_port.sdc" $(CHECK_PLACED) \
+	  | grep "^FAIL  matches nothing: sdc_missing_port.sdc: get_ports pix_tkeep"
+	CHECK_SDC="$(FLOW_SDC)" CHECK_MODE_SDC= CHECK_CASE=$(CASES)/supply_floating.tcl $(CHECK_PLACED) \
+	  | grep "^FAIL  supply pin case_buffer/VDD not on its rail"
+	mkdir -p $(CASE_DIR)
+	printf 'read_db %s\nsource %s\nwrite_db %s\n' $(PLACED_ODB) $(CASES)/macro_illegal.tcl \
+	  $(CASE_DIR)/macro_illegal.odb | $(OPENROAD) -no_init
+	$(OPENROAD) -exit -no_init -python $(PROJECT_ROOT)/scripts/check_floorplan.py \
+	  --odb $(CASE_DIR)/macro_illegal.odb $(CHECK_ARGS) --config $(PROJECT_ROOT)/flow/config.mk \
+	  > $(CASE_DIR)/macro_illegal.log || true
+	grep "^FAIL  .* orientation R90" $(CASE_DIR)/macro_illegal.log
+	grep "^FAIL  .* on the 0.48 x 0.42 um grid" $(CASE_DIR)/macro_illegal.log
+	grep "^FAIL  .* inside the core" $(CASE_DIR)/macro_illegal.log
+	grep "^FAIL  .* -[0-9.]* um apart" $(CASE_DIR)/macro_illegal.log
 
 # The check must reject a flow that routes signals above Metal5.
 check_floorplan_case:
 	$(CHECK) --config $(PROJECT_ROOT)/tests/cases/floorplan_wrong_layer.mk \
 	  | grep "^FAIL  MAX_ROUTING_LAYER TopMetal1"
-
-early:
-	cd $(PROJECT_ROOT) && signoff run signoff/limestone.toml --early $(PLACED_ODB)
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -45,10 +45,16 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 4,792 sites by 434 rows (2,300.16 x 1,640.52 um, aspect 1.40), with
-# a margin of whole tracks (32 x 0.48 um, 36 x 0.42 um) for pins.
-CORE_SITES   = 4792
-CORE_ROWS    = 434
+# Core for 53% utilization of the placed design. After scan and shared ties
+# the floorplan holds 1,164,900 um2 of standard cells and 1,335,390 um2 of
+# macros. Repair grew the cells by 5.3% on the last placement, and the tree on
+# scan_en adds about 15,000 um2, so the placed design carries about
+# 2,576,600 um2 and needs 4,861,400 um2 of core. At 1.4:1 that is 2,609 x
+# 1,863 um, rounded to 5,435 sites by 493 rows (2,608.80 x 1,863.54 um,
+# aspect 1.400), with a margin of whole tracks (32 x 0.48 um, 36 x 0.42 um)
+# for pins.
+CORE_SITES   = 5435
+CORE_ROWS    = 493
 MARGIN_X     = 15.36
 MARGIN_Y     = 15.12
 CORE_WIDTH  := $(shell echo "$(CORE_SITES) * 0.48" | bc)
@@ -61,21 +67,26 @@ export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
                    $(shell echo "$(MARGIN_X) + $(CORE_WIDTH)" | bc) \
                    $(shell echo "$(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
 
-export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/tracks.tcl
-export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/fastroute.tcl
-export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/blockages.tcl
-export MACRO_PLACE_HALO     = 20 20
-export PDN_TCL              = $(PROJECT_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/supply_taps.tcl
+export MAKE_TRACKS            = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL          = $(PROJECT_ROOT)/flow/fastroute.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/ties.tcl
+export MACRO_PLACEMENT_TCL    = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL   = $(PROJECT_ROOT)/flow/blockages.tcl
+export MACRO_PLACE_HALO       = 20 20
+export PDN_TCL                = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL           = $(PROJECT_ROOT)/flow/supply_taps.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.65
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/supply_connect.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/release_channels.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -32,9 +32,10 @@ module mbist (
     localparam [3:0] RUN    = 4'd3;
     localparam [3:0] DRAIN1 = 4'd4;
     localparam [3:0] DRAIN2 = 4'd5;
-    localparam [3:0] EXIT   = 4'd6;
-    localparam [3:0] DONE1  = 4'd7;
-    localparam [3:0] DONE2  = 4'd8;
+    localparam [3:0] DRAIN3 = 4'd6;
+    localparam [3:0] EXIT   = 4'd7;
+    localparam [3:0] DONE1  = 4'd8;
+    localparam [3:0] DONE2  = 4'd9;
 
     reg  [3:0]  state;
     reg  [2:0]  element;
@@ -93,7 +94,8 @@ module mbist (
                     end
                 end
                 DRAIN1:  state <= DRAIN2;
-                DRAIN2:  state <= EXIT;
+                DRAIN2:  state <= DRAIN3;
+                DRAIN3:  state <= EXIT;
                 EXIT:    state <= DONE1;
                 DONE1:   state <= DONE2;
                 default: state <= IDLE;

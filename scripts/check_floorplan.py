@@ -15,6 +15,9 @@ CHANNEL_UM = 60.0
 TOP_LAYER = "Metal5"
 UPRIGHT = {"R0", "MX", "MY", "R180"}
 
+# Macro origins lie on the Metal2 track pitch across and the Metal3 pitch upward
+GRID_UM = (0.48, 0.42)
+
 # Pins by interface, first matching pattern wins
 PIN_EDGES = [
     (r"pat_", "north"),
@@ -127,6 +130,10 @@ for inst in macros:
     box = box_um(block, inst.getBBox())
     boxes[name] = (box, inst.getOrient())
     report(inst.getOrient() in UPRIGHT, f"{name} orientation {inst.getOrient()}")
+    pitches = [round(pitch * block.getDbUnitsPerMicron()) for pitch in GRID_UM]
+    origin = inst.getBBox()
+    report(origin.xMin() % pitches[0] == 0 and origin.yMin() % pitches[1] == 0,
+           f"{name} on the {GRID_UM[0]} x {GRID_UM[1]} um grid at ({box[0]:.3f}, {box[1]:.3f})")
     report(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
            f"{name} fixed ({inst.getPlacementStatus()})")
     report(box[0] >= core[0] - 1e-3 and box[1] >= core[1] - 1e-3

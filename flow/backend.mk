@@ -1,0 +1,43 @@
+# ============================================================================
+# backend.mk  Clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree as well, so leaves take clusters
+# of 8 and the trunk gets a buffer every 100 um.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_sram_detach.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+
+# Port budgets count from the built tree, so timing is repaired in the hook
+# after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+export SRAM_CLOCK_LEAD        = 0.5
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER           = Metal2
+export MAX_ROUTING_LAYER           = Metal5
+export PRE_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL       = $(PROJECT_ROOT)/flow/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR         = 1
+export ANTENNA_RATIO_MARGIN        = 30
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ----------------------------------------------------------------------------
+# Fill and final stage
+# ----------------------------------------------------------------------------
+# Plain fill only, because the kit's decap cells break M1.b next to routed
+# Metal1.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
