@@ -8,7 +8,9 @@ WORK_HOME    := $(PROJECT_ROOT)/build/flow
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/limestone/base
 OPENROAD     ?= openroad
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS declares some stage outputs only as side effects, so it runs serially
+# even when the caller runs other targets beside it.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME)
 
 # ----------------------------------------------------------------------------
