@@ -521,3 +521,87 @@ The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
 uncertainty between different scan clocks, and the tester must keep their
 skew at the block pins within it.
+
+11. Floorplan and budgets
+=========================
+
+11.1 Size
+---------
+
+The trial synthesis at eight pixels per cycle (``LANES`` = 8) placed 78,419
+cells, of which 9,700 are scan flip-flops, 1,548 tie cells and 16,327
+buffers and inverters, with 1,237,074 um2 of standard cells and
+1,335,390 um2 of macros (run r03). The 32 interpolator lanes, the die table
+(1,648 flip-flops) and the pass-one windows and queues make up most of the
+logic. Six lanes would remove a quarter of the interpolators and of the
+pixel-wide registers, about 12,000 cells by the per-unit counts of that
+synthesis. It would also need a six-to-eight-pixel gearbox at every memory
+port, because memory words stay eight pixels wide. Neither count comes near
+the planned 32,000, and ``LANES`` stays at 8, the plan's default. The RTL is
+built for eight pixels per cycle only. The placed count against the plan is
+listed as a miss.
+
+11.2 Outline
+------------
+
+The core is sized so that standard cells (fill and decap excluded) plus
+macros cover 53% of it. The placed design of run r03 carries about
+2,576,600 um2, so the core is 4,861,400 um2. At 1.4:1 that is 2,608.80 x
+1,863.54 um (5,435 sites by 493 rows), and the die adds a margin of
+15.36 um at the sides and 15.12 um at top and bottom for the pins, which gives
+a die of 2,639.52 x 1,893.78 um. The outline is recomputed from the routed
+design at RTL freeze.
+
+The tiers, from north to south, follow the data flow.
+
+=================== ========== ================================================
+Tier                Height     Contents
+=================== ========== ================================================
+North tier          328 um     pattern cache, 2 x 2 macros from the west edge
+                               facing a 90 um pin channel; ingest to the east
+Centre band         618 um     pass one, pass two interpolators, sequencer,
+                               through bus
+Line-buffer tier    768 um     eight line buffers, 2 columns x 4 rows from
+                               the west edge, each pair facing a 90 um
+                               channel, 104 um crossbar gap; pass three, merge
+                               and the output row pair at the east edge
+South band          150 um     configuration registers, die table, BIST,
+                               clock multiplexers, reset synchronizers
+=================== ========== ================================================
+
+Macros are unrotated (R0 or MX) with their pin edges facing the channels, and
+keep a 20 um halo. The centre band is taller than the plan's 350 um because
+the logic area is larger than planned.
+
+11.3 Power grid
+---------------
+
+The grid has Metal1 follow-pins, TopMetal1 straps 4.0 um wide and TopMetal2
+straps 6.0 um wide at a pitch of 75.6 um for each rail, and Metal5 straps
+1.8 um wide at a 20 um pitch over every macro, crossing its Metal4 supply
+pins. Each rail is fed from five taps on the outermost TopMetal2 strap at the
+north edge and five at the south edge.
+
+The drop is estimated here for 150 mW at 1.2 V (125 mA a rail), which is an
+assumption until the power check measures the workload. Current enters at
+both long edges and flows north and south on the TopMetal1 straps, which
+cover 5.3% of the width at 0.021 ohm per square. A sheet fed from both edges
+with uniform load drops ``I * Rsq * H / (8 * W * f)`` at its middle, which is
+4.4 mV for a core of 2,609 x 1,864 um. Each tap spreads its 12.5 mA along
+about 520 um of the 6 um TopMetal2 edge strap, which adds about 2.0 mV. The
+Metal1 rails between TopMetal1 straps add well under 0.1 mV. The total of
+about 6.5 mV is 0.5% of the supply, against the limit of 1.6% (19.2 mV) at
+the workload's power, which leaves room for via resistance and for a power
+up to about three times the assumption.
+
+11.4 Hold budget
+----------------
+
+Hold buffers must stay under 10% of the cell area, about 124,000 um2 for
+run r03, or about 7,600 of the 16.3 um2 delay cells. The SRAM inputs need
+about 1.0 ns of hold at the slow corner and 0.4 ns at the fast corner. The
+design drives about 1,600 macro input pins, each from a launch register next
+to the macro. Were every pin to need one delay cell, they would take
+26,000 um2, or 2.1% of the cell area. The macro clock pins are taken about
+0.5 ns ahead of the surrounding registers to remove most of them, and the
+rest of the budget is left for the scan paths at the fast corner.

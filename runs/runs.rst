@@ -16,4 +16,6 @@ the macros over the core.
 Run   RTL commit   Stage      WNS (ns)  TNS (ns)  Hold (ns) GR overflow DRC   Cells        Util.
 ===== ============ ========== ========= ========= ========= ========== ===== ============ =========
 r01   5f0b2b7      placed     -0.281    -5.595    -0.455    not run    --    91,183       67.3%
+r02   see record   placed     -0.386    -5.59     -0.570    870        --    72,556       53.0%
+r03   see record   placed     -0.457    -7.82     -0.408    1,032      --    78,419       52.9%
 ===== ============ ========== ========= ========= ========= ========== ===== ============ =========
