@@ -35,14 +35,14 @@ synth floorplan global_place place cts route finish:
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
-.PHONY: check_placed check_floorplan early placed_checks
-check_placed check_floorplan: global_place
+.PHONY: check_placed check_floorplan check_scan scan_shift early placed_checks
+check_placed check_floorplan check_scan scan_shift: global_place
 	$(FLOW) $@
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
-placed_checks: check_placed check_floorplan early
+placed_checks: check_placed check_floorplan check_scan scan_shift early
 
 # ----------------------------------------------------------------------------
 # Continuous integration

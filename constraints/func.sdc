@@ -94,3 +94,12 @@ set_output_delay {*}$config -min 0.0 $config_outputs
 # because the second stage absorbs a release next to the clock edge.
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+# scan_in reaches only the scan data pins at the chain heads, which scan_en
+# deselects in this mode, and the tester drives it in the test modes alone.
+# It is bounded here like an asynchronous input, and its hold is not checked.
+set_max_delay -ignore_clock_latency 7.518 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]

@@ -203,8 +203,8 @@ the cases that the table names, worked again on the changed design.
        band about 42%, against the limit of 30% per scan group.
      - serious
      - The two pass-one datapaths are clocked from groups 0 and 1, pass two
-       from group 2, and the die table from group 3 (specification section
-       10.2).
+       from group 2, and the die table and the line-buffer capture registers
+       from group 3 (specification section 10.2).
      - scan group check on the stitched database
    * - C-02
      - Stacked die rows whose dies do not line up give one pass-one datapath

@@ -505,12 +505,12 @@ Group        Place                    Contents
 0            north tier, centre west  pattern ingest and cache, pass one
                                       datapath 0 and its row assembly
 1            centre band              pass one datapath 1, sequencer,
-                                      line-buffer capture, through-bus west
-                                      stage
+                                      through-bus west stage
 2            centre east and east     pass two, pass three, merge, output
                                       rows, through-bus east stage
-3            south band               configuration registers, die table,
-                                      BIST, reset synchronizers
+3            south band and           configuration registers, die table,
+             line-buffer channels     BIST, reset synchronizers,
+                                      line-buffer capture
 ============ ======================== ======================================
 
 Pass one alone holds about 31% of the scan flip-flops, so its two datapaths

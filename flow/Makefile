@@ -43,7 +43,24 @@ MODE_SDC = $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/cap
 CHECK_PLACED = CHECK_ODB=$(PLACED_ODB) CHECK_LIBERTY="$(LIBERTY)" \
                $(OPENROAD) -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/checks_placed.tcl
 
-.PHONY: check_floorplan check_placed early
+CHAINS       = $(RESULTS)/scan_chains.tsv
+SCAN_NETLIST = $(WORK_HOME)/scan/limestone_stitched.v
+
+.PHONY: check_floorplan check_placed check_scan scan_shift early
+check_scan:
+	$(OPENROAD) -exit -no_init -python $(PROJECT_ROOT)/scripts/scan_groups_check.py \
+	  --odb $(PLACED_ODB) --chains $(CHAINS)
+
+$(SCAN_NETLIST): $(PLACED_ODB)
+	mkdir -p $(dir $@)
+	echo "read_db $(PLACED_ODB)" > $(WORK_HOME)/scan/write_netlist.tcl
+	echo "write_verilog $@" >> $(WORK_HOME)/scan/write_netlist.tcl
+	$(OPENROAD) -exit -no_init $(WORK_HOME)/scan/write_netlist.tcl
+
+scan_shift: $(SCAN_NETLIST)
+	python3 $(PROJECT_ROOT)/scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) \
+	  --chains $(CHAINS) --work $(WORK_HOME)/scan/shift
+
 check_floorplan:
 	$(CHECK) --config $(PROJECT_ROOT)/flow/config.mk
 

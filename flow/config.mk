@@ -83,7 +83,10 @@ export POST_PDN_TCL           = $(PROJECT_ROOT)/flow/supply_taps.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/supply_connect.tcl
+# Chains are stitched by location once the cells are placed. The pins are
+# fixed at the floorplan, so the stitch follows the placement with pins, and
+# it joins the supply pins of every cell added since the grid.
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/release_channels.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/supply_connect.tcl

@@ -395,7 +395,7 @@ module limestone (
     /* verilator lint_on PINCONNECTEMPTY */
 
     line_buffer u_line_buffer (
-        .clk          (clk_g1),
+        .clk          (clk_g3),
         .rst_n        (core_rst_n),
         .test_mode    (test_mode),
         .write_en     (ring_write_en),

@@ -46,3 +46,23 @@ scheme = "reset"
 from   = ["rst_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins enter through two-flop synchronizers of their own domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches only scan data pins, which scan_en deselects in functional mode"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after global placement, and functional mode holds test_mode and scan_en low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from a group's clk subtree to its clk_cfg subtree"
