@@ -352,15 +352,15 @@ rows -3 to 4 of a frame fill macros 0 to 7, and word ``w`` of the row is at
 address ``w``. Output rows that have owned windows take the two output
 buffers in turn, with word ``w`` at address ``w``.
 
-============================== ========= ===================================
-Macro                          Count     Use
-============================== ========= ===================================
-RM_IHPSG13_1P_256x64_c2_bm_bist 4        pattern cache
-RM_IHPSG13_2P_256x32_c2_bm_bist 8        line-buffer ring, port A written by
-                                         pass one, port B read by pass two
-RM_IHPSG13_2P_256x32_c2_bm_bist 2        output rows, port B read, port A
-                                         written
-============================== ========= ===================================
+=============================== ===== ===================================
+Macro                           Count Use
+=============================== ===== ===================================
+RM_IHPSG13_1P_256x64_c2_bm_bist 4     pattern cache
+RM_IHPSG13_2P_256x32_c2_bm_bist 8     line-buffer ring, port A written by
+                                      pass one, port B read by pass two
+RM_IHPSG13_2P_256x32_c2_bm_bist 2     output rows, port B read, port A
+                                      written
+=============================== ===== ===================================
 
 6. Throughput
 =============
@@ -531,7 +531,8 @@ skew at the block pins within it.
 The trial synthesis at eight pixels per cycle (``LANES`` = 8) placed 78,419
 cells, of which 9,700 are scan flip-flops, 1,548 tie cells and 16,327
 buffers and inverters, with 1,237,074 um2 of standard cells and
-1,335,390 um2 of macros (run r03). The 32 interpolator lanes, the die table
+1,335,390 um2 of macros (run r03). The committed design of run r04 placed
+78,983 cells with 1,247,020 um2. The 32 interpolator lanes, the die table
 (1,648 flip-flops) and the pass-one windows and queues make up most of the
 logic. Six lanes would remove a quarter of the interpolators and of the
 pixel-wide registers, about 12,000 cells by the per-unit counts of that

@@ -55,25 +55,28 @@ simulation (``scripts/scan_shift_check.py``).
 2. Results
 ==========
 
-The figures below are from the sign-off run with ``--only
-lock,design,bench,coverage,mutants`` on commit bdc1b7f.
+The figures below are from the CI run of record r04 on commit cdeb119
+(``--only lock,design,bench,coverage,mutants``). An earlier run on commit
+bdc1b7f drew a slightly different set of mutants and caught 26 of 30 and
+15 of 20.
 
 ===================================== ================ ==========
 Check                                 Result           Bar
 ===================================== ================ ==========
 Bench runs                            9 of 9 pass      all
-RTL simulation time, all runs         17.6 s           40 s
-Line coverage                         98.8%            90%
+RTL simulation time, all runs         15.8 s           40 s
+Line coverage                         98.9%            90%
 Branch coverage                       98.2%            90%
-Mutants caught, all modules           26 of 30         85%
-Mutants caught, control logic         15 of 20         70%
+Mutants caught, all modules           27 of 30         85%
+Mutants caught, control logic         16 of 20         70%
 ``FIGURE row_overhead_cycles``        0                0 or less
 ===================================== ================ ==========
 
 3. Surviving mutants
 ====================
 
-Each survivor was examined. The table gives the reason for each. The
+The table lists the survivors of both runs. Each was
+examined, and the table gives the reason for each. The
 inverted scan clock is a weakness of the testbench, which checks capture only
 through transfers that either clock edge completes.
 

@@ -13,7 +13,8 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_sram_detach.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 
 # Port budgets count from the built tree, so timing is repaired in the hook
-# after the constraints are read again.
+# once the constraints are read again. The SRAMs' clocks lead their own
+# registers by SRAM_CLOCK_LEAD ns.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 export SRAM_CLOCK_LEAD        = 0.5
@@ -23,12 +24,14 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER           = Metal2
-export MAX_ROUTING_LAYER           = Metal5
-export PRE_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL       = $(PROJECT_ROOT)/flow/route_antennas.tcl
-export SKIP_ANTENNA_REPAIR         = 1
-export ANTENNA_RATIO_MARGIN        = 30
+# The stock antenna repair has no margin, so the hook after global routing
+# repairs instead.
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+export ANTENNA_RATIO_MARGIN   = 30
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -6,7 +6,8 @@
 # registers, which gives their inputs hold margin. Their clock pins leave the
 # nets here, so that the tree builder balances registers and clock gates
 # alone, and cts_repair.tcl joins them to the tree again.
-set ::sram_clock_pins {}
+set ::cells_before_tree [llength [[ord::get_db_block] getInsts]]
+set ::sram_clock_pins   {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -17,4 +18,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_sram_detach: [llength $::sram_clock_pins] SRAM clock pins detached"
-set ::cells_before_tree [llength [[ord::get_db_block] getInsts]]

@@ -25,19 +25,19 @@ Results
 The table compares the three runs. Timing uses ideal clocks at the slow
 corner with 5% derates.
 
-======================= ============ ============ ============
-Figure                  r01          r02          r03
-======================= ============ ============ ============
-Core (um)               2,300x1,641  2,576x1,841  2,609x1,864
-Placed cells            91,183       72,556       78,419
-Tie cells               11,858       1,504        1,548
-Scan flip-flops         0            9,352        9,700
-Utilization             67.3%        53.0%        52.9%
-Setup WNS (ns)          -0.281       -0.386       -0.457
-Setup TNS (ns)          -5.595       -5.59        -7.82
-Hold WNS slow/fast (ns) -0.455/--    -0.570/-0.230 -0.408/-0.170
-GR overflow             not run      870          1,032
-======================= ============ ============ ============
+======================= ============= ============= =============
+Figure                  r01           r02           r03
+======================= ============= ============= =============
+Core (um)               2,300x1,641   2,576x1,841   2,609x1,864
+Placed cells            91,183        72,556        78,419
+Tie cells               11,858        1,504         1,548
+Scan flip-flops         0             9,352         9,700
+Utilization             67.3%         53.0%         52.9%
+Setup WNS (ns)          -0.281        -0.386        -0.457
+Setup TNS (ns)          -5.595        -5.59         -7.82
+Hold WNS slow/fast (ns) -0.455/--     -0.570/-0.230 -0.408/-0.170
+GR overflow             not run       870           1,032
+======================= ============= ============= =============
 
 In r03 the worst setup path (-0.457 ns, 44 endpoints) was the BIST data
 broadcast: one bit from the controller in the south band to the BIST data

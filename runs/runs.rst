@@ -12,10 +12,11 @@ Timing before the clock tree uses ideal clocks, 5% derates and 3% setup
 uncertainty. Area is the standard-cell area without fill, and utilization adds
 the macros over the core.
 
-===== ============ ========== ========= ========= ========= ========== ===== ============ =========
-Run   RTL commit   Stage      WNS (ns)  TNS (ns)  Hold (ns) GR overflow DRC   Cells        Util.
-===== ============ ========== ========= ========= ========= ========== ===== ============ =========
-r01   5f0b2b7      placed     -0.281    -5.595    -0.455    not run    --    91,183       67.3%
-r02   see record   placed     -0.386    -5.59     -0.570    870        --    72,556       53.0%
-r03   see record   placed     -0.457    -7.82     -0.408    1,032      --    78,419       52.9%
-===== ============ ========== ========= ========= ========= ========== ===== ============ =========
+=== ========== ====== ======== ======== ========= =========== === ====== =====
+Run RTL commit Stage  WNS (ns) TNS (ns) Hold (ns) GR overflow DRC Cells  Util.
+=== ========== ====== ======== ======== ========= =========== === ====== =====
+r01 5f0b2b7    placed -0.281   -5.595   -0.455    not run     --  91,183 67.3%
+r02 see record placed -0.386   -5.59    -0.570    870         --  72,556 53.0%
+r03 see record placed -0.457   -7.82    -0.408    1,032       --  78,419 52.9%
+r04 cdeb119    placed -0.241   -2.76    -0.371    not run     --  78,983 53.1%
+=== ========== ====== ======== ======== ========= =========== === ====== =====
