@@ -26,6 +26,18 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+.PHONY: x_reset x_reset_case
+x_reset:
+	python3 scripts/x_reset_check.py --work build/xcheck/rtl
+
+# The check must reject a write response that has lost its reset.
+x_reset_case:
+	python3 scripts/x_reset_check.py --replace rtl/cfg_regs.v=tests/cases/x_reset_bad.v \
+	  --work build/xcheck/bad | grep "^X RESET FAIL.*cfg_bvalid unknown"
+
+# ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan global_place place cts route finish
@@ -49,9 +61,9 @@ placed_checks: check_placed check_floorplan check_scan scan_shift early
 # ----------------------------------------------------------------------------
 # ci-flow is the same run without the mutants, for work on the flow.
 .PHONY: ci ci-flow
-ci: mutants placed_checks
+ci: mutants x_reset x_reset_case placed_checks
 
-ci-flow: bench placed_checks
+ci-flow: bench x_reset x_reset_case placed_checks
 
 .PHONY: clean
 clean:

@@ -295,7 +295,9 @@ module output_row (
 
     assign pix_tvalid = (out_count != 3'd0);
     assign pix_tdata  = out_entry[0][31:0];
-    assign pix_tlast  = out_entry[0][32];
-    assign pix_tuser  = out_entry[0][33];
+    // The queue entries have no reset, so the side-band bits are qualified
+    // by valid to keep an unwritten entry off the port.
+    assign pix_tlast  = pix_tvalid & out_entry[0][32];
+    assign pix_tuser  = pix_tvalid & out_entry[0][33];
 
 endmodule
