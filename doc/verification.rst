@@ -120,3 +120,35 @@ cases, which the ``basics`` run prints row by row.
 * A frame whose owned windows start at row 0 runs 39 cycles over at row 2.
 
 The workload figure, which the goal judges, is 0.
+
+5. Own checks
+=============
+
+The project's own scripts cover what ``signoff`` does not measure. Each was
+seen to fail on the bad input in the last column.
+
+=========================== ============================= =============================
+Script                      Checks                        Bad input
+=========================== ============================= =============================
+``check_floorplan.py``      utilization, outline, macro   ``floorplan_wrong_layer.mk``,
+                            orientation, grid, halos,     ``macro_illegal.tcl``
+                            channels, pin edges, taps,
+                            routing layers
+``checks_placed.tcl``       unconstrained endpoints,      ``sdc_unconstrained.sdc``,
+                            queries that match nothing,   ``sdc_missing_port.sdc``,
+                            floating supply pins          ``supply_floating.tcl``
+``scan_groups_check.py``    group shares, chain balance   ``scan_chains_bad.tsv``, and
+                            and purity, lockups, gate     the r03 stitch (group 1 at
+                            branches, synchronizers       30.8%)
+``scan_shift_check.py``     shift through all 16 chains   ``scan_shift_rewire.tcl``
+                            on the stitched netlist
+``x_reset_check.py``        no control output unknown     ``x_reset_bad.v``
+                            after reset (Icarus, four
+                            states)
+``limestone_model.py``      table rules and the model's   a nested three-segment table
+                            own arithmetic                in its self-check
+=========================== ============================= =============================
+
+The four-state check first failed on the RTL itself: ``pix_tlast`` and
+``pix_tuser`` were unknown after reset, taken straight from queue entries
+that have no reset. They are now qualified by ``pix_tvalid``.

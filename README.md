@@ -44,6 +44,7 @@ run (records in [runs/](runs/)) and the commit that produced it.
 | Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; stacked rows that do not line up 6 to 23 over (miss) | bench, cdeb119 |
 | Size | about 32,000 placed cells | 78,983 (miss) | r04, cdeb119 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9, 98.9% and 98.2%, 90% and 80% | r04, cdeb119 |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | 135464b |
 | Sign-off | SIGNOFF PASS at both corners in every mode | not run | none |
 
 The misses stand in [signoff/pending](signoff/pending). Run records are in
@@ -71,6 +72,7 @@ The project needs these installed tools:
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/` |
 | `make ci` | what CI runs (`.ci/run`): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
 | `make -f flow/Makefile check_cases` | runs the placed checks on inputs that each must fail |
+| `make x_reset`, `make x_reset_case` | the four-state reset check on the RTL and on its bad input |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by these commands.
