@@ -104,3 +104,8 @@ export HOLD_SLACK_MARGIN = 0.03
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -20,4 +20,5 @@ r02 see record placed -0.386   -5.59    -0.570    870         --  72,556 53.0%
 r03 see record placed -0.457   -7.82    -0.408    1,032       --  78,419 52.9%
 r04 cdeb119    placed -0.241   -2.76    -0.371    not run     --  78,983 53.1%
 r05 135464b    global -0.168   -0.33    -0.383    not run     --  76,125 52.7%
+r06 see record grt    -0.397   -1.94    -0.220    0           --  83,198 --
 === ========== ====== ======== ======== ========= =========== === ====== =====

@@ -22,7 +22,10 @@ The design is **not signed off**. It is placed at full size on its designed
 floorplan with scan chains stitched. Clock trees, routing, GDS and a whole
 `signoff` run have not been done yet, so no SIGNOFF PASS exists. Open items
 stand in [signoff/pending](signoff/pending) and in the table below. The design
-is flat, so flat timing across a hierarchy does not apply.
+is flat, so flat timing across a hierarchy does not apply. A trial of the
+clock-tree and routing settings on an earlier placement, without scan chains,
+reached zero global-route overflow with setup WNS -0.397 ns and hold buffers
+at 1.3% of the cell area ([record r06](runs/r06_clock_tree_global_route.rst)).
 
 The table gives each target against its measured figure. Each figure names the
 run (records in [runs/](runs/)) and the commit that produced it.
@@ -70,6 +73,7 @@ The project needs these installed tools:
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/` |
+| `make cts`, `make route`, `make finish` | clock tree, routing and the final database and GDS (not yet run through on a committed design) |
 | `make ci` | what CI runs (`.ci/run`): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
 | `make -f flow/Makefile check_cases` | runs the placed checks on inputs that each must fail |
 | `make x_reset`, `make x_reset_case` | the four-state reset check on the RTL and on its bad input |
