@@ -3,8 +3,21 @@
 # ============================================================================
 
 include = "signoff/limestone.limits.toml"
+name    = "limestone-$ir"
 design  = "design.json"
 patience = 4
+
+# The static IR limit holds for two workloads, which are two variants of this
+# configuration: the functional frame (the default) and the random-data shift
+# of the scan run, chosen with
+#   signoff run signoff/limestone.toml -D ir=shift -D ir_run=test=scan \
+#     -D ir_from=shift_from_ns -D ir_to=shift_to_ns
+# (make signoff runs both).
+[vars]
+ir      = "func"
+ir_run  = "test=workload"
+ir_from = "frame_from_ns"
+ir_to   = "frame_to_ns"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -13,6 +26,15 @@ patience = 4
 synth = "build/flow/results/ihp-sg13g2/limestone/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+[power]
+mode     = "$ir"
+workload = "$ir_run"
+from_ns  = "$ir_from"
+to_ns    = "$ir_to"
 
 # ----------------------------------------------------------------------------
 # Macros

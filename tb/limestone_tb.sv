@@ -699,7 +699,13 @@ module limestone_tb;
     foreach (cases[i]) begin
       setup_frame(cases[i]);
       start_frame();
+      // The window of the functional power workload is the streaming of the
+      // first frame, from its start to its last row.
+      if (i == 0)
+        $display("FIGURE frame_from_ns %0d", longint'($realtime));
       wait_rows(frame_rows);
+      if (i == 0)
+        $display("FIGURE frame_to_ns %0d", longint'($realtime));
       cfg_cycle();
       wait_reg(IRQ_STATUS, FRAME_DONE, FRAME_DONE, 400, "FRAME_DONE after the last beat");
       expect_irq(1, "FRAME_DONE enabled");
@@ -1113,8 +1119,13 @@ module limestone_tb;
   endtask
 
   // RTL chains are stitched by the flow, so shift only makes activity here.
+  // On the final netlist this run is also the random-data shift workload of
+  // the second static IR run: the first 700 shifts fill every chain (at most
+  // 665 flops) with random data, and the window between the two figures
+  // covers the last 300 shifts.
   task automatic test_scan();
-    int shifts = 400;
+    int shifts = 1000;
+    int fill   = 700;
 
     scan_capture();
     cfg_cycles(20);
@@ -1123,8 +1134,12 @@ module limestone_tb;
     scan_en = 1;
     scan_shift = 1;
     scan_clocks_on = 1;
-    repeat (shifts)
+    repeat (fill)
       @(negedge clk_scan3);
+    $display("FIGURE shift_from_ns %0d", longint'($realtime));
+    repeat (shifts - fill)
+      @(negedge clk_scan3);
+    $display("FIGURE shift_to_ns %0d", longint'($realtime));
     scan_clocks_on = 0;
     #40.0;
     scan_en = 0;
