@@ -57,6 +57,47 @@ early: global_place
 placed_checks: check_placed check_floorplan check_scan scan_shift early
 
 # ----------------------------------------------------------------------------
+# Checks on the routed design
+# ----------------------------------------------------------------------------
+# The placed checks run again on the final database, with the halos held.
+# The clock-tree check reads the extracted parasitics of the hand-off views,
+# at the slow and the fast corner, each in a session of its own.
+FINAL_ODB   := $(RESULTS)/6_final.odb
+VIEWS_DIR   := $(abspath build/flow)/views
+FINAL_CHECK := $(FLOW) PLACED_ODB=$(FINAL_ODB) CHECK_ARGS= SCAN_DIR=$(abspath build/flow)/scan_final
+FINAL_CLOCK := $(FLOW) CTS_ODB=$(FINAL_ODB)
+
+.PHONY: final_checks
+final_checks: views
+	status=0; \
+	$(FINAL_CHECK) check_placed check_floorplan check_scan scan_shift || status=1; \
+	$(FINAL_CLOCK) CLOCK_SPEF=$(VIEWS_DIR)/limestone_slow.spef check_clocks || status=1; \
+	$(FINAL_CLOCK) CLOCK_CORNER=fast CLOCK_SPEF=$(VIEWS_DIR)/limestone_fast.spef check_clocks || status=1; \
+	$(FLOW) density || status=1; \
+	$(FLOW) check_cases density_case || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The second static IR workload is the random-data shift of the scan run, a
+# variant of the same configuration that only judges power and drop. Both
+# runs and every own check go ahead after a failure, and the target fails at
+# the end if any of them failed.
+SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
+
+.PHONY: signoff views
+views: finish
+	$(FLOW) views
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k finish x_reset x_reset_case views final_checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir $(SHIFT_IR) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # ci-flow is the same run without the mutants, for work on the flow.

@@ -11,44 +11,86 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # ----------------------------------------------------------------------------
-# Configuration clock delay
+# Delay chains
 # ----------------------------------------------------------------------------
-# The tree builder balances each clock alone, and the clk_cfg trees come out
-# about 1.5 ns shorter than the clk trees. Every path between the two clocks
-# is timed in one cycle, so each clk_cfg mux gets a buffer chain on its output
-# that brings its registers to the mean of the clk registers. The chain sits
-# behind the mux, so that test mode's scan clock is delayed alike.
-set core_mean [register_mean [group_muxes u_clock_mux_g*]]
-set delay_buf [[ord::get_db] findMaster sg13g2_buf_2]
-foreach mux [group_muxes u_clock_mux_cfg_*] {
-  set output [$mux findITerm X]
-  set prefix "cfg_delay_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]"
-  set step   0.12
-  set count  0
+# Puts buffers between a mux input and its net until the arrival that
+# measure returns reaches target, in at most four rounds of estimates.
+proc delay_input {block mux pin target measure prefix {step 0.12}} {
+  set delay_buf [[ord::get_db] findMaster sg13g2_buf_2]
+  set input [$mux findITerm $pin]
+  set count 0
   lassign [$mux getLocation] x y
   for {set round 0} {$round < 4} {incr round} {
-    set deficit [expr {$core_mean - [register_mean [list $mux]]}]
+    set deficit [expr {$target - [{*}$measure]}]
     if {$deficit < 0.05} break
     set added [expr {max(1, int(round($deficit / $step)))}]
     for {set i 0} {$i < $added} {incr i} {
-      set previous [$output getNet]
+      set source [$input getNet]
       set buffer [odb::dbInst_create $block $delay_buf ${prefix}_$count]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block ${prefix}_net_$count]
       $net setSigType CLOCK
-      $output disconnect
-      $output connect $net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $previous
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $net
       incr count
     }
-    set gain [expr {$deficit - ($core_mean - [register_mean [list $mux]])}]
+    estimate_parasitics -placement
+    set gain [expr {$deficit - ($target - [{*}$measure])}]
     set step [expr {max(0.03, $gain / $added)}]
   }
+  return $count
+}
+
+proc mux_name {mux} {
+  return [regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+}
+
+# ----------------------------------------------------------------------------
+# Configuration clock delay
+# ----------------------------------------------------------------------------
+# The tree builder balances each clock alone, and the clk_cfg trees come out
+# about 1.5 ns shorter than the clk trees, whose muxes sit at the end of the
+# clk trunk. Every path between the two clocks is timed in one cycle, so each
+# clk_cfg mux gets a buffer chain on its functional input that brings its
+# registers to the mean of the clk registers. The chain stays ahead of the
+# mux, since in test mode both subtrees of a group hang on one scan clock and
+# must stay balanced for capture.
+set core_mean [register_mean [group_muxes u_clock_mux_g*]]
+foreach mux [group_muxes u_clock_mux_cfg_*] {
+  set count [delay_input $block $mux A0 $core_mean [list register_mean [list $mux]] \
+    "cfg_delay_[mux_name $mux]"]
   puts [format "cts_repair: %s delayed by %d buffers, registers at %.3f ns against %.3f ns" \
     [$mux getName] $count [register_mean [list $mux]] $core_mean]
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock paths
+# ----------------------------------------------------------------------------
+# The four scan clock ports must reach their muxes with matched delays, so
+# that the tester's 2.5 ns stagger reaches the registers unchanged. A probe
+# clock on the ports gives the arrivals at the muxes' scan inputs, and the
+# earlier ones get delay chains up to the latest. The first estimate of a
+# buffer's delay is 0.17 ns here: with 0.12 ns, trial r08 overshot the latest
+# arrival of 1.83 ns by 0.18 to 0.29 ns, since a chain on a long scan net
+# also takes up its wire's delay.
+create_clock -name scan_probe -period 40.0 [get_ports {clk_scan0 clk_scan1 clk_scan2 clk_scan3}]
+set_propagated_clock [get_clocks scan_probe]
+set scan_muxes [concat [group_muxes u_clock_mux_g*] [group_muxes u_clock_mux_cfg_*]]
+set scan_latest 0.0
+foreach mux $scan_muxes {
+  set scan_latest [expr {max($scan_latest, [late_arrival [$mux findITerm A1]])}]
+}
+foreach mux $scan_muxes {
+  set before [late_arrival [$mux findITerm A1]]
+  set count [delay_input $block $mux A1 $scan_latest [list late_arrival [$mux findITerm A1]] \
+    "scan_delay_[mux_name $mux]" 0.17]
+  puts [format "cts_repair: %s scan input from %.3f to %.3f ns by %d buffers, latest %.3f ns" \
+    [$mux getName] $before [late_arrival [$mux findITerm A1]] $count $scan_latest]
+}
+delete_clock [get_clocks scan_probe]
 
 # ----------------------------------------------------------------------------
 # SRAM clocks
@@ -100,7 +142,9 @@ dict for {inst_name pins} $macro_pins {
     set y [expr {[$macro_box yMax] + 4000}]
   }
 
-  # Feeding net: arrival nearest the target, with 0.2 ns a millimetre of wire
+  # Feeding net: arrival nearest the target, with 0.2 ns a millimetre of wire.
+  # A long unbuffered branch also slows the net's other sinks and missed its
+  # estimate by up to 0.4 ns, so wire beyond 0.3 mm costs 2 ns a millimetre.
   set best  ""
   set score 1e9
   foreach net [tree_nets $root] {
@@ -108,7 +152,8 @@ dict for {inst_name pins} $macro_pins {
     if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1.0e6}]
-    set cost [expr {abs([late_arrival $driver] + 0.2 * $distance - $target)}]
+    set cost [expr {abs([late_arrival $driver] + 0.2 * $distance - $target) \
+                    + 2.0 * max(0.0, $distance - 0.3)}]
     if {$cost < $score} {
       set score $cost
       set best  $net
