@@ -36,6 +36,15 @@ export ANTENNA_RATIO_MARGIN   = 30
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# Run r09 went from 36,149 violations to 97 in six iterations (70 minutes),
+# then spent 17 minutes an iteration on one worker in the die table's cluster
+# of lane clock gates and 16x clock buffers, for 54 and then 53 violations.
+# Routing stops after those six iterations, and what is left is listed.
+# Antennas were repaired with a 30% margin after global routing, and a repair
+# after detailed routing would route again and meet the same worker, so the
+# routed antennas are only checked.
+export DETAILED_ROUTE_END_ITERATION = 6
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ----------------------------------------------------------------------------
