@@ -64,7 +64,7 @@ placed_checks: check_placed check_floorplan check_scan scan_shift early
 # at the slow and the fast corner, each in a session of its own.
 FINAL_ODB   := $(RESULTS)/6_final.odb
 VIEWS_DIR   := $(abspath build/flow)/views
-FINAL_CHECK := $(FLOW) PLACED_ODB=$(FINAL_ODB) CHECK_ARGS= SCAN_DIR=$(abspath build/flow)/scan_final
+FINAL_CHECK := $(FLOW) -k PLACED_ODB=$(FINAL_ODB) CHECK_ARGS= SCAN_DIR=$(abspath build/flow)/scan_final
 FINAL_CLOCK := $(FLOW) CTS_ODB=$(FINAL_ODB)
 
 .PHONY: final_checks

@@ -204,7 +204,9 @@ its address and its data have arrived, and ``cfg_awready`` and ``cfg_wready``
 rise together for that cycle. One write and one read are outstanding at most.
 When a read and a write to the same register are accepted on the same edge,
 the read returns the value from before the write. A W1C write to IRQ_STATUS
-on the same edge as a new event leaves the new event's bit set.
+on the same edge as a new event leaves the new event's bit set. Registers are
+32 bits wide and word-addressed: address bits 1 and 0 and the ``cfg_awprot``
+and ``cfg_arprot`` inputs are not read.
 
 3.2 Die table and engine
 ------------------------

@@ -101,8 +101,8 @@ check_clocks:
 CASES    = $(PROJECT_ROOT)/tests/cases
 CASE_DIR = $(WORK_HOME)/cases
 
-.PHONY: check_cases check_floorplan_case check_clocks_case
-check_cases: check_floorplan_case check_clocks_case
+.PHONY: check_cases check_floorplan_case check_clocks_case check_scan_case
+check_cases: check_floorplan_case check_clocks_case check_scan_case
 	CHECK_SDC="$(FLOW_SDC) $(CASES)/sdc_unconstrained.sdc" CHECK_MODE_SDC= $(CHECK_PLACED) \
 	  | grep "^FAIL  unconstrained endpoint pix_tvalid"
 	CHECK_SDC="$(FLOW_SDC)" CHECK_MODE_SDC="$(CASES)/sdc_missing_port.sdc" $(CHECK_PLACED) \
@@ -124,6 +124,12 @@ check_cases: check_floorplan_case check_clocks_case
 check_floorplan_case:
 	$(CHECK) --config $(PROJECT_ROOT)/tests/cases/floorplan_wrong_layer.mk \
 	  | grep "^FAIL  MAX_ROUTING_LAYER TopMetal1"
+
+# The scan group check must reject chains that cross groups.
+check_scan_case:
+	$(OPENROAD) -exit -no_init -python $(PROJECT_ROOT)/scripts/scan_groups_check.py \
+	  --odb $(PLACED_ODB) --chains $(CASES)/scan_chains_bad.tsv \
+	  | grep "^FAIL  chain 4 stays in group 1, holds groups \[1, 2\]"
 
 # The check must reject an SRAM clocked from the leaf net of a register that
 # launches into it, and that register behind a chain of buffers.

@@ -39,7 +39,8 @@ export ANTENNA_RATIO_MARGIN   = 30
 # Run r09 went from 36,149 violations to 97 in six iterations (70 minutes),
 # then spent 17 minutes an iteration on one worker in the die table's cluster
 # of lane clock gates and 16x clock buffers, for 54 and then 53 violations.
-# Routing stops after those six iterations, and what is left is listed.
+# Routing stops after iteration 6 (the router counts from 0, so seven
+# iterations), and what is left is listed.
 # Antennas were repaired with a 30% margin after global routing, and a repair
 # after detailed routing would route again and meet the same worker, so the
 # routed antennas are only checked.

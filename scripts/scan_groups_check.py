@@ -37,6 +37,23 @@ def driver_of(net):
     return None
 
 
+# Timing repair puts buffers and delay cells on the scan enable tree and on
+# shift paths, so a pin counts as stitched when its net leads back through
+# such cells alone to the expected net.
+REPEATER = re.compile(r"sg13g2_(buf|dlygate|dly)\w*")
+
+
+def through_repeaters(net):
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        driver = driver_of(net)
+        if driver is None or not REPEATER.fullmatch(driver.getInst().getMaster().getName()):
+            return net
+        net = net_of(driver.getInst(), "A")
+    return net
+
+
 def source_port(net):
     while net is not None:
         if net.getBTerms():
@@ -171,23 +188,23 @@ for chain in sorted(chains):
         if cell == "lockup":
             if inst.getMaster().getName() != LOCKUP:
                 broken.append(f"{name} is no {LOCKUP}")
-            if net_of(inst, "D") != previous_net:
+            if through_repeaters(net_of(inst, "D")) != previous_net:
                 broken.append(f"{name}/D")
-            if previous_clock is None or net_of(inst, "GATE_N") != previous_clock:
+            if previous_clock is None or through_repeaters(net_of(inst, "GATE_N")) != through_repeaters(previous_clock):
                 broken.append(f"{name}/GATE_N not on the launching clock")
             reset = driver_of(net_of(inst, "RESET_B")) if net_of(inst, "RESET_B") else None
             if reset is None or not reset.getInst().getMaster().getName().startswith("sg13g2_tiehi"):
                 broken.append(f"{name}/RESET_B not tied high")
         else:
-            if net_of(inst, "SCD") != previous_net:
+            if through_repeaters(net_of(inst, "SCD")) != previous_net:
                 broken.append(f"{name}/SCD")
-            if net_of(inst, "SCE") != scan_en_net:
+            if through_repeaters(net_of(inst, "SCE")) != scan_en_net:
                 broken.append(f"{name}/SCE")
             previous_clock = net_of(inst, "CLK")
         previous_net = net_of(inst, "Q")
     out_net = block.findBTerm(f"scan_out[{chain}]").getNet()
     gate = driver_of(out_net)
-    gate_inputs = {iterm.getNet() for iterm in gate.getInst().getITerms()
+    gate_inputs = {through_repeaters(iterm.getNet()) for iterm in gate.getInst().getITerms()
                    if iterm.isInputSignal()} if gate else set()
     gated = (gate is not None and gate.getInst().getMaster().getName().startswith("sg13g2_and2_")
              and gate_inputs == {previous_net, test_mode_net})

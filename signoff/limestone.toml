@@ -7,6 +7,13 @@ name    = "limestone-$ir"
 design  = "design.json"
 patience = 4
 
+# Related clocks
+# clk_cfg is divided from clk outside the block with its rising edges on every
+# second rising edge of clk, and the tester drives the four scan clocks at
+# fixed offsets, aligned in capture (specification, sections 10.1 and 10.2).
+# The constraints time each set together, single-cycle.
+related_clocks = [["clk", "clk_cfg"], ["clk_scan0", "clk_scan1", "clk_scan2", "clk_scan3"]]
+
 # The static IR limit holds for two workloads, which are two variants of this
 # configuration: the functional frame (the default) and the random-data shift
 # of the scan run, chosen with
@@ -69,11 +76,6 @@ from   = ["rst_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins enter through two-flop synchronizers of their own domain"
 
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-modes  = ["func"]
-reason = "scan_in reaches only scan data pins, which scan_en deselects in functional mode"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -88,3 +90,13 @@ reason = "chains are stitched after global placement, and functional mode holds 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from a group's clk subtree to its clk_cfg subtree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_arprot", "cfg_awprot"]
+reason = "AXI4-Lite byte offsets inside a 32-bit register and the protection bits, which the register file does not read (interface, section 3.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, so the low response bit is always 0 (interface, section 1.5)"
