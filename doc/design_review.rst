@@ -220,3 +220,24 @@ the cases that the table names, worked again on the changed design.
      - serious
      - A table rule excludes it (specification section 2.3, last rule).
      - reference model's table check
+
+4. Findings in the first full pass
+==================================
+
+Run r09 (commit 8195870) was the first run that the routed-design cases of
+the table could be judged on. Its results for those findings:
+
+* DR-11: ``func`` timing met the 0.2 ns allowance between ``clk`` and
+  ``clk_cfg`` in setup, but hold missed on four to 25 endpoints from the
+  BIST result bits into the configuration read data, worst -0.337 ns. The
+  clock-tree check put the ``clk_cfg`` registers 0.357 ns after the ``clk``
+  registers of group 3, against its limit of 0.150 ns. Open.
+* DR-12, DR-13 and DR-14: global routing had no overflow on any layer, with
+  the channels as planned. Open for detailed routing, which left 54
+  violations in the die table's clock-gate cluster, not in the channels.
+* DR-16: hold buffers took 0.75% of the cell area. Group 2's skew was
+  0.988 ns against 0.752 ns, and ``shift`` hold missed on seven to 14
+  endpoints at the scan inputs, worst -0.107 ns at the fast corner. Open.
+* R-04: sign-off ``crossings`` passed once the related clocks were declared.
+* R-05: ``capture`` hold missed on 394 to 706 endpoints, worst -0.855 ns,
+  since the flow repairs hold with the functional constraints only. Open.

@@ -72,3 +72,48 @@ these nets:
 * the clock trunks from ``clk``, ``clk_cfg`` and the scan clock pins to the
   group clock multiplexers,
 * the pixel stream outputs at the east edge.
+
+The routed block of run r09 has these densities over the whole die, from
+``make -f flow/Makefile density``: Activ 32.2%, GatPoly 21.2%, Metal1 25.7%,
+Metal2 16.8%, Metal3 22.0%, Metal4 15.0%, Metal5 10.4%, TopMetal1 10.2% and
+TopMetal2 14.9%. Every metal lies under the kit's minimum density, and the
+emptiest 800 um windows of Metal4 hold 1.5%, so the chip's fill must reach
+into the block's channels and over its macros. The run's record gives the
+window figures.
+
+7. Views
+========
+
+``make views`` writes the hand-off views from the final database into
+``build/flow/views``, each in an OpenROAD session of its own. They are built
+files and are not committed.
+
+=============================== ===============================================
+File                            Content
+=============================== ===============================================
+``limestone.lef``               abstract: pins, and every occupied layer
+                                blocked whole; supply pins as the TopMetal2
+                                taps
+``limestone.v``                 logical netlist of the final database, fill,
+                                tap and diode cells left out
+``limestone_power.v``           the same netlist with supply pins, every
+                                physical cell included
+``limestone_pins.tsv``          each pin: bus, direction, layer, centre, edge
+                                and the clock it is timed against
+``limestone_scan_chains.tsv``   the 16 chains in shift order, with their
+                                ports, clocks and lockup latches
+``limestone_MODE.sdc``          the constraints of ``func``, ``shift`` and
+                                ``capture``
+``limestone_CORNER.spef``       parasitics at ``slow``, ``fast`` and ``typ``
+``limestone_MODE_CORNER.lib``   timing model of each mode at each corner,
+                                written in a session with that corner alone,
+                                from the mode's constraints without
+                                ``set_driving_cell``
+=============================== ===============================================
+
+The kit's extraction rules describe nominal interconnect only, so the slow
+and fast parasitics are the nominal extraction scaled by the kit's own
+spread of its maximum and minimum rule sets: 1.20, 1.10 and 1.14 on
+resistance, coupling and ground capacitance at the slow corner, and 0.80,
+0.90 and 0.86 at the fast corner. Sign-off extracts its own parasitics and
+does not read these files.

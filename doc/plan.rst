@@ -550,8 +550,8 @@ macros cover 53% of it. The placed design of run r03 carries about
 2,576,600 um2, so the core is 4,861,400 um2. At 1.4:1 that is 2,608.80 x
 1,863.54 um (5,435 sites by 493 rows), and the die adds a margin of
 15.36 um at the sides and 15.12 um at top and bottom for the pins, which gives
-a die of 2,639.52 x 1,893.78 um. The outline is recomputed from the routed
-design at RTL freeze.
+a die of 2,639.52 x 1,893.78 um. Section 12 recomputes the outline from the
+routed design at RTL freeze.
 
 The tiers, from north to south, follow the data flow.
 
@@ -593,7 +593,8 @@ about 520 um of the 6 um TopMetal2 edge strap, which adds about 2.0 mV. The
 Metal1 rails between TopMetal1 straps add well under 0.1 mV. The total of
 about 6.5 mV is 0.5% of the supply, against the limit of 1.6% (19.2 mV) at
 the workload's power, which leaves room for via resistance and for a power
-up to about three times the assumption.
+up to about three times the assumption. Sign-off measured a worst static drop
+of 0.72% (8.66 mV) on each rail at the functional workload of run r09.
 
 11.4 Hold budget
 ----------------
@@ -606,3 +607,83 @@ to the macro. Were every pin to need one delay cell, they would take
 26,000 um2, or 2.1% of the cell area. The macro clock pins are taken about
 0.5 ns ahead of the surrounding registers to remove most of them, and the
 rest of the budget is left for the scan paths at the fast corner.
+
+11.5 Clock trees
+----------------
+
+Each group's tree is built below its ``clock_mux``, with leaf clusters of
+eight sinks and a trunk buffer every 100 um, since the cells' fanout limit of
+8 binds the tree too. The SRAM clock pins are taken off the tree before it is
+built, and each macro then gets a buffer fed from the tree net whose arrival
+is nearest 0.5 ns ahead of the macro's own registers (section 11.4). The
+``clk_cfg`` trees come out about 1.5 ns shorter than the ``clk`` trees, so a
+buffer chain on the functional input of each configuration clock multiplexer
+brings their registers to the mean of the ``clk`` registers. The chain stays
+ahead of the multiplexer, since in test mode both subtrees of a group hang on
+one scan clock. Each scan clock port reaches its multiplexers through a
+buffer chain that matches its arrival to the latest of the four.
+
+The tree is held to these limits, at the slow corner and at half of each
+time limit at the fast corner:
+
+================================================ ==========================
+Item                                             Limit
+================================================ ==========================
+Skew among one group's registers of one domain   10% of the core period,
+                                                 0.752 ns
+Mean insertion of ``clk_cfg`` against ``clk``,   2% of the core period,
+per group and over the block                     0.150 ns
+SRAM clock ahead of its group's registers        0.3 to 0.8 ns
+Shift stagger, latest register of group g to     1.25 ns, half of the
+earliest of group g + 1                          tester's 2.5 ns
+Scan clock arrivals at the multiplexers, spread  0.150 ns
+Hold buffers                                     under 10% of the cell area
+================================================ ==========================
+
+The skew limit is a tenth of the period, which the setup uncertainty of 3%
+and the measured slack allow. The balance of the two functional clocks is held
+to the same 0.15 ns order as the 0.2 ns of pin skew that the constraints allow
+between them. The SRAM window runs from 0.2 ns short of the 0.5 ns target,
+where a fifth of the 1.0 ns slow-corner hold need returns to delay cells, to
+0.3 ns beyond it, which the macro input paths absorb in setup.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 135464b, the last commit that changed ``rtl/``.
+The first full pass (run r09, commit 8195870, the same RTL) found no fault in
+the RTL. Its misses lie in the clock tree, the routing, the size and in
+synthesis, which merged the per-macro BIST launch registers of each memory
+(one set now serves the eight line-buffer macros), against section 9 and
+against the registered BIST bus at each macro; keeping them apart is a
+synthesis setting. The cause of the gate-level ``scan`` failure is not found
+yet. Any later RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
+
+The outline that 53% utilization gives is derived from the cell area of the
+routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill
+and decap excluded, antenna diodes included):
+
+=================================== =====================
+Item                                Value
+=================================== =====================
+Standard cells                      1,390,262 um2
+Macros (14)                         1,335,388 um2
+Sum                                 2,725,650 um2
+Core at 53%                         5,142,736 um2
+Core at 1.4:1, exact                2,683.25 x 1,916.61 um
+Core on the site grid               2,683.68 x 1,916.46 um
+                                    (5,591 sites of 0.48 um by
+                                    507 rows of 3.78 um),
+                                    5,143,165 um2, 53.00%,
+                                    aspect 1.400
+Die with the pin margins            2,714.40 x 1,946.70 um,
+(15.36 um at the sides, 15.12 um    5,284,122 um2
+at top and bottom)
+=================================== =====================
+
+Run r09 was laid out on the core of section 11.2 (2,608.80 x 1,863.54 um),
+which its routed cells fill to 56.1%. The tree, the timing repair and the
+antenna diodes added more area than the placed design of run r03 showed. The
+next layout takes the outline above, with the tiers of section 11.2 scaled to
+the taller core.

@@ -147,8 +147,54 @@ Script                      Checks                        Bad input
                             states)
 ``limestone_model.py``      table rules and the model's   a nested three-segment table
                             own arithmetic                in its self-check
+``clock_tree_check.tcl``    skew and insertion per group  ``clock_late_sinks.tcl``: an
+                            and domain, ``clk_cfg``       SRAM moved to the leaf net of
+                            against ``clk``, SRAM clock   a register that launches into
+                            lead, shift stagger, scan     it, and that register behind
+                            clock paths to the            a buffer chain
+                            multiplexers, hold-buffer
+                            share of the cell area
+``layer_density.py``        metal and via density per     a GDS without the top cell,
+                            layer and window of the GDS,  and an SRAM macro's GDS read
+                            against the kit's rules       as the top, which has no
+                                                          upper metals
 =========================== ============================= =============================
+
+On the routed design, ``make final_checks`` runs the floorplan, placed, scan
+group and scan shift checks again on the final database and its netlist, the
+clock-tree check at the slow and the fast corner in the ``func`` and
+``shift`` modes from the extracted parasitics of the hand-off views, and the
+layer density of the final GDS, then the bad inputs of every flow check.
 
 The four-state check first failed on the RTL itself: ``pix_tlast`` and
 ``pix_tuser`` were unknown after reset, taken straight from queue entries
 that have no reset. They are now qualified by ``pix_tvalid``.
+
+6. Final netlist
+================
+
+Run r09 ran the bench on the final netlist of the routed design, under
+``signoff`` (``gatesim``). 17 of its 18 runs passed. The ``scan`` run failed:
+right after its capture part returned to the functional clocks, the engine
+put out pixel beats outside a frame (4,112 ns), and with cell delays it read
+macro data without a read (4,353 ns). The run passes on the RTL, where the
+chains do not exist yet. The cause is not found, and the run stays in as a
+listed miss. The same run is the random-data shift workload of the second
+static IR run, which therefore could not measure.
+
+The ``rtl`` proof reported the next states of 1,239 of 9,952 registers and
+746 of 4,208 macro inputs as differing from the RTL, mostly the pass-one
+window and ingest skid registers. ``equiv`` proved the final netlist equal to
+the synthesised one. The proof found 414 RTL registers without a partner in
+the netlist and 29 unnamed netlist registers without one in the RTL: flat
+synthesis had merged the per-macro BIST launch registers of each memory into
+one set, which the proof cannot pair, and every unproved point lies behind
+those registers. The merge also undoes the registered BIST bus at each macro.
+It is listed as a miss, and the next synthesis must keep those registers
+apart.
+
+The own checks on the final database and netlist (``make final_checks``)
+gave: scan groups and chains pass, the scan shift simulation through all 16
+chains passes, utilization 56.1% fails against 53%, and the clock-tree check
+fails the items listed in the record of run r09. Each of their bad inputs
+was rejected in the same run.

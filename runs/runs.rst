@@ -10,7 +10,8 @@ Each run that decided something has a record of its own in this folder. The
 table gives the stage that each run reached and its figures at the slow corner.
 Timing before the clock tree uses ideal clocks, 5% derates and 3% setup
 uncertainty. Area is the standard-cell area without fill, and utilization adds
-the macros over the core.
+the macros over the core. The routed run's timing is sign-off's, in ``func``,
+and its DRC column counts the router's violations left in the database.
 
 === ========== ====== ======== ======== ========= =========== === ====== =====
 Run RTL commit Stage  WNS (ns) TNS (ns) Hold (ns) GR overflow DRC Cells  Util.
@@ -21,4 +22,7 @@ r03 see record placed -0.457   -7.82    -0.408    1,032       --  78,419 52.9%
 r04 cdeb119    placed -0.241   -2.76    -0.371    not run     --  78,983 53.1%
 r05 135464b    global -0.168   -0.33    -0.383    not run     --  76,125 52.7%
 r06 see record grt    -0.397   -1.94    -0.220    0           --  83,198 --
+r07 9ed1975    cts    +0.026   --       -0.063    0           --  81,715 --
+r08 see record cts    +0.060   --       -0.059    not run     --  81,793 --
+r09 8195870    routed -3.305   -255.9   -0.337    0           54  82,743 56.1%
 === ========== ====== ======== ======== ========= =========== === ====== =====
