@@ -44,13 +44,22 @@ Run            Cases
 ``bist``       BIST abandoned by a core reset, a full run on all 14 macros,
                its duration, a W1C on the edge that sets BIST_DONE, a frame
                after the BIST
-``scan``       scan clocks in capture with the functional clocks stopped, 400
-               shift cycles of random ``scan_in`` for shift power
+``scan``       scan clocks in capture with the functional clocks stopped,
+               1,000 shift cycles of random ``scan_in`` (the last 300 are the
+               shift workload of the second static IR run), then a core and
+               configuration reset and a frame
 ============== ==============================================================
 
 The ``scan`` run does not compare ``scan_out`` on RTL, where the chains are
 not stitched. The chains are checked on the stitched netlist by the scan shift
 simulation (``scripts/scan_shift_check.py``).
+
+No register has a defined value at power-up or after test mode, because a
+shift loads every register of the stitched netlist from ``scan_in``. The
+pixel stream and the AXI4-Lite responses are therefore not checked from
+power-up, and from each rise of ``test_mode``, until both resets have been
+held for four cycles. The idle checks in reset, ``scan_out`` outside test
+mode and the through bus and register checks of capture stay on throughout.
 
 2. Results
 ==========

@@ -268,6 +268,7 @@ module limestone_tb;
   // later, so the sample is what the next rising edge sees.
   bit           pat_taken = 0;
   bit           pix_taken = 0;
+  bit           pix_checked = 0;
   logic [34:0]  pix_seen = 0;
   logic [127:0] xbus_history [0:1];
   int           xbus_count = 0;
@@ -281,6 +282,14 @@ module limestone_tb;
   bit           irq_last = 0;
   int           irq_rise_cycle = 0;
 
+  // No register has a defined value at power-up or after test mode, where a
+  // shift loads the control registers from scan_in. The engine and
+  // configuration outputs go unchecked until both resets have been held.
+  bit           state_undefined = 1;
+
+  always @(posedge test_mode)
+    state_undefined = 1;
+
   always begin
     @(negedge clk);
     cycle++;
@@ -289,7 +298,7 @@ module limestone_tb;
     // transfers of the edge just passed
     if (pat_taken)
       pat_index++;
-    if (pix_taken)
+    if (pix_taken && pix_checked)
       take_pixel(pix_seen[31:0], pix_seen[32], pix_seen[33]);
 
     // through bus, exactly two cycles
@@ -319,12 +328,13 @@ module limestone_tb;
     core_high = rst_n ? core_high + 1 : 0;
 
     // pixel beat held while waiting
-    if (pix_seen[34] && !pix_taken && rst_n && core_high > 2)
+    if (pix_checked && !state_undefined && pix_seen[34] && !pix_taken && rst_n && core_high > 2)
       if (!pix_tvalid || {pix_tuser, pix_tlast, pix_tdata} !== pix_seen[33:0])
         fail("pixel beat changed or dropped before it was taken");
 
     pat_taken = pat_tvalid && pat_tready;
     pix_taken = pix_tvalid && pix_tready;
+    pix_checked = !state_undefined;
     pix_seen = {pix_tvalid, pix_tuser, pix_tlast, pix_tdata};
 
     // cfg_irq rises on the clk_cfg edge that sets its IRQ_STATUS bit
@@ -349,15 +359,19 @@ module limestone_tb;
       if ((cfg_low >= 4 || (rst_cfg_n && cfg_high <= 2 && cfg_reset_seen)) &&
           (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid || cfg_irq))
         fail("configuration port active in configuration reset");
-      if (rst_cfg_n && cfg_high > 2 && cfg_bvalid && !write_open)
+      if (!state_undefined && rst_cfg_n && cfg_high > 2 && cfg_bvalid && !write_open)
         fail("write response without a write");
-      if (rst_cfg_n && cfg_high > 2 && cfg_rvalid && !read_open)
+      if (!state_undefined && rst_cfg_n && cfg_high > 2 && cfg_rvalid && !read_open)
         fail("read data without a read");
-      if (!rst_cfg_n && ((cfg_rvalid && !rvalid_last && !read_open) ||
-                         (cfg_bvalid && !bvalid_last && !write_open)))
+      if (!state_undefined && !rst_cfg_n && ((cfg_rvalid && !rvalid_last && !read_open) ||
+                                            (cfg_bvalid && !bvalid_last && !write_open)))
         fail("AXI4-Lite response without a transfer, raised in configuration reset");
       rvalid_last = cfg_rvalid;
       bvalid_last = cfg_bvalid;
+
+      // state defined once both resets have held
+      if (state_undefined && !test_mode && cfg_low >= 4 && core_low >= 4)
+        state_undefined = 0;
     end
   end
 
