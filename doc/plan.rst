@@ -551,7 +551,8 @@ macros cover 53% of it. The placed design of run r03 carries about
 1,863.54 um (5,435 sites by 493 rows), and the die adds a margin of
 15.36 um at the sides and 15.12 um at top and bottom for the pins, which gives
 a die of 2,639.52 x 1,893.78 um. Section 12 recomputes the outline from the
-routed design at RTL freeze.
+routed design at RTL freeze, and runs from r10 on take that outline (core
+2,683.68 x 1,916.46 um).
 
 The tiers, from north to south, follow the data flow.
 
@@ -560,19 +561,28 @@ Tier                Height     Contents
 =================== ========== ================================================
 North tier          328 um     pattern cache, 2 x 2 macros from the west edge
                                facing a 90 um pin channel; ingest to the east
-Centre band         618 um     pass one, pass two interpolators, sequencer,
+Centre band         670 um     pass one, pass two interpolators, sequencer,
                                through bus
 Line-buffer tier    768 um     eight line buffers, 2 columns x 4 rows from
                                the west edge, each pair facing a 90 um
-                               channel, 104 um crossbar gap; pass three, merge
-                               and the output row pair at the east edge
+                               channel, 144 um crossbar gap; pass three, merge
+                               and the output row pair 60 um from the east
+                               edge
 South band          150 um     configuration registers, die table, BIST,
                                clock multiplexers, reset synchronizers
 =================== ========== ================================================
 
 Macros are unrotated (R0 or MX) with their pin edges facing the channels, and
-keep a 20 um halo. The centre band is taller than the plan's 350 um because
-the logic area is larger than planned.
+keep a 20 um halo. No signal layer crosses a macro from south to north,
+because Metal5 runs east-west and the macros block Metal1 to Metal4, so a
+channel between two macros can be left only at its ends. The output row pair
+therefore stands 60 um off the east edge, which opens its channel at both
+ends. In run r09 the pair was flush with the edge, and detailed routing took
+103 nets from its channel round the west end of the pair, each over 300 um
+longer than twice its bounding box. For the same reason the crossbar
+gap between the line-buffer columns, through which 95 such nets ran, was
+widened from 104 um to 144 um. The centre band is taller than the plan's
+350 um because the logic area is larger than planned.
 
 11.3 Power grid
 ---------------
@@ -620,8 +630,12 @@ is nearest 0.5 ns ahead of the macro's own registers (section 11.4). The
 buffer chain on the functional input of each configuration clock multiplexer
 brings their registers to the mean of the ``clk`` registers. The chain stays
 ahead of the multiplexer, since in test mode both subtrees of a group hang on
-one scan clock. Each scan clock port reaches its multiplexers through a
-buffer chain that matches its arrival to the latest of the four.
+one scan clock. In test mode each subtree's registers are brought to the
+latest mean arrival of all subtrees by a buffer chain on the multiplexer's
+scan input, so that capture sees aligned clocks at the registers and shift
+sees the tester's stagger unchanged. Run r09 matched the arrivals at the
+multiplexers' scan inputs instead, which left the ``clk_cfg`` subtree about
+1.5 ns ahead in test mode and cost 0.855 ns of capture hold.
 
 The tree is held to these limits, at the slow corner and at half of each
 time limit at the fast corner:
@@ -636,7 +650,8 @@ per group and over the block                     0.150 ns
 SRAM clock ahead of its group's registers        0.3 to 0.8 ns
 Shift stagger, latest register of group g to     1.25 ns, half of the
 earliest of group g + 1                          tester's 2.5 ns
-Scan clock arrivals at the multiplexers, spread  0.150 ns
+Scan clock insertion, port to registers, spread  0.150 ns
+of the subtrees' means
 Hold buffers                                     under 10% of the cell area
 ================================================ ==========================
 

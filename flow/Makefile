@@ -4,7 +4,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
-WORK_HOME    := $(PROJECT_ROOT)/build/flow
+WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/limestone/base
 OPENROAD     ?= openroad
 

@@ -41,20 +41,19 @@ export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
+export SYNTH_ARGS             = -nofsm
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core for 53% utilization of the placed design. After scan and shared ties
-# the floorplan holds 1,164,900 um2 of standard cells and 1,335,390 um2 of
-# macros. Repair grew the cells by 5.3% on the last placement, and the tree on
-# scan_en adds about 15,000 um2, so the placed design carries about
-# 2,576,600 um2 and needs 4,861,400 um2 of core. At 1.4:1 that is 2,609 x
-# 1,863 um, rounded to 5,435 sites by 493 rows (2,608.80 x 1,863.54 um,
-# aspect 1.400), with a margin of whole tracks (32 x 0.48 um, 36 x 0.42 um)
-# for pins.
-CORE_SITES   = 5435
-CORE_ROWS    = 493
+# Core for 53% utilization of the routed design. Run r09's routed cells
+# (1,390,262 um2, fill and decap aside) and macros (1,335,388 um2) need
+# 5,142,736 um2 of core, which at 1.4:1 and on the site grid is 5,591 sites
+# by 507 rows (2,683.68 x 1,916.46 um), with a margin of whole tracks
+# (32 x 0.48 um, 36 x 0.42 um) for pins.
+CORE_SITES   = 5591
+CORE_ROWS    = 507
 MARGIN_X     = 15.36
 MARGIN_Y     = 15.12
 CORE_WIDTH  := $(shell echo "$(CORE_SITES) * 0.48" | bc)

@@ -69,27 +69,31 @@ foreach mux [group_muxes u_clock_mux_cfg_*] {
 # ----------------------------------------------------------------------------
 # Scan clock paths
 # ----------------------------------------------------------------------------
-# The four scan clock ports must reach their muxes with matched delays, so
-# that the tester's 2.5 ns stagger reaches the registers unchanged. A probe
-# clock on the ports gives the arrivals at the muxes' scan inputs, and the
-# earlier ones get delay chains up to the latest. The first estimate of a
-# buffer's delay is 0.17 ns here: with 0.12 ns, trial r08 overshot the latest
-# arrival of 1.83 ns by 0.18 to 0.29 ns, since a chain on a long scan net
-# also takes up its wire's delay.
+# In test mode every group's clk and clk_cfg subtrees hang on one scan clock,
+# and capture times paths between groups on aligned scan clocks. A probe
+# clock on the four ports, with test_mode held high, gives each subtree's
+# mean register arrival, and each mux's scan input gets a delay chain up to
+# the latest. Matching the muxes' inputs instead left the clk_cfg subtrees
+# about 1.5 ns early, since their functional delay chains lie ahead of the
+# mux, and run r09 missed capture hold by 0.855 ns. The first estimate of a
+# buffer's delay is 0.17 ns here, since a chain on a long scan net also takes
+# up its wire's delay.
 create_clock -name scan_probe -period 40.0 [get_ports {clk_scan0 clk_scan1 clk_scan2 clk_scan3}]
 set_propagated_clock [get_clocks scan_probe]
-set scan_muxes [concat [group_muxes u_clock_mux_g*] [group_muxes u_clock_mux_cfg_*]]
+set_case_analysis 1 [get_ports test_mode]
+set scan_muxes  [concat [group_muxes u_clock_mux_g*] [group_muxes u_clock_mux_cfg_*]]
 set scan_latest 0.0
 foreach mux $scan_muxes {
-  set scan_latest [expr {max($scan_latest, [late_arrival [$mux findITerm A1]])}]
+  set scan_latest [expr {max($scan_latest, [register_mean [list $mux]])}]
 }
 foreach mux $scan_muxes {
-  set before [late_arrival [$mux findITerm A1]]
-  set count [delay_input $block $mux A1 $scan_latest [list late_arrival [$mux findITerm A1]] \
+  set before [register_mean [list $mux]]
+  set count [delay_input $block $mux A1 $scan_latest [list register_mean [list $mux]] \
     "scan_delay_[mux_name $mux]" 0.17]
-  puts [format "cts_repair: %s scan input from %.3f to %.3f ns by %d buffers, latest %.3f ns" \
-    [$mux getName] $before [late_arrival [$mux findITerm A1]] $count $scan_latest]
+  puts [format "cts_repair: %s registers on the scan clock from %.3f to %.3f ns by %d buffers, latest %.3f ns" \
+    [$mux getName] $before [register_mean [list $mux]] $count $scan_latest]
 }
+set_case_analysis 0 [get_ports test_mode]
 delete_clock [get_clocks scan_probe]
 
 # ----------------------------------------------------------------------------

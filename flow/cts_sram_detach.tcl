@@ -18,3 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_sram_detach: [llength $::sram_clock_pins] SRAM clock pins detached"
+
+source [file join [file dirname [info script]] cell_padding.tcl]

@@ -46,10 +46,18 @@ set dp_height   [expr {double([$master getHeight]) / $dbu}]
 # Facing pin edges share one channel. Back-to-back macros and neighbouring
 # columns keep two halos apart, and the crossbar gap between the line-buffer
 # columns is wider to hold the bank-select multiplexers.
+# No signal layer crosses a macro upward, since Metal5 runs east-west, so a
+# channel between two macros opens only at its ends. In run r09 the output
+# row channel was shut by the core's east edge, and detailed routing took 103
+# nets from it round the west end of the pair, each over 300 um longer than
+# twice its bounding box. The pair now stands off the east
+# edge, and the crossbar gap, through which 95 such nets of the line-buffer
+# channels ran, is 40 um wider.
 set halo          20.0
 set channel       90.0
 set column_gap    [expr {2 * $halo}]
-set crossbar_gap  104.0
+set crossbar_gap  144.0
+set east_gap      60.0
 set south_band    150.0
 
 # Macros sit on the Metal2 track pitch across and the Metal3 pitch upward,
@@ -104,7 +112,7 @@ foreach inst $line_macros index {0 1 2 3 4 5 6 7} {
 # ----------------------------------------------------------------------------
 # Output row pair at the east edge
 # ----------------------------------------------------------------------------
-set output_left [expr {$core_right - $dp_width}]
+set output_left [expr {$core_right - $east_gap - $dp_width}]
 place_macro [lindex $output_macros 0] $output_left [expr {$pair_bottom + $dp_height + $channel}] R0
 place_macro [lindex $output_macros 1] $output_left $pair_bottom MX
 

@@ -401,23 +401,29 @@ if {$mode ne "func"} {
     }
   }
 
-  # Scan clock ports to their muxes. The tester may skew the scan clocks by
-  # 0.2 ns at the pins in capture, and the paths inside are held to less.
-  set mux_limit [setting CLOCK_MUX_SPREAD_LIMIT [expr {0.02 * $period * $scale}]]
-  set mux_times {}
+  # Scan clock ports to the registers. The tester may skew the scan clocks
+  # by 0.2 ns at the pins in capture, and the subtrees' mean insertions on
+  # their scan clocks are held to less.
   dict for {name root} $roots {
     set measured [insertion [get_pins "$name/A1"]]
-    if {$measured eq ""} {
-      fail "no scan clock arrival at $name/A1"
-      continue
+    if {$measured ne ""} {
+      puts [format "INFO  %s/A1 reached by %s %.3f ns after its edge" $name [lindex $measured 1] [lindex $measured 0]]
     }
-    lappend mux_times [lindex $measured 0]
-    puts [format "INFO  %s/A1 reached by %s %.3f ns after its edge" $name [lindex $measured 1] [lindex $measured 0]]
   }
-  if {[llength $mux_times] > 0} {
-    set spread [expr {[tcl::mathfunc::max {*}$mux_times] - [tcl::mathfunc::min {*}$mux_times]}]
-    judge [expr {$spread <= $mux_limit}] [format \
-      "scan clock paths to the clock muxes spread %.3f ns (limit %.3f)" $spread $mux_limit]
+  set spread_limit [setting CLOCK_SCAN_SPREAD_LIMIT [expr {0.02 * $period * $scale}]]
+  set subtree_means {}
+  dict for {group domains} $group_means {
+    dict for {domain average} $domains {
+      lappend subtree_means $average
+    }
+  }
+  if {[llength $subtree_means] != [dict size $roots]} {
+    fail "scan clock insertion measured for [llength $subtree_means] subtrees, expected [dict size $roots]"
+  } else {
+    set spread [expr {[tcl::mathfunc::max {*}$subtree_means] - [tcl::mathfunc::min {*}$subtree_means]}]
+    judge [expr {$spread <= $spread_limit}] [format \
+      "scan clock insertion of the %d subtrees, port to registers, spreads %.3f ns (limit %.3f)" \
+      [llength $subtree_means] $spread $spread_limit]
   }
 }
 
