@@ -153,9 +153,11 @@ def area_script(expressions):
 
 
 def cell_areas(layout, top, cell_box, layer_inputs, die, macros, threads):
+    # With a single tile the processor runs untiled and leaves _tile nil, so
+    # every cell takes at least two tiles each way.
     dbu = layout.dbu
-    nx = max(1, math.ceil(cell_box.width() * dbu / TILE_UM))
-    ny = max(1, math.ceil(cell_box.height() * dbu / TILE_UM))
+    nx = max(2, math.ceil(cell_box.width() * dbu / TILE_UM))
+    ny = max(2, math.ceil(cell_box.height() * dbu / TILE_UM))
 
     processor = db.TilingProcessor()
     processor.threads = threads
