@@ -9,7 +9,9 @@ set layer [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [expr {round(10.0 * $dbu)}]
 
 # Taps lie on the outermost TopMetal2 strap of each net, at the centres of
-# five equal spans of the core width.
+# five equal spans of the core width. The centres are cut to 10 nm, so that
+# the tap edges stay on the 5 nm manufacturing grid: on the core of run r10
+# they fell between grid points and the deck flagged every tap.
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
   set straps {}
@@ -34,6 +36,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
     lassign $strap strap_bottom strap_top
     for {set span 0} {$span < 5} {incr span} {
       set centre [expr {[$core xMin] + (2 * $span + 1) * [$core dx] / 10}]
+      set centre [expr {$centre / 10 * 10}]
       set pin [odb::dbBPin_create $port]
       odb::dbBox_create $pin $layer [expr {$centre - $tap_length / 2}] $strap_bottom \
         [expr {$centre + $tap_length / 2}] $strap_top
