@@ -241,3 +241,28 @@ the table could be judged on. Its results for those findings:
 * R-04: sign-off ``crossings`` passed once the related clocks were declared.
 * R-05: ``capture`` hold missed on 394 to 706 endpoints, worst -0.855 ns,
   since the flow repairs hold with the functional constraints only. Open.
+
+5. Findings in the second full pass
+===================================
+
+Run r10 (commit c2d572c) took the causes found in run r09 into the flow and
+was judged on the same findings:
+
+* DR-11: ``func`` hold still misses from the BIST result registers into the
+  configuration read data, now by 0.103 ns at the slow corner and 0.155 ns
+  at the fast corner on 7 to 62 endpoints. The ``clk_cfg`` registers sit
+  0.466 ns after the ``clk`` registers of group 3. Open.
+* DR-12, DR-13 and DR-14: global routing had no overflow. With the output
+  row pair off the east edge and the wider crossbar gap, nets detoured by
+  more than 300 um fell from 199 to 116. Detailed routing left 47
+  violations, all at the die table's lane clock roots in the south band.
+  Open.
+* DR-16: hold buffers took 1.35% of the cell area. Group 0's skew was
+  1.015 ns against 0.752 ns, and five of the 14 SRAM clocks lay outside
+  their lead window. Open.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold missed on 102 to 392 endpoints, worst -2.157 ns at
+  the reset inputs and up to -1.80 ns between groups. The scan clock chains
+  met their target at the tree, but the subtrees' insertions spread 1.589 ns
+  after routing, and the flow repairs hold with the functional constraints
+  only. Open.

@@ -73,13 +73,13 @@ these nets:
   group clock multiplexers,
 * the pixel stream outputs at the east edge.
 
-The routed block of run r09 has these densities over the whole die, from
-``make -f flow/Makefile density``: Activ 32.2%, GatPoly 21.2%, Metal1 25.7%,
-Metal2 16.8%, Metal3 22.0%, Metal4 15.0%, Metal5 10.4%, TopMetal1 10.2% and
-TopMetal2 14.9%. Every metal lies under the kit's minimum density, and the
+The routed block of run r10 has these densities over the whole die, from
+``make -f flow/Makefile density``: Activ 32.0%, GatPoly 21.7%, Metal1 25.1%,
+Metal2 16.2%, Metal3 20.8%, Metal4 14.4%, Metal5 9.5%, TopMetal1 10.3% and
+TopMetal2 15.1%. Every metal lies under the kit's minimum density, and the
 emptiest 800 um windows of Metal4 hold 1.5%, so the chip's fill must reach
 into the block's channels and over its macros. The run's record gives the
-window figures.
+window counts.
 
 7. Views
 ========

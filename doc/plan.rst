@@ -604,7 +604,9 @@ Metal1 rails between TopMetal1 straps add well under 0.1 mV. The total of
 about 6.5 mV is 0.5% of the supply, against the limit of 1.6% (19.2 mV) at
 the workload's power, which leaves room for via resistance and for a power
 up to about three times the assumption. Sign-off measured a worst static drop
-of 0.72% (8.66 mV) on each rail at the functional workload of run r09.
+of 0.72% (8.66 mV) at the functional workload of run r09, and in run r10
+0.77% (9.20 mV) at the functional workload and 0.243% (2.92 mV) at the
+random-data shift workload (53.57 mW).
 
 11.4 Hold budget
 ----------------
@@ -635,7 +637,12 @@ latest mean arrival of all subtrees by a buffer chain on the multiplexer's
 scan input, so that capture sees aligned clocks at the registers and shift
 sees the tester's stagger unchanged. Run r09 matched the arrivals at the
 multiplexers' scan inputs instead, which left the ``clk_cfg`` subtree about
-1.5 ns ahead in test mode and cost 0.855 ns of capture hold.
+1.5 ns ahead in test mode and cost 0.855 ns of capture hold. Run r10 met the
+target at the tree by the placement estimate, but each chain stands at its
+multiplexer, legalization spread its buffers, and the subtrees' insertions
+spread 1.589 ns after routing. The chains must be measured again on the
+routed tree, or be placed as compact columns, before capture hold can be
+repaired.
 
 The tree is held to these limits, at the slow corner and at half of each
 time limit at the fast corner:
@@ -667,13 +674,17 @@ where a fifth of the 1.0 ns slow-corner hold need returns to delay cells, to
 
 The RTL is frozen at commit 135464b, the last commit that changed ``rtl/``.
 The first full pass (run r09, commit 8195870, the same RTL) found no fault in
-the RTL. Its misses lie in the clock tree, the routing, the size and in
+the RTL. Its misses lay in the clock tree, the routing, the size and in
 synthesis, which merged the per-macro BIST launch registers of each memory
-(one set now serves the eight line-buffer macros), against section 9 and
-against the registered BIST bus at each macro; keeping them apart is a
-synthesis setting. The cause of the gate-level ``scan`` failure is not found
-yet. Any later RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+into one set, against section 9 and the registered BIST bus at each macro.
+Synthesis therefore keeps every register cell apart and under its RTL name:
+a hook before flattening marks each register cell to be kept, state machines
+are not recoded and case tables stay logic rather than ROMs. The gate-level
+``scan`` failure of run r09 came from the testbench, which checked outputs
+while a shift had loaded the control registers with random data. The second
+full pass (run r10) kept the RTL unchanged. Any later RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

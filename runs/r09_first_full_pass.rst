@@ -11,9 +11,10 @@ folder, at eight threads, from the committed files: commit 94829d1 up to
 global routing and commit 8195870 (which only adds the detailed-routing stop
 of ``flow/backend.mk``) from detailed routing on. No file that the flow reads
 differed from those commits. ``signoff run signoff/limestone.toml --record``
-then judged the result (it had not ended when this record was landed; see
-below), and the shift workload's static IR ran as the
-``limestone-shift`` variant of the same configuration. The project's own
+then judged the result, and the shift workload's static IR ran as the
+``limestone-shift`` variant of the same configuration. The first sign-off
+run did not end before its record was first landed, and a second whole run
+on the same layout reached its verdict later (section Whole run). The project's own
 checks ran on the final database (``make final_checks``).
 
 .. image:: r09_routed.png
@@ -134,12 +135,20 @@ are constant by design, and the two sets of related clocks (``clk`` with
 lists them, and ``signoff run --only structure,crossings`` on the same
 layout passed both (7 of 7 and 5 of 5 items).
 
-The shift workload's IR variant (``-D ir=shift``) could not measure: the
-``scan`` run fails on the final netlist (``read data without a read`` at
-4,353 ns, and in the plain gate-level run ``pixel beat outside a frame`` at
-4,112 ns), right after the capture part of the run returns to the functional
-clocks, before the shift window starts. The run passes on the RTL. The cause
-is not found yet.
+The shift workload's IR variant (``-D ir=shift``) could not measure at
+first: the ``scan`` run failed on the final netlist (``read data without a
+read`` at 4,353 ns, and in the plain gate-level run ``pixel beat outside a
+frame`` at 4,112 ns). The first difference between the gate-level and the
+RTL run lies at the first shift edge, not after capture: the shift loads
+``u_sequencer.run`` and ``u_output_row.out_count[2]`` from ``scan_in``, and
+the engine then puts out a pixel beat while the functional clock still runs.
+The testbench checked the pixel stream and the AXI4-Lite responses in that
+state, which the specification leaves undefined until a reset. It now holds
+those checks off from each rise of ``test_mode`` until both resets have been
+held (verification document, section 1), and the ``scan`` run then passed on
+this final netlist from all four starts. The variant then measured
+(``--only power,ir -D ir=shift ...``): 52.34 mW, static drop 0.233% on VSS
+(2.80 mV) and 0.215% on VDD (2.58 mV), against 1.6%.
 
 The ``rtl`` proof could not pair 414 RTL registers with the netlist: flat
 synthesis had merged the BIST launch registers that the RTL keeps at each
@@ -224,3 +233,32 @@ Next steps
   by keeping the SRAM wrapper's hierarchy.
 * Find why the ``scan`` run fails at the gate level after capture.
 * Take the derived outline (specification, section 12) for the next layout.
+
+Whole run
+=========
+
+A second ``signoff run signoff/limestone.toml --record -j 6`` on the same
+layout, with the configuration of commit c8bcd5d, ran to its verdict in
+1 h 54 min: ``SIGNOFF FAIL``. Every check ended with the results of the
+table above, structure and crossings passing. ``drc`` failed on a rule that
+no pending row covered: 17 Metal2 spaces under 0.21 um (M2.b) at the die
+table's clock-gate cluster near (1,605 to 1,613, 462 to 463) um, where the
+router had left its violations. ``goals`` passed, ``levels``, ``faults`` and
+``record`` had nothing to judge, and the run wrote its 18 figures to
+``runs/signoff.csv``. The part of the kit's deck that had not ended in the
+first run took 91 minutes on one thread.
+
+========================= ==================================================
+Figure                    Value
+========================= ==================================================
+Verdict                   SIGNOFF FAIL (drc); open: gatesim, rtl, routing,
+                          antenna, lvs, slack, clocks, electrical
+Checks passed             20
+Setup, ``func``, slow     -3.305 ns
+Hold, worst mode          -0.855 ns (capture)
+Functional power          167.94 mW
+Shift workload power      52.34 mW
+Static drop, functional   0.72% (8.66 mV)
+Static drop, shift        0.233% (2.80 mV)
+========================= ==================================================
+

@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r09](runs/r09_routed.png)
+![Routed layout of run r10](runs/r10_routed.png)
 
-*Routed layout of run r09 (commit 8195870): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the east edge.*
+*Routed layout of run r10 (commit c2d572c): pattern cache at the north-west, line-buffer ring at the south-west, output rows 60 um off the east edge.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -18,56 +18,61 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-The design is **not signed off**: no SIGNOFF PASS exists. The first full pass
-(run r09) took the committed design from synthesis through scan insertion,
-clock trees, global and detailed routing to GDS, and ran
-`signoff run signoff/limestone.toml` in the `func`, `shift` and `capture`
-modes at the slow, typical and fast corners, with the functional workload's
-static IR. Every check of that run ended except `drc` (with `levels`,
-`goals`, `faults` and `record` after it): one part of the kit's deck was
-still running after 70 minutes when this state was committed, so the run has
-no verdict, and the layout's DRC result is open. The shift workload's static IR, the `limestone-shift` variant of
-the same configuration, could not measure, because the `scan` run fails on
-the final netlist. Every miss stands in [signoff/pending](signoff/pending)
-with its figure, and the run's record is
+The design is **not signed off**: no SIGNOFF PASS exists. The second full
+pass (run r10) took the committed design from synthesis through scan
+insertion, clock trees, global and detailed routing to GDS, and ran
+`signoff run signoff/limestone.toml --record` whole, in the `func`, `shift`
+and `capture` modes at the slow, typical and fast corners, with both static
+IR workloads (the shift workload as the `limestone-shift` variant of the same
+configuration). The run reached its verdict, SIGNOFF FAIL, in 1 h 56 min:
+`drc` failed on the router's five leftover spacing violations and on
+off-grid edges of the TopMetal2 supply taps (the tap script now cuts them to
+the grid), and `gatesim` and `rtl` failed only because the pending list of
+run r09 still held rows for them, while every item of their own passed. With
+the pending list as committed now, every failure of the run is listed. Every miss stands in
+[signoff/pending](signoff/pending) with its figure, and the run's record is
+[runs/r10_second_full_pass.rst](runs/r10_second_full_pass.rst). The first
+full pass (run r09) also ran to a verdict, SIGNOFF FAIL, recorded in
 [runs/r09_first_full_pass.rst](runs/r09_first_full_pass.rst).
 
 The design is flat, so flat timing across a hierarchy does not apply: it has
 no hardened sub-block whose views a top would time.
 
-**RTL freeze.** The RTL is frozen at commit 135464b. The outline that 53%
-utilization gives on the routed design of run r09 is a core of
-2,683.68 x 1,916.46 um and a die of 2,714.40 x 1,946.70 um (5.284 mm2),
-derived in [doc/plan.rst](doc/plan.rst), section 12. A later RTL change needs
-a reason from a report, a review finding or a failing test.
+**RTL freeze.** The RTL is frozen at commit 135464b, unchanged in run r10.
+The outline that 53% utilization gives on the routed design of run r09 is a
+core of 2,683.68 x 1,916.46 um and a die of 2,714.40 x 1,946.70 um
+(5.284 mm2), derived in [doc/plan.rst](doc/plan.rst), section 12, and run
+r10 was laid out on it. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 The table gives each target against its measured figure. Each figure names the
 run (records in [runs/](runs/)) and the commit that produced it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | sign-off setup WNS -3.305 ns, 392 of 21,347 endpoints, on nets that detailed routing detoured (miss); +0.052 ns at global route | r09, 8195870 |
-| Hold, `func` | 50 ps uncertainty, slow and fast | -0.337 ns slow, -0.194 ns fast, 4 and 25 endpoints (miss) | r09, 8195870 |
-| Hold, `shift` and `capture` | at every corner | shift -0.203 ns (7 to 14 endpoints); capture -0.855 ns (394 to 706 endpoints) (miss) | r09, 8195870 |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r09, 8195870 |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.140 and 0.673 ns between groups 0/1 and 2/3 against the own limit of 1.25 ns (miss) | r09, 8195870 |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r09, 8195870 |
-| Scan groups | each under 30% of scan flops | 25.3%, 27.3%, 25.5%, 21.9% of 9,733 | r09, 8195870 |
-| Chains | balanced, none crosses a group | 16 chains, none crosses; equal within each group, 532 to 665 across groups (miss); shift simulation through all 16 on the final netlist passes | r09, 8195870 |
-| Outline | 1.4:1, long side east-west, 53% | core 2,608.80 x 1,863.54 um (1.400), 56.1% routed (miss); derived outline for 53%: core 2,683.68 x 1,916.46 um | r09, 8195870 |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns | group skews 0.717, 0.455, 0.988, 0.716 ns; clk_cfg +0.357 ns in group 3; 6 of 14 SRAM leads in the window (miss) | r09, 8195870 |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 54 router violations and 5 shorts left (miss) | r09, 8195870 |
-| Layout and decks | DRC, LVS, antenna clean | LVS: 4 shorts from the router (miss); antenna: 40 nets over the ratio, worst 253.63 against 200 (miss); DRC: not finished | r09, 8195870 |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r09, 8195870 |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r09, 8195870 |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: worst drop 0.72% on VDD and on VSS (8.66 mV), sign-off `ir` passes; shift workload: not measured, the scan run fails on the final netlist (miss) | r09, 8195870 |
-| Hold buffers | under 10% of cell area | 0.75% (640 cells, 10,480 of 1,390,262 um2) | r09, 8195870 |
-| Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; stacked rows that do not line up 6 to 23 over (miss) | r09, 8195870 |
-| Size | about 32,000 placed cells | 82,743 placed (miss); sign-off `size` on the synthesised logic passes | r09, 8195870 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 98.9% and 98.2%; 27 of 30 and 16 of 20 | r09, 8195870 |
-| Gate level | every bench run on the final netlist | 17 of 18 pass; the scan run fails after capture (miss) | r09, 8195870 |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | r09, 8195870 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | no verdict: 17 checks passed, 10 failed (structure and crossings pass once the configuration declares the unread inputs and related clocks), drc and the four project checks after it not finished | r09, 8195870 |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | sign-off setup WNS -1.119 ns, 121 of 21,903 endpoints, TNS -24.2 ns (miss); -3.305 ns in r09 | r10, c2d572c |
+| Hold, `func` | 50 ps uncertainty, slow and fast | -0.103 ns slow, -0.155 ns fast, 7 and 62 endpoints, clk to clk_cfg (miss) | r10, c2d572c |
+| Hold, `shift` and `capture` | at every corner | shift -0.473 ns (14 to 48 endpoints); capture -2.157 ns (102 to 392 endpoints) (miss) | r10, c2d572c |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r10, c2d572c |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.084, 2.323 and 2.519 ns between groups against the own limit of 1.25 ns | r10, c2d572c |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r10, c2d572c |
+| Scan groups | each under 30% of scan flops | 25.1%, 27.1%, 25.5%, 22.3% of 10,014 | r10, c2d572c |
+| Chains | balanced, none crosses a group | 16 chains, none crosses; equal within each group, 558 to 679 across groups (miss); shift simulation through all 16 on the final netlist passes | r10, c2d572c |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 53.8% routed (limit +2 points) | r10, c2d572c |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns | group skews 1.015, 0.360, 0.583, 0.684 ns; clk_cfg +0.466 ns in group 3; 9 of 14 SRAM leads in the window; scan subtrees spread 1.589 ns (miss) | r10, c2d572c |
+| Routing | Metal1 to Metal5, clean | zero global-route overflow; 47 router violations and 6 shorts left at the die table's lane clock roots (miss) | r10, c2d572c |
+| Layout and decks | DRC, LVS, antenna clean | LVS: 5 shorts from the router (miss); antenna: 37 nets over the ratio, worst 582.40 against 200 (miss); DRC: 4 Metal2 and 1 Metal3 spacing markers at the router's leftovers and 64 off-grid supply tap edges (miss) | r10, c2d572c |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r10, c2d572c |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r10, c2d572c |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: worst 0.77% (9.20 mV on VDD), sign-off `ir` passes; shift workload: 53.57 mW, worst 0.243% (2.92 mV on VSS), passes | r10, c2d572c |
+| Hold buffers | under 10% of cell area | 1.35% (1,182 cells, 19,302 of 1,431,150 um2) | r10, c2d572c |
+| Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; stacked rows that do not line up 6 to 23 over (miss) | r10, c2d572c |
+| Size | about 32,000 placed cells | 84,573 placed (miss); sign-off `size` on the synthesised logic passes | r10, c2d572c |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 98.9% and 98.2%; 27 of 30 and 16 of 20 | r10, c2d572c |
+| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones | r10, c2d572c |
+| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r10, c2d572c |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | CI, c2d572c |
+| Sign-off | SIGNOFF PASS at every corner in every mode | SIGNOFF FAIL in a whole run: 20 checks passed; drc failed; routing, antenna, lvs, slack, clocks and electrical open; gatesim and rtl passed every own item but failed on stale pending rows, since removed | r10, c2d572c |
 
 The misses stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
