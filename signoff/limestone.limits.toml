@@ -122,3 +122,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_row_overhead_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+# The die that 53% utilization gives on the routed design at RTL freeze:
+# 2,714.40 x 1,946.70 um, long side east-west, 1.4:1 core.
+[[goal]]
+figure = "die_area_um2"
+max    = 5284123
