@@ -102,8 +102,8 @@ them, and the pixels of a frame that breaks one are not specified.
 * At most four segments cover any word of any row.
 * Any row needs at most four distinct pattern rows (section 4.2).
 * ``|SH| <= 1049`` and ``|SV| <= 1049`` (1 mrad).
-* Taking the segments of each row in table order and numbering them from 0,
-  no three segments of the same parity cover one word.
+* With the segments of each row given to the pass-one datapaths as section
+  5.2 describes, no three segments of one datapath cover one word.
 
 Guard bands of neighbouring dies may overlap by up to 32 pixels (4 words) side
 by side. Whole rows may overlap where the lower guard band of one die row
@@ -310,16 +310,34 @@ through_bus    ``xbus_i`` to ``xbus_o`` in two cycles
 ------------
 
 Pass one writes every word of each ring row once, in ascending order. Its two
-datapaths take the segments of a row alternately in table order. A word that
-one datapath must resample for two segments costs one extra cycle. Where the
-dies of two stacked die rows line up, this happens only where more than two
-segments cover the word (a four-die corner). Where they do not line up, the
-alternate assignment can give one datapath two segments over words that only
-two segments cover, and each such word costs its extra cycle too.
+datapaths share the segments of a row, and a word that one datapath must
+resample for two segments costs one extra cycle.
+
+The sequencer gives the segments of a row, in table order, to the datapath
+that frees first. For each datapath it keeps the word after the last word of
+that datapath's segments so far in the row, and a segment goes to the
+datapath with the lower value, datapath 0 on a tie. Both values are cleared
+at the row's end marker. Because entries that share a row stand in ascending
+``X0``, a datapath that is free at the segment's first word is chosen
+whenever there is one. Two segments of one datapath therefore cover a word
+only where a third segment covers it too, and every extra cycle falls on a
+word that more than two segments cover. The choice depends on these two
+values alone, so the walk knows the datapath's queue before it reads the
+entry.
+
+For example, an upper die row with dies over words 184 to 219 and 216 to 255
+stacked on a lower row with dies over words 184 to 219, 218 to 235 and 232 to
+255 gives datapath 0 the upper dies and datapath 1 the lower ones. Extra cycles
+fall only on words 216 to 219 and 232 to 235, which three or four segments
+cover, and the ring row costs 6 extra cycles. Taking the segments in turn
+would give datapath 0 the second upper die and the third lower die together,
+for 28 extra cycles, 24 of them on words 232 to 255 that only two segments
+cover.
 
 Each datapath holds two segment contexts, the current and the next. A table
 in which three segments of one datapath cover one word is therefore outside
-the rules of section 2.3 (see its last rule).
+the rules of section 2.3 (see its last rule). It needs four segments on the
+word, and one of them inside the span of another.
 
 5.3 Merge
 ---------
@@ -385,19 +403,34 @@ cycle on every owned word and margin word, and no setup cycle between
 segments. A row with ``n`` segments therefore costs at most ``256 + 3n``
 cycles there: the owned words tile the row, a seam inside a word adds one
 word, and two margin words go with each segment. Pass one spends 256 cycles
-on every ring row, plus one for each word that more than two segments cover.
-With side-by-side overlaps of at most 4 words, a four-die corner adds at most
-4 cycles, and such a row of the ring belongs to an output row four rows
-later that also has at least four segments. The worst row is therefore
-within ``256 + 8n`` cycles, with ``5n`` cycles left for pipeline turnaround
-between rows.
+on every ring row, plus at most one for each word that more than two segments
+cover, because the schedule of section 5.2 gives a datapath two segments on
+a word only there. Such a word lies in a side-by-side overlap of at most 4
+words. Where stacked die rows line up, it is a four-die corner, which adds at
+most 4 cycles, and such a row of the ring belongs to an output row four rows
+later that also has at least four segments. Where they do not line up, each
+overlap of either die row adds at most 4 cycles, shared between the two
+datapaths. The worst row is therefore within ``256 + 8n`` cycles, with ``5n``
+cycles left for pipeline turnaround between rows. In the workload, whose last
+die row does not line up with the one above it, the worst ring row gives its
+two datapaths 9 and 12 extra cycles (268 cycles) and is read by output rows
+of four segments.
 
-Two cases fall outside this derivation. In stacked die rows whose dies do not
-line up, pass one spends extra cycles on words that two segments cover
-(section 5.2), and a row of such an overlap can exceed the bound. The first
-rows of a frame whose owned windows start at row 0 also run while pass one is
-still ahead of the ring by less than a row. The testbench measures both and
-reports them as misses (the stacked and edges cases).
+The derivation holds while passes two and three finish each row before the
+stream needs it. Where they take less time per row than pass one, pass one
+sets the pace instead, at about 257 cycles a ring row. Pass two then starts
+each output row once pass one has written the last ring row it reads, and
+the stream starts the row once the merge has finished it. The interval to a
+row is thus one pass-one row plus the growth in pass-two time over the
+previous row, and a row whose owned and margin words grow by more than eight
+per added segment exceeds the bound by the difference.
+
+The edges case shows this at row 2, where a 60-word die starts to own. Pass
+two finishes row 1 86 cycles after its last ring row is written and row 2
+148 cycles after, so row 2 starts 319 cycles after row 1, 39 over its bound.
+The same die starting to own at row 6 instead gives the same 39 cycles at row
+6, so the miss is not an effect of the frame start. The testbench reports the
+edges case as a miss.
 
 7. Configuration and status
 ===========================
@@ -504,18 +537,29 @@ Group        Place                    Contents
 ============ ======================== ======================================
 0            north tier, centre west  pattern ingest and cache, pass one
                                       datapath 0 and its row assembly
-1            centre band              pass one datapath 1, sequencer,
-                                      through-bus west stage
+1            centre band              pass one datapath 1 and row bounds,
+                                      sequencer, pass-two interpolators of
+                                      lanes 0 to 3, through-bus west stage
 2            centre east and east     pass two, pass three, merge, output
                                       rows, through-bus east stage
 3            south band and           configuration registers, die table,
-             line-buffer channels     BIST, reset synchronizers,
-                                      line-buffer capture
+             line-buffer channels     sequencer table walk, BIST, reset
+                                      synchronizers, line-buffer capture
 ============ ======================== ======================================
 
 Pass one alone holds about 31% of the scan flip-flops, so its two datapaths
 are clocked from different groups. The die table sits in the south band with
 the configuration registers, which write it.
+
+The groups are balanced by clock assignment alone, because every group root
+selects ``clk`` (or ``clk_cfg``) in ``func`` and a flip-flop's group therefore
+only matters in test mode. The sequencer's table walk (stages 1 to 3 and the
+high column product of stage 4, 287 flip-flops) takes group 3's clock, next
+to the die table that it reads. Pass one's row bounds (34 flip-flops) and the
+pass-two interpolators of lanes 0 to 3 (48 flip-flops) take the centre branch
+of group 1. The synthesized netlist then holds 2,524, 2,523, 2,521 and 2,520
+scan flip-flops in groups 0 to 3 (10,088 in all, each group 25.0%), so every
+chain holds 630 or 631.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold

@@ -84,39 +84,168 @@ Mutants caught, control logic         16 of 20         70%
 3. Surviving mutants
 ====================
 
-The table lists the survivors of both runs. Each was
-examined, and the table gives the reason for each. The
-inverted scan clock is a weakness of the testbench, which checks capture only
-through transfers that either clock edge completes.
+The mutation run of the RTL of the specification, section 12, left seven
+survivors, three of the 30 drawn over all modules and four of the 20 drawn in
+control logic. An earlier draw also left the inverted scan clock at the
+configuration clock multiplexer and a BIST read enable of the line buffers.
+Each is answered below, either by a check that fails with it or by an
+argument that no input that the specification allows changes an output. With
+these checks the same draw leaves five survivors, and 27 of 30 and 18 of 20
+are caught.
 
-========================================== ==================================
-Mutant                                     Reason it survives
-========================================== ==================================
-cache macro 1 ``read_issued`` stuck at 1   The capture register also loads on
-                                           cycles without a read, and its
-                                           value is used only after a real
-                                           capture, where it is the same.
-ingest slot compare, bit 2                 Slot 7 is allocated only when all
-                                           eight slots are busy, and its row
-                                           can then never be the smallest
-                                           row of the next set (checked by a
-                                           search of 200,000 legal tables).
-``clk_scan3`` inverted at the              The configuration domain works on
-configuration clock mux                    either edge of the scan clock in
-                                           the scan run, so the run does not
-                                           tell the edges apart.
-engine clock gate enable in reset          A power-saving enable: gated units
-                                           hold a fixed state while idle.
-pass-one ``drop`` (two mutants)            ``drop`` acts only when a queued
-                                           segment has been passed, which
-                                           needs three nested segments on one
-                                           datapath, excluded by the table
-                                           rules.
-pass-one ``tail_end``, ``next_known``      Equivalent: ``next_end`` is only
-stuck at 1                                 set while ``next_known`` is set.
-line-buffer BIST read enable,              Both only add macro reads whose
-pass-two ``in_box`` read enable            data no output uses.
-========================================== ==================================
+The table lists the survivors and their answers, with the number of each
+in the mutant list of the run.
+
+============================================ ========= =====================
+Mutant                                       Number    Answer
+============================================ ========= =====================
+``clk_scan3`` inverted at the configuration  earlier   caught, 3.1
+clock multiplexer                            draw
+pass-one ``drop`` of datapath 0,             92, 100   caught, 3.2
+``next_known`` inverted and ``next_valid``
+stuck at 0
+engine clock gate enable, ``core_rst_n``     17        equivalent, 3.3
+stuck at 0 in ``~core_rst_n``
+cache macro 1 ``read_issued`` stuck at 1     6         equivalent, 3.4
+ingest slot release, slot 7 against the      9         equivalent within the
+first row of the next set, bit 2 of the                table rules, 3.5
+slot's row stuck at 1
+pass-two ``in_box`` stuck at 1 at the ring   102       equivalent, 3.6
+read enable
+line-buffer BIST read enable stuck on        earlier   equivalent, 3.6
+                                             draw
+pass-one ``tail_end`` of datapath 1,         105       equivalent, 3.7
+``next_known`` stuck at 1
+============================================ ========= =====================
+
+3.1 Configuration clock in test mode
+------------------------------------
+
+Every configuration output is a register of ``clk_cfg``, or of ``clk_scan3``
+in test mode. The testbench fails a run when any of them changes while that
+clock is low. With ``clk_scan3`` inverted at the configuration multiplexer,
+the register accesses of the ``scan`` run during capture move the AXI4-Lite
+handshakes on the falling edge, and the run fails at 2,780 ns. The check was
+seen to fail on a copy of the RTL with that inversion.
+
+3.2 Segments passed by a pass-one datapath
+------------------------------------------
+
+``drop`` retires a next segment that a datapath still holds at the end of a
+row. Within the table rules no such segment is left. A datapath holds a
+segment at the end of a row only if it has passed that segment's last word
+before taking it, and that word is then covered by the current segment and
+by the next segment that it replaced, both of the same datapath, which puts
+three of them on one word.
+
+The ``basics`` run therefore ends with a frame that breaks the last rule of
+the table and no other: seven dies in one row, entries 2 to 6 inside entry 0
+and entries 3 and 4 inside entry 2, with owned windows that do not overlap.
+The specification leaves only the pixels of such a frame open, so the run
+holds it to its rows, ``pix_tuser``, ``pix_tlast``, the pattern beats taken,
+FRAME_DONE and the return to idle, and does not compare its pixels.
+With either mutant, datapath 0 keeps a segment that it has passed and never
+ends the row, and the run fails with the pixel stream stuck at row 2. It
+fails in the same way with segments taken in turn and with segments given to
+the datapath that frees first, the latter checked on a copy of the RTL with
+``drop`` of datapath 0 held at 0.
+
+3.3 Engine clock gates
+----------------------
+
+The mutant holds the enable of the three engine clock gates on, so the gated
+units (pattern ingest, pass one, pass two, pass three and the merge) also see
+clock edges while the engine is idle. It does not change the behaviour in
+reset, where the gates are open in both versions. Every control register of
+those units except the pattern error pulse is cleared by ``frame_start``,
+which both versions see on the edge after the START is taken, since the
+gates open with ``run`` on that edge. The error pulse counts down to 0 within
+two edges of a framing error, and a framing error is only raised on a beat
+that a frame takes, long before the last row of that frame is streamed. In
+idle the gated units therefore stand either in their reset state or where
+the last frame left them, with no cache write, ring read or write, merge
+access, pattern ready or descriptor request raised, and the extra edges load
+no register that an ungated unit or a port reads before the next
+``frame_start``.
+
+The opposite fault, gates that stay closed in reset, is not equivalent. The
+``core_reset`` run therefore powers up with both resets released for 24
+cycles, with random beats on the pattern stream and the pixel sink ready,
+and checks IRQ_STATUS and ``cfg_irq`` after the first reset besides the idle
+ports. On a copy of the RTL whose gate enable leaves out the reset term, the
+run fails from an all-ones and from a random start, because a pattern error
+pulse left from before the reset sets PAT_ERR once the configuration reset
+ends. From a start of zeros no register moves before the reset, and the run
+passes.
+
+3.4 Capture register of a cache macro
+-------------------------------------
+
+With ``read_issued`` stuck at 1, the capture register of pattern cache macro
+1 loads the macro output on every edge rather than on the edge after a read.
+The macro output changes only on a read, because the macro's read enable is
+the inverse of its write enable and a write does not pass through, and in
+BIST mode only on an access with ``BIST_REN``. Every such access sets
+``read_issued`` for the next edge, except one on the edge where a core reset
+asserts. The capture register is used three cycles after a pass-one grant and
+by the BIST compare two cycles after a BIST read, and in both cases both
+versions have loaded it from that read on the same edge.
+
+3.5 Slot release in ingest
+--------------------------
+
+The mutant compares slot 7 with the first, lowest row of the next row set as
+if bit 2 of the slot's row were 1, so it can change a release only while slot
+7 is busy. Slots are taken lowest first and the fresh rows of a set in
+ascending order, and before the release at ring row ``s`` the busy slots hold
+``need(s-1)`` and the fresh rows of ``need(s)`` placed so far. Slot 7 is
+therefore taken only when seven other slots are busy, which with at most four
+rows a set means that ``need(s-1)`` and ``need(s)`` are disjoint sets of four,
+and slot 7 then holds ``R``, the largest row of ``need(s)``.
+
+* At the release at ``s``, the first row of ``need(s)`` is below ``R``, so it
+  equals neither ``R`` nor ``R`` with bit 2 set.
+* At the release at ``s+1``, every row of ``need(s+1)`` is at most ``R+1``.
+  ``R`` itself is not in ``need(s+1)``, since that needs a die whose row at
+  ``s`` is ``R-1``, and the die that gives ``R`` at ``s`` gives ``R-1`` at
+  ``s-1``, against the disjoint sets. Both versions free slot 7 there.
+
+The argument rests on the rule of at most four pattern rows a row
+(specification, section 2.3) and holds for every table that keeps it,
+including the one of 3.2.
+
+3.6 Reads whose data no output uses
+-----------------------------------
+
+With ``in_box`` stuck at 1 at the ring read enable, pass two also reads the
+line buffers at the positions of a segment outside the die's box. Pass two
+replaces the pixels of such a word by zeros, which is the out-of-box value
+that pass three reads. Each word inside the box reads all rows it uses in its
+own issue cycle and takes the captured data two cycles later, so an extra
+read only loads capture registers that the next read inside the box reloads
+before use. The BIST read enable of the line buffers held on is the same
+case: the extra read on a write cycle reloads the capture register one edge
+after the read that the compare takes, and the compare samples it before
+that. A copy of the RTL with the BIST read enable of all ten two-port macros
+held on passes every run.
+
+3.7 Row end of a pass-one datapath
+----------------------------------
+
+``tail_end`` ends a row after its last word once the datapath holds the
+row's end marker as its next segment. Its ``next_known`` term is redundant,
+because ``next_end`` implies ``next_known`` in every cycle:
+
+* Both are cleared together by reset and ``frame_start``.
+* A take or a row end that sets ``next_end`` sets ``next_known`` with it.
+* ``next_known`` is cleared without a take only when the next segment is
+  vacated, which needs a valid next segment (a promotion, the end of the
+  current segment, or ``drop``) or the second pass over a word of the next
+  segment. The marker is not a valid segment, the second pass is cleared on
+  every edge that takes the marker, and no split can set it again while the
+  marker is held, because a split needs a valid next segment.
+
+Holding ``next_known`` at 1 in ``tail_end`` therefore changes nothing.
 
 4. Known misses
 ===============

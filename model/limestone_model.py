@@ -212,6 +212,36 @@ def stream_rows(dies, frame_rows):
 
 
 # ----------------------------------------------------------------------------
+# Pass-one schedule
+# ----------------------------------------------------------------------------
+def datapaths(row_segments):
+    """Each segment, in table order, goes to the datapath that frees first
+    (datapath 0 on a tie). Returns the datapath of each segment."""
+    free = [0, 0]
+    picks = []
+    for d in row_segments:
+        pick = int(free[1] < free[0])
+        free[pick] = max(free[pick], d.x0 + d.w)
+        picks.append(pick)
+    return picks
+
+
+def datapath_cover(dies, r):
+    """Segments of ring row r on each word, per datapath."""
+    row_segments = [d for d in dies if d.covers_row(r)]
+    cover = np.zeros((2, ROW_WORDS), dtype=int)
+    for d, pick in zip(row_segments, datapaths(row_segments)):
+        cover[pick, d.x0:d.x0 + d.w] += 1
+    return cover
+
+
+def pass_one_cycles(dies, r):
+    """Words of ring row r, plus one for each word that a datapath resamples
+    for two segments, on the slower datapath."""
+    return ROW_WORDS + int((datapath_cover(dies, r) > 1).sum(axis=1).max())
+
+
+# ----------------------------------------------------------------------------
 # Table rules
 # ----------------------------------------------------------------------------
 def table_faults(dies, frame_rows, pat_beats):
@@ -239,16 +269,11 @@ def table_faults(dies, frame_rows, pat_beats):
                 faults.append(f"entries {i}, {j}: owned windows overlap")
 
     for r in range(-3, frame_rows + 3):
-        cover = np.zeros(ROW_WORDS, dtype=int)
-        parity_cover = np.zeros((2, ROW_WORDS), dtype=int)
-        row_segments = [d for _, d in valid if d.covers_row(r)]
-        for index, d in enumerate(row_segments):
-            cover[d.x0:d.x0 + d.w] += 1
-            parity_cover[index % 2, d.x0:d.x0 + d.w] += 1
-        if cover.max() > 4:
+        cover = datapath_cover([d for _, d in valid], r)
+        if cover.sum(axis=0).max() > 4:
             faults.append(f"row {r}: more than four segments on a word")
-        if parity_cover.max() > 2:
-            faults.append(f"row {r}: three segments of one parity on a word")
+        if cover.max() > 2:
+            faults.append(f"row {r}: three segments of one datapath on a word")
         if len(need(dies, r)) > 4:
             faults.append(f"row {r}: more than four pattern rows")
     return faults
@@ -298,9 +323,16 @@ def self_check():
     assert stream_rows([Die(0, 3, 2, 4), Die(8, 3, 4, 4)], 10) == [0, 1, 0, 2, 1, 3, 2, 4, 3, 4]
     assert not table_faults([die], 20, 16)
 
-    # three nested segments of one parity break the last table rule
+    # Stacked dies that do not line up: only the words under three segments
+    # cost a cycle. Taking the segments in turn gave datapath 0 words 16 to
+    # 39 twice.
+    stacked = [Die(0, 39, 0, 9), Die(0, 19, 8, 9), Die(16, 23, 8, 9), Die(36, 39, 0, 9)]
+    assert datapaths(stacked) == [0, 1, 1, 0]
+    assert pass_one_cycles(stacked, 8) == ROW_WORDS + 4
+
+    # three nested segments of one datapath break the last table rule
     nested = [Die(0, 63, 0, 9), Die(1, 7, 0, 9), Die(2, 40, 0, 9), Die(3, 7, 0, 9), Die(4, 7, 0, 9)]
-    assert any("three segments of one parity" in fault for fault in table_faults(nested, 20, 128))
+    assert any("three segments of one datapath" in fault for fault in table_faults(nested, 20, 128))
     print("model self-check passed")
 
 

@@ -36,25 +36,31 @@ def random_shift(rng, die):
 # ----------------------------------------------------------------------------
 # Panels
 # ----------------------------------------------------------------------------
-def die_rows(rng, columns, bands, width, height):
-    """Columns hold (X0, OL, OR) and bands (Y0 choices, first and end owned row)."""
+def die_rows(rng, columns, bands, height):
+    """Columns hold (X0, W, OL, OR) and bands (Y0 choices, first and end owned row)."""
     dies = []
     for y0_choices, first_row, end_row in bands:
-        for x0, ol, orr in columns:
+        for x0, width, ol, orr in columns:
             y0 = int(rng.choice(y0_choices))
             die = Die(x0=x0, wm1=width - 1, y0=y0, hm1=height - 1, ol=ol, orr=orr,
                       ot=first_row - y0, ob=y0 + height - end_row)
             dies.append(random_shift(rng, die))
-
-    # entries whose rows overlap must stand in ascending X0
-    return sorted(dies, key=lambda d: d.x0)
+    return dies
 
 
 def workload(rng):
     # 66-word dies overlap by 4, 2 and 3 words, with seams at columns 512, 1013 and 1524
-    columns = [(0, 4, 16), (62, 16, 11), (126, 5, 12), (189, 12, 4)]
-    bands = [((3, 5), 5, 17), ((15, 17), 17, 30), ((37, 39), 39, 51), ((49, 51), 51, 64)]
-    dies = die_rows(rng, columns, bands, 66, 16)
+    columns = [(0, 66, 4, 16), (62, 66, 16, 11), (126, 66, 5, 12), (189, 66, 12, 4)]
+    bands = [((3, 5), 5, 17), ((15, 17), 17, 30), ((37, 39), 39, 51)]
+    dies = die_rows(rng, columns, bands, 16)
+
+    # The last die row starts with a 36-word die, so its dies do not line up
+    # with those above. Seams at columns 272, 764 and 1260.
+    shifted = [(0, 36, 3, 16), (32, 66, 16, 20), (94, 66, 12, 20), (156, 66, 12, 5)]
+    dies += die_rows(rng, shifted, [((49, 51), 51, 64)], 16)
+
+    # entries whose rows overlap must stand in ascending X0
+    dies = sorted(dies, key=lambda d: d.x0)
     return dies, 68, 33
 
 
@@ -124,16 +130,18 @@ def seam(rng):
 
 def stacked(rng):
     # Die rows of 40 rows overlap by 16 rows, with the owners' seam at the
-    # middle. The lower row has three dies, so two segments that reach
-    # word 255 fall to one pass-one datapath.
-    upper = [(184, 35, 0, 16), (216, 39, 16, 0)]
-    lower = [(184, 35, 0, 8), (218, 17, 8, 16), (232, 23, 16, 0)]
+    # middle. The dies do not line up, so the two lower dies come between
+    # the first two upper ones in table order. The upper row ends in a 4-word
+    # die inside its neighbour's guard band, so three segments reach word 255
+    # and two of them fall to pass-one datapath 0.
+    upper = [(184, 35, 0, 16), (216, 39, 16, 16), (252, 3, 16, 0)]
+    lower = [(184, 27, 0, 16), (208, 47, 16, 0)]
     dies = []
     for y0, ot, ob, row in ((2, 0, 8, upper), (26, 8, 0, lower)):
         for x0, wm1, ol, orr in row:
             die = Die(x0=x0, wm1=wm1, y0=y0, hm1=39, ol=ol, orr=orr, ot=ot, ob=ob)
             dies.append(random_shift(rng, die))
-    return sorted(dies, key=lambda d: d.x0), 66, 20
+    return sorted(dies, key=lambda d: d.x0), 66, 24
 
 
 def tall(rng):
@@ -149,9 +157,9 @@ def tall(rng):
 
 def small(rng):
     # 86-word dies overlap by 2 words, with seams at columns 680 and 1349
-    columns = [(0, 3, 8), (84, 8, 11), (168, 5, 7)]
+    columns = [(0, 86, 3, 8), (84, 86, 8, 11), (168, 86, 5, 7)]
     bands = [((2, 3), 3, 12), ((9, 11), 12, 20)]
-    dies = die_rows(rng, columns, bands, 86, 10)
+    dies = sorted(die_rows(rng, columns, bands, 10), key=lambda d: d.x0)
     return dies, 24, 43
 
 

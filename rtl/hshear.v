@@ -658,11 +658,11 @@ module hshear #(
 
             // Row bounds are registered off the adders, so the ring frees a
             // row one cycle after pass two has finished its reader.
-            always @(posedge clk) begin
+            always @(posedge clk_second) begin
                 total_rows <= {1'b0, frame_rows} + 17'd6;
             end
 
-            always @(posedge clk) begin
+            always @(posedge clk_second) begin
                 if (!rst_n || frame_start) begin
                     ring_limit <= 17'd8;
                 end else begin

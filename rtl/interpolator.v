@@ -19,20 +19,23 @@ module interpolator (
     wire [7:0]  inner_right = coefficients[19:12];
     wire [3:0]  outer_right = coefficients[23:20];
 
-    reg  signed [13:0] sum;
-
     // One sum of four products maps to a single adder tree
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] total = inner_left * taps[7:4] + inner_right * taps[11:8] - outer_left * taps[3:0] - outer_right * taps[15:12];
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [7:0]  sum;
+
+    // Only bits 13 to 6 of the sum are held. Rounding adds 64 and the shift
+    // drops everything below bit 7, so the low six bits never reach the pixel.
     always @(posedge clk) begin
-        sum <= inner_left * taps[7:4] + inner_right * taps[11:8] - outer_left * taps[3:0] - outer_right * taps[15:12];
+        sum <= total[13:6];
     end
 
     // ------------------------------------------------------------------------
     // Round, shift and clamp to 0..15
     // ------------------------------------------------------------------------
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [13:0] rounded = sum + 14'sd64;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [6:0]  level   = rounded[13:7];
+    wire [7:0]        rounded = sum + 8'd1;
+    wire signed [6:0] level   = rounded[7:1];
 
     always @(posedge clk) begin
         if (level < 7'sd0) begin

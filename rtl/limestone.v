@@ -234,8 +234,13 @@ module limestone (
     wire [86:0]  pass_two_desc;
     wire         pass_two_ready;
 
+    // The table walk's first stages take group 3's clock, and pass one's row
+    // bounds and half of the pass-two interpolators the centre branch, so
+    // that the four scan groups hold equal flop counts. Every group root
+    // selects clk in functional mode.
     sequencer u_sequencer (
         .clk                 (clk_g1),
+        .clk_table           (clk_g3),
         .rst_n               (core_rst_n),
         .start               (config_start),
         .config_frame_rows   (config_frame_rows),
@@ -437,6 +442,7 @@ module limestone (
 
     vshear u_vshear (
         .clk            (gclk_east),
+        .clk_second     (gclk_centre),
         .rst_n          (core_rst_n),
         .frame_start    (frame_start),
         .frame_rows     (frame_rows),

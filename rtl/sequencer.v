@@ -4,6 +4,7 @@
 
 module sequencer (
     input  wire         clk,
+    input  wire         clk_table,
     input  wire         rst_n,
 
     // Configuration and status
@@ -33,7 +34,7 @@ module sequencer (
     output reg  [3:0]   need_fresh,
     input  wire         need_ready,
 
-    // Pass-one segments, alternately to the two datapaths
+    // Pass-one segments, each to the datapath that frees first
     output wire [1:0]   pass_one_valid,
     output wire [87:0]  pass_one_desc,
     input  wire [1:0]   pass_one_ready,
@@ -91,11 +92,17 @@ module sequencer (
     reg  [16:0] scan_row   [0:2];
     reg  [4:0]  scan_entry [0:2];
     reg  [2:0]  in_flight;
-    reg         parity;
     wire [1:0]  one_room;
     wire        two_room;
 
     reg  [16:0] ring_rows;
+
+    // Pass-one datapath that frees first
+    // Each value is the word after the datapath's last covered word in the
+    // row, 0 for none. The pick rests on these alone, so the walk knows the
+    // queue it needs room in before it reads the entry.
+    reg  [8:0]  one_free [0:1];
+    wire        pick = (one_free[1] < one_free[0]);
 
     wire [2:0]  scan_active;
     wire [2:0]  scan_want;
@@ -112,7 +119,7 @@ module sequencer (
     assign scan_active[TWO]  = run & (scan_row[TWO] < {1'b0, frame_rows});
 
     assign scan_want[NEED] = scan_active[NEED] & ~in_flight[NEED] & ~scan_entry[NEED][4];
-    assign scan_want[ONE]  = scan_active[ONE] & ~in_flight[ONE] & ~scan_entry[ONE][4] & one_room[parity];
+    assign scan_want[ONE]  = scan_active[ONE] & ~in_flight[ONE] & ~scan_entry[ONE][4] & one_room[pick];
     assign scan_want[TWO]  = scan_active[TWO] & ~in_flight[TWO] & ~scan_entry[TWO][4] & two_room;
 
     assign scan_finish[NEED] = scan_active[NEED] & ~in_flight[NEED] & scan_entry[NEED][4] & ~need_valid;
@@ -132,7 +139,7 @@ module sequencer (
 
     assign entry = s1_entry;
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         if (!rst_n || frame_start) begin
             s1_valid <= 1'b0;
         end else begin
@@ -140,7 +147,7 @@ module sequencer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         s1_owner <= grant;
         s1_entry <= scan_entry[grant][3:0];
         s1_row   <= scan_row[grant];
@@ -166,7 +173,7 @@ module sequencer (
     reg  [5:0]         s2_ot;
     reg  [5:0]         s2_ob;
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         if (!rst_n || frame_start) begin
             s2_valid <= 1'b0;
         end else begin
@@ -174,7 +181,7 @@ module sequencer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         s2_owner   <= s1_owner;
         s2_row     <= s1_row;
         s2_x0      <= entry_data[7:0];
@@ -224,7 +231,7 @@ module sequencer (
     reg  signed [11:0] s3_sh;
     reg  signed [11:0] s3_sv;
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         if (!rst_n || frame_start) begin
             s3_valid <= 1'b0;
         end else begin
@@ -232,7 +239,7 @@ module sequencer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_table) begin
         s3_owner       <= s2_owner;
         s3_take        <= s2_enabled & (local_row >= row_low) & (local_row <= row_high);
         s3_pattern_row <= local_row[11:0];
@@ -270,7 +277,7 @@ module sequencer (
     reg  signed [5:0]  s4_sx;
     reg  signed [3:0]  s4_sy;
     reg  signed [11:0] s4_sv;
-    reg  signed [19:0] s4_shear_low;
+    reg  signed [12:0] s4_shear_low;     // bits 19:7 of the low partial product
     reg  signed [17:0] s4_shear_high;
     reg  signed [19:0] s4_column_low;
     reg  signed [17:0] s4_column_high;
@@ -282,6 +289,11 @@ module sequencer (
             s4_valid <= s3_valid;
         end
     end
+
+    // Only bits 16 and up of the shear product are used, and the low seven
+    // bits of the low partial product meet zeros in the sum, so they never
+    // carry into it: they are not registered.
+    wire signed [19:0] shear_low_full = s3_sh * $signed({1'b0, s3_centred[6:0]});
 
     always @(posedge clk) begin
         s4_owner       <= s3_owner;
@@ -297,9 +309,12 @@ module sequencer (
         s4_sx          <= s3_sx;
         s4_sy          <= s3_sy;
         s4_sv          <= s3_sv;
-        s4_shear_low   <= s3_sh * $signed({1'b0, s3_centred[6:0]});
+        s4_shear_low   <= shear_low_full[19:7];
         s4_shear_high  <= s3_sh * $signed(s3_centred[12:7]);
         s4_column_low  <= s3_sv * $signed({1'b0, s3_column[6:0]});
+    end
+
+    always @(posedge clk_table) begin
         s4_column_high <= s3_sv * $signed(s3_column[12:7]);
     end
 
@@ -307,7 +322,7 @@ module sequencer (
     // Stage 5: shear terms, offsets and phases
     // ------------------------------------------------------------------------
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [24:0] shear_product  = {s4_shear_high, 7'd0} + {{5{s4_shear_low[19]}}, s4_shear_low};
+    wire signed [24:0] shear_product  = {s4_shear_high, 7'd0} + {{5{s4_shear_low[12]}}, s4_shear_low, 7'd0};
     wire signed [24:0] column_product = {s4_column_high, 7'd0} + {{5{s4_column_low[19]}}, s4_column_low};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [9:0]  shear          = {shear_product[24], shear_product[24:16]};
@@ -328,6 +343,8 @@ module sequencer (
     wire [86:0] pass_two_entry = {pass_three_shift[3:0], pass_three_shift[6:4], column_product,
                                   s4_sv, s4_sy, s4_right, s4_left, s4_box_last, s4_x0,
                                   s4_last, s4_first, 1'b0};
+
+    wire [8:0]  segment_end = {1'b0, s4_box_last} + 9'd1;
 
     wire done_need = s4_valid & (s4_owner == NEED);
     wire done_one  = s4_valid & (s4_owner == ONE);
@@ -391,7 +408,8 @@ module sequencer (
             scan_entry[ONE]  <= 5'd0;
             scan_entry[TWO]  <= 5'd0;
             in_flight      <= 3'd0;
-            parity         <= 1'b0;
+            one_free[0]    <= 9'd0;
+            one_free[1]    <= 9'd0;
             list_present   <= 4'd0;
             prior_present  <= 4'd0;
             need_valid     <= 1'b0;
@@ -430,12 +448,13 @@ module sequencer (
                 scan_entry[NEED] <= 5'd0;
             end
 
-            // Pass-one segments alternate, and a marker ends the row in both
-            if (done_one & s4_take) begin
-                parity <= ~parity;
+            // Pass-one segments, then a marker in both queues
+            if (done_one & s4_take & (segment_end > one_free[pick])) begin
+                one_free[pick] <= segment_end;
             end
             if (scan_finish[ONE]) begin
-                parity          <= 1'b0;
+                one_free[0]     <= 9'd0;
+                one_free[1]     <= 9'd0;
                 scan_row[ONE]   <= scan_row[ONE] + 17'd1;
                 scan_entry[ONE] <= 5'd0;
             end
@@ -456,8 +475,8 @@ module sequencer (
     wire [1:0]  one_push;
     wire [87:0] one_entry = {2{scan_finish[ONE] ? {43'd0, 1'b1} : pass_one_entry}};
 
-    assign one_push[0] = scan_finish[ONE] | (done_one & s4_take & ~parity);
-    assign one_push[1] = scan_finish[ONE] | (done_one & s4_take & parity);
+    assign one_push[0] = scan_finish[ONE] | (done_one & s4_take & ~pick);
+    assign one_push[1] = scan_finish[ONE] | (done_one & s4_take & pick);
 
     genvar q;
     generate

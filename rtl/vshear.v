@@ -4,6 +4,7 @@
 
 module vshear (
     input  wire         clk,
+    input  wire         clk_second,
     input  wire         rst_n,
     input  wire         frame_start,
     input  wire [15:0]  frame_rows,
@@ -100,7 +101,7 @@ module vshear (
     reg  [2:0]         right_trim;
     reg  signed [3:0]  shift_y;
     reg  signed [24:0] accumulator;
-    reg  signed [15:0] step;
+    reg  signed [11:0] shear;
     reg  [2:0]         offset;
     reg  [3:0]         phase;
     reg  [4:0]         outstanding;
@@ -187,9 +188,9 @@ module vshear (
             offset      <= head_offset;
             phase       <= head_phase;
             accumulator <= head_base;
-            step        <= {head_shear[11], head_shear, 3'b000};
+            shear       <= head_shear;
         end else if (word_issue) begin
-            accumulator <= accumulator + {{9{step[15]}}, step};
+            accumulator <= accumulator + {{10{shear[11]}}, shear, 3'b000};
         end
     end
 
@@ -251,9 +252,7 @@ module vshear (
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_position
             localparam [2:0] INDEX = lane;
 
-            // Lane i of a word sits i columns right of lane 0
-            wire signed [15:0] head_step     = $signed({{4{head_shear[11]}}, head_shear}) * $signed({13'd0, INDEX});
-            reg  signed [15:0] lane_step;
+            wire signed [15:0] lane_step;
             /* verilator lint_off UNUSEDSIGNAL */
             wire signed [24:0] lane_position = accumulator + {{9{lane_step[15]}}, lane_step};
             /* verilator lint_on UNUSEDSIGNAL */
@@ -264,10 +263,21 @@ module vshear (
                                                lane_source[5:0];
             wire [2:0]         lane_buffer   = s1_ring + {lane_clamped[5], lane_clamped[5:4]} + 3'd2;
 
-            always @(posedge clk) begin
-                if (load) begin
-                    lane_step <= head_step;
+            // Lane 0 sits at the accumulator itself
+            if (lane == 0) begin : g_first
+                assign lane_step = 16'sd0;
+            end else begin : g_step
+                // Lane i of a word sits i columns right of lane 0
+                wire signed [15:0] head_step = $signed({{4{head_shear[11]}}, head_shear}) * $signed({13'd0, INDEX});
+                reg  signed [15:0] held_step;
+
+                always @(posedge clk) begin
+                    if (load) begin
+                        held_step <= head_step;
+                    end
                 end
+
+                assign lane_step = held_step;
             end
 
             always @(posedge clk) begin
@@ -367,7 +377,7 @@ module vshear (
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             interpolator u_interpolator (
-                .clk          (clk),
+                .clk          ((lane < LANES / 2) ? clk_second : clk),
                 .taps         (s3_taps[lane]),
                 .coefficients (s3_coefficients[lane]),
                 .pixel        (pixels[4*lane +: 4])

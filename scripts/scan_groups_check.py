@@ -265,8 +265,10 @@ for group in range(CHAINS // CHAINS_PER_GROUP):
                                                                (group + 1) * CHAINS_PER_GROUP)]
     report(max(group_lengths) - min(group_lengths) <= 1,
            f"group {group} chain lengths {group_lengths} within one flop")
-print(f"INFO  chain lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} "
-      f"over all groups, {lockups} lockup latches")
+all_lengths = [lengths.get(chain, 0) for chain in range(CHAINS)]
+report(max(all_lengths) - min(all_lengths) <= 1,
+       f"all {CHAINS} chains {min(all_lengths)} to {max(all_lengths)} flops, within one flop, "
+       f"{lockups} lockup latches")
 
 print("SCAN GROUPS " + ("FAIL" if failures else "PASS"))
 sys.exit(1 if failures else 0)

@@ -170,12 +170,14 @@ module limestone_tb;
   int frame_rows;
   int pat_beats_m1;
   int beat_count;
+  bit pixels_unspecified = 0;
 
   task automatic load_case(string name);
     string base = {"tests/cases/", name};
 
     foreach (expected[i])
       expected[i] = 0;
+    pixels_unspecified = 0;
     $readmemh({base, "_table.hex"}, table_words);
     $readmemh({base, "_run.hex"}, run_words);
     $readmemh({base, "_pattern.hex"}, beats);
@@ -189,6 +191,36 @@ module limestone_tb;
              pat_beats_m1 + 1, beat_count);
   endtask
 
+  // Seven dies in one row, entries 2 to 6 inside entry 0 and entries 3 and 4
+  // inside entry 2, break only the last rule of the table: datapath 0 ends
+  // each row holding segments that it has already passed. Only the pixels of
+  // such a frame are open, so its rows, framing, FRAME_DONE and the return to
+  // idle are still checked.
+  task automatic load_nested();
+    int x0         [7] = '{0, 1, 2, 3, 5, 6, 7};
+    int width      [7] = '{10, 9, 6, 1, 1, 1, 1};
+    int trim_left  [7] = '{16, 56, 16, 0, 0, 0, 0};
+    int trim_right [7] = '{56, 0, 24, 0, 0, 0, 0};
+    int y0         = 2;
+    int rows       = 4;
+
+    foreach (table_words[i])
+      table_words[i] = 0;
+    foreach (x0[e]) begin
+      table_words[4 * e]     = {16'(y0), 8'(width[e] - 1), 8'(x0[e])};
+      table_words[4 * e + 1] = {1'b1, 19'd0, 12'(rows - 1)};
+      table_words[4 * e + 3] = {18'd0, 6'(trim_right[e]), 2'd0, 6'(trim_left[e])};
+    end
+    frame_rows = 8;
+    pat_beats_m1 = 4;
+    beat_count = rows * (pat_beats_m1 + 1);
+    for (int i = 0; i < beat_count; i++)
+      beats[i] = {i == 0, i % (pat_beats_m1 + 1) == pat_beats_m1, $urandom, $urandom};
+    pixels_unspecified = 1;
+    $display("case nested: %0d rows, %0d beats a pattern row, %0d beats", frame_rows,
+             pat_beats_m1 + 1, beat_count);
+  endtask
+
   // ==========================================================================
   // Stream state
   // ==========================================================================
@@ -199,6 +231,7 @@ module limestone_tb;
   int pat_gap_pct = 0;
   int pat_fault = 0;
   int stale_beats = 0;
+  bit pat_noise = 0;
 
   // Pixel sink
   bit pix_active = 0;
@@ -240,7 +273,7 @@ module limestone_tb;
       fail($sformatf("pixel beat %08x outside a frame", data));
       return;
     end
-    if (data !== expected[index])
+    if (!pixels_unspecified && data !== expected[index])
       fail($sformatf("pixel row %0d word %0d expected %08x got %08x", pix_row, pix_word,
                      expected[index], data));
     if (last !== (pix_word == 255))
@@ -277,6 +310,7 @@ module limestone_tb;
   int           cfg_low = 0;
   int           cfg_high = 0;
   bit           cfg_reset_seen = 0;
+  bit           core_reset_seen = 0;
   bit           rvalid_last = 1;
   bit           bvalid_last = 1;
   bit           irq_last = 0;
@@ -312,7 +346,10 @@ module limestone_tb;
     xbus_count++;
 
     // pattern source
-    if (pat_hold || !pat_on || pat_index >= beat_count) begin
+    if (pat_noise) begin
+      pat_tvalid = 1'($urandom);
+      {pat_tuser, pat_tlast, pat_tdata} = {2'($urandom), $urandom, $urandom};
+    end else if (pat_hold || !pat_on || pat_index >= beat_count) begin
       pat_tvalid = 0;
     end else if (!(pat_tvalid && !pat_taken)) begin
       pat_tvalid = $urandom_range(0, 99) >= pat_gap_pct;
@@ -326,6 +363,8 @@ module limestone_tb;
     #0.001;
     core_low = rst_n ? 0 : core_low + 1;
     core_high = rst_n ? core_high + 1 : 0;
+    if (!rst_n)
+      core_reset_seen = 1;
 
     // pixel beat held while waiting
     if (pix_checked && !state_undefined && pix_seen[34] && !pix_taken && rst_n && core_high > 2)
@@ -343,7 +382,8 @@ module limestone_tb;
     irq_last = (cfg_irq === 1'b1);
 
     // core reset and idle engine
-    if ((core_low >= 4 || (rst_n && core_high <= 2)) && (pat_tready || pix_tvalid))
+    if ((core_low >= 4 || (rst_n && core_high <= 2 && core_reset_seen)) &&
+        (pat_tready || pix_tvalid))
       fail("pat_tready or pix_tvalid high in core reset");
     if (idle_expected && (pat_tready || pix_tvalid))
       fail("pat_tready or pix_tvalid high while the engine is idle");
@@ -374,6 +414,15 @@ module limestone_tb;
         state_undefined = 0;
     end
   end
+
+  // Configuration outputs are registers of the configuration clock, which is
+  // clk_scan3 in test mode. A change away from a rising edge of that clock
+  // means the wrong clock or the wrong edge reaches cfg_regs.
+  always @(cfg_awready, cfg_wready, cfg_bvalid, cfg_bresp, cfg_arready, cfg_rvalid, cfg_rdata,
+           cfg_rresp, cfg_irq)
+    if ($realtime > 0.0 && (test_mode ? clk_scan3 : clk_cfg) !== 1'b1)
+      fail($sformatf("configuration outputs changed with %s low",
+                     test_mode ? "clk_scan3" : "clk_cfg"));
 
   // ==========================================================================
   // AXI4-Lite master
@@ -736,13 +785,12 @@ module limestone_tb;
     $display("FIGURE row_overhead_cycles %0d", worst_overhead);
   endtask
 
-  // Row intervals are held to the throughput bound, except in two frames
-  // that only print them. Edges has owned rows from row 0, so the ring fill
-  // reaches into its second steady-state row. Stacked gives one pass-one
-  // datapath two segments over the last 24 words of each overlap row.
+  // Row intervals are held to the throughput bound, except in the edges
+  // frame, which only prints them. There pass one paces the rows, and row 2,
+  // where a 60-word die starts to own, waits for the longer pass-two row.
   task automatic test_basics();
     string cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
-    bit    bounded [6] = '{1, 0, 1, 1, 1, 0};
+    bit    bounded [6] = '{1, 0, 1, 1, 1, 1};
     int    lanes = 8;
 
     void'($value$plusargs("lanes=%d", lanes));
@@ -750,6 +798,14 @@ module limestone_tb;
       run_frame(cases[i]);
       row_overhead(cases[i], (2048 + lanes - 1) / lanes, bounded[i]);
     end
+
+    // nested segments outside the table rules
+    load_nested();
+    write_table();
+    write_reg(FRAME_ROWS, frame_rows);
+    write_reg(PAT_BEATS, pat_beats_m1);
+    start_frame();
+    finish_frame();
   endtask
 
   task automatic test_stalls();
@@ -767,6 +823,8 @@ module limestone_tb;
   task automatic test_core_reset();
     logic [1:0] resp;
 
+    expect_reg(IRQ_STATUS, 32'hFFFF_FFFF, 0, "IRQ_STATUS after the first reset");
+    expect_irq(0, "after the first reset");
     write_reg(IRQ_ENABLE, 32'hF);
     setup_frame("basics");
     start_frame();
@@ -1186,6 +1244,16 @@ module limestone_tb;
       end
     join_none
 
+    // The core_reset run powers up with both resets released and traffic on
+    // both streams, so the first reset meets the registers in whatever state
+    // they came up in and moved to.
+    if (test == "core_reset") begin
+      rst_n = 1;
+      rst_cfg_n = 1;
+      pat_noise = 1;
+      cfg_cycles(12);
+      pat_noise = 0;
+    end
     cfg_cycle();
     power_up();
     case (test)
