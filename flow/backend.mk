@@ -29,7 +29,7 @@ export HOLD_SLACK_MARGIN      = 0.03
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_repair.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 export ANTENNA_RATIO_MARGIN   = 30
 
@@ -38,14 +38,12 @@ export ANTENNA_RATIO_MARGIN   = 30
 # ----------------------------------------------------------------------------
 # Run r09 went from 36,149 violations to 97 in six iterations (70 minutes),
 # then spent 17 minutes an iteration on one worker in the die table's cluster
-# of lane clock gates and 16x clock buffers, for 54 and then 53 violations.
-# Routing stops after iteration 6 (the router counts from 0, so seven
-# iterations), and what is left is listed.
-# Antennas were repaired with a 30% margin after global routing, and a repair
-# after detailed routing would route again and meet the same worker, so the
-# routed antennas are only checked.
-export DETAILED_ROUTE_END_ITERATION = 6
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# of lane clock gates and 16x clock buffers. From r11 the lane clock nets
+# route without the non-default rule that crowded that cluster, and routing
+# runs on to iteration 12 so that it ends clean. Antennas are repaired again
+# after detailed routing, with diodes, and the touched nets routed again.
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ----------------------------------------------------------------------------

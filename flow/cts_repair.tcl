@@ -11,45 +11,23 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # ----------------------------------------------------------------------------
+# Lane clocks of the die table
+# ----------------------------------------------------------------------------
+# The tree builder gives every root its non-default rule, and each of the
+# die table's 256 lane clock gates roots a tree of its own. In run r10 those
+# 512 short nets of double width and spacing crowded the table's cluster of
+# gates and left 47 router violations and 5 shorts there. Only the group
+# trunks keep the rule.
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match *g_lane* [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr released
+}
+puts "cts_repair: non-default rule taken off $released lane clock nets"
+
+# ----------------------------------------------------------------------------
 # Delay chains
-# ----------------------------------------------------------------------------
-# Puts buffers between a mux input and its net until the arrival that
-# measure returns reaches target, in at most four rounds of estimates.
-proc delay_input {block mux pin target measure prefix {step 0.12}} {
-  set delay_buf [[ord::get_db] findMaster sg13g2_buf_2]
-  set input [$mux findITerm $pin]
-  set count 0
-  lassign [$mux getLocation] x y
-  for {set round 0} {$round < 4} {incr round} {
-    set deficit [expr {$target - [{*}$measure]}]
-    if {$deficit < 0.05} break
-    set added [expr {max(1, int(round($deficit / $step)))}]
-    for {set i 0} {$i < $added} {incr i} {
-      set source [$input getNet]
-      set buffer [odb::dbInst_create $block $delay_buf ${prefix}_$count]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${prefix}_net_$count]
-      $net setSigType CLOCK
-      $input disconnect
-      $input connect $net
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm X] connect $net
-      incr count
-    }
-    estimate_parasitics -placement
-    set gain [expr {$deficit - ($target - [{*}$measure])}]
-    set step [expr {max(0.03, $gain / $added)}]
-  }
-  return $count
-}
-
-proc mux_name {mux} {
-  return [regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
-}
-
-# ----------------------------------------------------------------------------
-# Configuration clock delay
 # ----------------------------------------------------------------------------
 # The tree builder balances each clock alone, and the clk_cfg trees come out
 # about 1.5 ns shorter than the clk trees, whose muxes sit at the end of the
@@ -58,43 +36,15 @@ proc mux_name {mux} {
 # registers to the mean of the clk registers. The chain stays ahead of the
 # mux, since in test mode both subtrees of a group hang on one scan clock and
 # must stay balanced for capture.
-set core_mean [register_mean [group_muxes u_clock_mux_g*]]
-foreach mux [group_muxes u_clock_mux_cfg_*] {
-  set count [delay_input $block $mux A0 $core_mean [list register_mean [list $mux]] \
-    "cfg_delay_[mux_name $mux]"]
-  puts [format "cts_repair: %s delayed by %d buffers, registers at %.3f ns against %.3f ns" \
-    [$mux getName] $count [register_mean [list $mux]] $core_mean]
-}
-
-# ----------------------------------------------------------------------------
-# Scan clock paths
-# ----------------------------------------------------------------------------
+#
 # In test mode every group's clk and clk_cfg subtrees hang on one scan clock,
-# and capture times paths between groups on aligned scan clocks. A probe
-# clock on the four ports, with test_mode held high, gives each subtree's
-# mean register arrival, and each mux's scan input gets a delay chain up to
-# the latest. Matching the muxes' inputs instead left the clk_cfg subtrees
-# about 1.5 ns early, since their functional delay chains lie ahead of the
-# mux, and run r09 missed capture hold by 0.855 ns. The first estimate of a
-# buffer's delay is 0.17 ns here, since a chain on a long scan net also takes
-# up its wire's delay.
-create_clock -name scan_probe -period 40.0 [get_ports {clk_scan0 clk_scan1 clk_scan2 clk_scan3}]
-set_propagated_clock [get_clocks scan_probe]
-set_case_analysis 1 [get_ports test_mode]
-set scan_muxes  [concat [group_muxes u_clock_mux_g*] [group_muxes u_clock_mux_cfg_*]]
-set scan_latest 0.0
-foreach mux $scan_muxes {
-  set scan_latest [expr {max($scan_latest, [register_mean [list $mux]])}]
-}
-foreach mux $scan_muxes {
-  set before [register_mean [list $mux]]
-  set count [delay_input $block $mux A1 $scan_latest [list register_mean [list $mux]] \
-    "scan_delay_[mux_name $mux]" 0.17]
-  puts [format "cts_repair: %s registers on the scan clock from %.3f to %.3f ns by %d buffers, latest %.3f ns" \
-    [$mux getName] $before [register_mean [list $mux]] $count $scan_latest]
-}
-set_case_analysis 0 [get_ports test_mode]
-delete_clock [get_clocks scan_probe]
+# and capture times paths between groups on aligned scan clocks. Each mux's
+# scan input gets a chain up to the latest subtree's mean register arrival.
+# Matching the muxes' inputs instead left the clk_cfg subtrees about 1.5 ns
+# early, since their functional chains lie ahead of the mux (run r09). The
+# chains are trimmed again on the global routes, where the long scan nets from
+# the ports read up to 1.6 ns differently (run r10).
+balance_chains 0.12 {} {estimate_parasitics -placement}
 
 # ----------------------------------------------------------------------------
 # SRAM clocks
@@ -194,12 +144,22 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The constraints hold test_mode and scan_en, and the timer then hides the
+# fanout of both nets from design repair: in run r10 the test_mode port drove
+# 135 loads unbuffered, with a slew of 4.5 ns. Both are freed for this step.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing_helper
 detailed_placement
+
+source [file join [file dirname [info script]] modes.tcl]
+repair_hold_in_modes placement {} placement_refresh
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+load_mode func placement
 
 puts "cts_repair: cells $::cells_before_tree before the tree, $::cells_after_tree after it,\
   [llength [$block getInsts]] after repair"

@@ -1,0 +1,34 @@
+# ============================================================================
+# route_repair.tcl  Clock chains, hold in every mode and antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] cts_clock_groups.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+
+# ----------------------------------------------------------------------------
+# Delay chains on the global routes
+# ----------------------------------------------------------------------------
+# The chains were matched on placement estimates, which read the long scan
+# nets from the ports up to 1.6 ns apart from the routed design (run r10).
+load_mode func global_routing
+balance_chains 0.12 route_begin route_refresh
+
+# SRAM clocks lead their registers by 0.3 to 0.8 ns (specification, section
+# 11.5), and five of the fourteen fell outside that in run r10.
+refeed_srams $::env(SRAM_CLOCK_LEAD) route_begin route_refresh
+
+# ----------------------------------------------------------------------------
+# Hold in shift and capture
+# ----------------------------------------------------------------------------
+repair_hold_in_modes global_routing route_begin route_refresh
+load_mode func global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes go in with a margin on the ratio, because detailed routing lengthens
+# some nets and every later round of repair costs another detailed route.
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
