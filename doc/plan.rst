@@ -554,12 +554,12 @@ the configuration registers, which write it.
 The groups are balanced by clock assignment alone, because every group root
 selects ``clk`` (or ``clk_cfg``) in ``func`` and a flip-flop's group therefore
 only matters in test mode. The sequencer's table walk (stages 1 to 3 and the
-high column product of stage 4, 287 flip-flops) takes group 3's clock, next
-to the die table that it reads. Pass one's row bounds (34 flip-flops) and the
-pass-two interpolators of lanes 0 to 3 (48 flip-flops) take the centre branch
-of group 1. The synthesized netlist then holds 2,524, 2,523, 2,521 and 2,520
-scan flip-flops in groups 0 to 3 (10,088 in all, each group 25.0%), so every
-chain holds 630 or 631.
+die's horizontal shift in stage 4, 273 flip-flops) takes group 3's clock, next
+to the die table that it reads. Pass one's ring write address (8 flip-flops),
+the pass-two interpolators of lanes 0 to 2 and the pass-two row shift (40
+flip-flops) take the centre branch of group 1. The floorplanned design of run
+r11 then holds 2,507, 2,506, 2,508 and 2,508 scan flip-flops in groups 0 to
+3 (10,029 in all, each 25.0%), so every chain holds 626 or 627.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -716,19 +716,54 @@ where a fifth of the 1.0 ns slow-corner hold need returns to delay cells, to
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit 135464b, the last commit that changed ``rtl/``.
-The first full pass (run r09, commit 8195870, the same RTL) found no fault in
-the RTL. Its misses lay in the clock tree, the routing, the size and in
-synthesis, which merged the per-macro BIST launch registers of each memory
-into one set, against section 9 and the registered BIST bus at each macro.
-Synthesis therefore keeps every register cell apart and under its RTL name:
-a hook before flattening marks each register cell to be kept, state machines
-are not recoded and case tables stay logic rather than ROMs. The gate-level
-``scan`` failure of run r09 came from the testbench, which checked outputs
-while a shift had loaded the control registers with random data. The second
-full pass (run r10) kept the RTL unchanged. Any later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL was first frozen at commit 135464b. The first full pass (run r09,
+commit 8195870, the same RTL) found no fault in the RTL. Its misses lay in the
+clock tree, the routing, the size and in synthesis, which merged the
+per-macro BIST launch registers of each memory into one set, against section
+9 and the registered BIST bus at each macro. Synthesis therefore keeps every
+register cell apart and under its RTL name: a hook before flattening marks
+each register cell to be kept, state machines are not recoded and case
+tables stay logic rather than ROMs. The gate-level ``scan`` failure of run
+r09 came from the testbench, which checked outputs while a shift had loaded
+the control registers with random data. The second full pass (run r10) kept
+the RTL unchanged.
+
+The RTL is frozen again at commit cfb999e, after one batch of changes, each
+with its reason:
+
+============================== ==========================================
+Change                         Reason
+============================== ==========================================
+Pass one sends each segment    Stacked die rows that do not line up ran 6
+to the datapath that frees     to 23 cycles over the bound, because the
+first (section 5.2)            parity rule put a long segment behind a
+                               short one on the same datapath (bench,
+                               stacked run)
+Registers that no output       With every register kept, 192 interpolator
+depends on are removed         sum bits, the vertical shear's constant
+                               lane-0 step and wide step registers and the
+                               seven low bits of the sequencer's shear
+                               partial product were laid out and stitched
+                               (unit_size.py, 10,272 to 10,088 flip-flops)
+Scan groups equalized by       Chains ran from 558 to 679 flip-flops
+clock assignment (section      across groups (stitch of run r10)
+10.2)
+============================== ==========================================
+
+Synthesis in the flow keeps 10,136 flip-flops, and the flow's dead-logic
+elimination removes 107 more at the floorplan (run r11): 86 bits of pass
+one's ``older`` and window words, 11 of pass three's window and 10 of the
+vertical shear's step registers, which no output reads. These bits are still
+declared in the RTL, an open item of the register cleanup.
+
+The BIST compare already takes the capture register at the macro pins
+(section 9), so the worst setup path of run r10 asked for no RTL change. Its
+delay lay in a size-1 placement buffer driving 530 fF, a matter for the
+repair. The synthesized standard-cell area fell from 1,122,964 to
+1,104,237 um2, which moves the routed utilization by about 0.4 points on the
+core below, under one point, so the outline stands. Any later RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

@@ -32,7 +32,8 @@ Run            Cases
                at offsets -2 to 1, the lane at row offset -2 and phase 15 at a
                segment boundary, frame edges, the R-01 seam, the R-02 stacked
                rows with a 16-row overlap, 130-row dies for pass-three phases,
-               and the throughput bound on the frames that meet it
+               a seven-die frame with nested segments, and the throughput
+               bound on every frame but ``edges``, which only prints it
 ``core_reset`` core reset in mid-row, START and a pattern beat in the first
                cycle after release, registers and table read back, a new frame
 ``cfg_reset``  configuration reset in mid-frame, an access in the first cycle
@@ -64,22 +65,33 @@ mode and the through bus and register checks of capture stay on throughout.
 2. Results
 ==========
 
-The figures below are from the CI run of record r04 on commit cdeb119
-(``--only lock,design,bench,coverage,mutants``). An earlier run on commit
-bdc1b7f drew a slightly different set of mutants and caught 26 of 30 and
-15 of 20.
+The figures below are from ``signoff run --only
+lock,design,bench,coverage,mutants`` on the RTL of commit cfb999e, the RTL of
+run r11 (record r11). The runs of record r04 on commit cdeb119 caught 27 of
+30 and 16 of 20 mutants, with 98.9% of lines and 98.2% of branches.
 
 ===================================== ================ ==========
 Check                                 Result           Bar
 ===================================== ================ ==========
 Bench runs                            9 of 9 pass      all
-RTL simulation time, all runs         15.8 s           40 s
-Line coverage                         98.9%            90%
-Branch coverage                       98.2%            90%
+RTL simulation time, all runs         14.6 s           40 s
+Line coverage                         99.1%            90%
+Branch coverage                       98.4%            90%
 Mutants caught, all modules           27 of 30         85%
-Mutants caught, control logic         16 of 20         70%
+Mutants caught, control logic         18 of 20         70%
 ``FIGURE row_overhead_cycles``        0                0 or less
 ===================================== ================ ==========
+
+The branches left uncovered are the clamp arms of the sequencer's pass-one
+and pass-three shifts and of the vertical shear's lane source, which no case
+of the bench drives out of range, and the mismatch arms of the BIST compare
+in both memory wrappers, since the simulated memories never fail.
+
+The edges frame misses the throughput bound at row 2 by 39 cycles. Pass one
+paces every row at 257 cycles a ring row and the pixel stream waits for the
+merge, so the row where a 60-word die starts to own waits for its longer
+pass-two row. The miss is listed, and the testbench prints it without
+failing the run.
 
 3. Surviving mutants
 ====================

@@ -658,11 +658,11 @@ module hshear #(
 
             // Row bounds are registered off the adders, so the ring frees a
             // row one cycle after pass two has finished its reader.
-            always @(posedge clk_second) begin
+            always @(posedge clk) begin
                 total_rows <= {1'b0, frame_rows} + 17'd6;
             end
 
-            always @(posedge clk_second) begin
+            always @(posedge clk) begin
                 if (!rst_n || frame_start) begin
                     ring_limit <= 17'd8;
                 end else begin
@@ -707,8 +707,11 @@ module hshear #(
 
             always @(posedge clk) begin
                 write_buffer <= write_row[2:0];
-                write_addr   <= write_word;
                 write_data   <= larger;
+            end
+
+            always @(posedge clk_second) begin
+                write_addr <= write_word;
             end
 
             assign ring_write_en     = write_valid;

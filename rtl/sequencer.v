@@ -306,16 +306,16 @@ module sequencer (
         s4_box_last    <= s3_box_last;
         s4_left        <= s3_left;
         s4_right       <= s3_right;
-        s4_sx          <= s3_sx;
         s4_sy          <= s3_sy;
         s4_sv          <= s3_sv;
         s4_shear_low   <= shear_low_full[19:7];
         s4_shear_high  <= s3_sh * $signed(s3_centred[12:7]);
         s4_column_low  <= s3_sv * $signed({1'b0, s3_column[6:0]});
+        s4_column_high <= s3_sv * $signed(s3_column[12:7]);
     end
 
     always @(posedge clk_table) begin
-        s4_column_high <= s3_sv * $signed(s3_column[12:7]);
+        s4_sx <= s3_sx;
     end
 
     // ------------------------------------------------------------------------

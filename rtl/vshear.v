@@ -40,8 +40,9 @@ module vshear (
     // ------------------------------------------------------------------------
     // Parameters
     // ------------------------------------------------------------------------
-    localparam       LANES   = 8;
-    localparam [4:0] CREDITS = 5'd12;
+    localparam       LANES        = 8;
+    localparam [4:0] CREDITS      = 5'd12;
+    localparam       CENTRE_LANES = 3;
 
     // ------------------------------------------------------------------------
     // Coefficient table, {-K3, K2, K1, -K0}
@@ -184,13 +185,18 @@ module vshear (
             box_last    <= head_box_last;
             left_trim   <= head_left;
             right_trim  <= head_right;
-            shift_y     <= head_shift;
             offset      <= head_offset;
             phase       <= head_phase;
             accumulator <= head_base;
             shear       <= head_shear;
         end else if (word_issue) begin
             accumulator <= accumulator + {{10{shear[11]}}, shear, 3'b000};
+        end
+    end
+
+    always @(posedge clk_second) begin
+        if (load) begin
+            shift_y <= head_shift;
         end
     end
 
@@ -377,7 +383,7 @@ module vshear (
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             interpolator u_interpolator (
-                .clk          ((lane < LANES / 2) ? clk_second : clk),
+                .clk          ((lane < CENTRE_LANES) ? clk_second : clk),
                 .taps         (s3_taps[lane]),
                 .coefficients (s3_coefficients[lane]),
                 .pixel        (pixels[4*lane +: 4])
