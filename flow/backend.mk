@@ -18,8 +18,14 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 export SRAM_CLOCK_LEAD        = 0.5
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.1
 export HOLD_SLACK_MARGIN      = 0.03
+
+# Run r10's sign-off found 345 slew and 89 capacitance misses on nets that
+# the repair had sized by estimates, worst on size-1 placement buffers with 16
+# loads. Every repair_design from placement on keeps 20% in hand on both.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Global routing
