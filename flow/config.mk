@@ -14,7 +14,7 @@ export DESIGN_NAME     = limestone
 export DESIGN_NICKNAME = limestone
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
-export NUM_CORES       = 8
+export NUM_CORES       = 12
 
 # ----------------------------------------------------------------------------
 # Macros and corners
