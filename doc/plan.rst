@@ -572,19 +572,158 @@ skew at the block pins within it.
 11.1 Size
 ---------
 
-The trial synthesis at eight pixels per cycle (``LANES`` = 8) placed 78,419
-cells, of which 9,700 are scan flip-flops, 1,548 tie cells and 16,327
-buffers and inverters, with 1,237,074 um2 of standard cells and
-1,335,390 um2 of macros (run r03). The committed design of run r04 placed
-78,983 cells with 1,247,020 um2. The 32 interpolator lanes, the die table
-(1,648 flip-flops) and the pass-one windows and queues make up most of the
-logic. Six lanes would remove a quarter of the interpolators and of the
-pixel-wide registers, about 12,000 cells by the per-unit counts of that
-synthesis. It would also need a six-to-eight-pixel gearbox at every memory
-port, because memory words stay eight pixels wide. Neither count comes near
-the planned 32,000, and ``LANES`` stays at 8, the plan's default. The RTL is
-built for eight pixels per cycle only. The placed count against the plan is
-listed as a miss.
+At eight pixels per cycle (``LANES`` = 8) the RTL synthesizes to 77,253
+standard cells: 10,090 flip-flops, 13,197 buffers and inverters, 23 tie cells
+and 53,943 other logic cells. They take 1,104,915 um2 at the typical corner,
+beside 1,335,388 um2 of the 14 macros. These are the counts of
+``scripts/unit_size.py`` on commit ac8d178, which maps each unit with the
+library, area script and register keep of the flow. The plan counted on about
+32,000 cells, and the design is 2.41 times that.
+
+The counts per unit are these, in data-flow order. The last unit row holds the
+clock multiplexers, clock gates, reset synchronizers and top-level cells.
+
+===================== ====== ========== ============ ===== ==========
+Unit                  Cells  Flip-flops Buffers and  Tie   Area (um2)
+                                        inverters
+===================== ====== ========== ============ ===== ==========
+pattern_ingest         2,814        385          398     1     40,567
+pattern_cache          2,262        450          164     1     39,079
+hshear (pass one)     31,471      3,307        7,422     2    412,050
+line_buffer            1,440        448           93     2     33,334
+vshear                10,503        958        1,360     1    135,927
+hshear (pass three)    6,346        338          748     2     72,979
+merge                  3,857        825          472     1     66,503
+output_row             1,891        322          298     2     28,692
+sequencer              6,697      1,014          998     2    100,926
+die_table              8,928      1,648        1,125     2    149,847
+cfg_regs                 506         99           69     2      8,433
+mbist                    231         36           47     1      3,484
+through_bus              257        256            0     1     12,548
+clocks and resets         50          4            3     3        546
+Total                 77,253     10,090       13,197    23  1,104,915
+===================== ====== ========== ============ ===== ==========
+
+Most of the logic lies in the 32 interpolators (16 in pass one, eight each in
+passes two and three), in the queues of fetched pattern beats of pass one and
+in the die table, whose 16 entries are held in 1,648 flip-flops. Every
+register is kept, as section 12 requires. Without the keep the same script
+gives 76,512 cells and 9,782 flip-flops (``--no-keep``), so the keep costs 308
+flip-flops and 741 cells. Of those flip-flops, 176 are the BIST launch
+registers of each macro of the line buffers, the pattern cache and the output
+rows, which synthesis would otherwise share.
+
+Synthesis builds no clock tree. Run r11 (same RTL) gives the counts below on
+its stage databases, without fill, decap and macros. The flow's own synthesis
+maps the flat design with timing-driven buffering to 144,558 cells, and the
+floorplan removes 75,535 of those buffers, drops 107 flip-flops that no output
+reads (section 12) and replaces the rest by scan flip-flops. Clock-tree cells
+are counted as the buffers and inverters on a path from a clock port (``clk``,
+``clk_cfg``, ``clk_scan0`` to ``clk_scan3``) through buffers, inverters, group
+multiplexers and clock gates to a clock pin, less the four input buffers that
+placement puts on the clock ports. Of the 3,602 so counted, the tree builder
+added 3,512 (2,782 tree buffers, 639 load cells and 91 delay buffers), the
+tree hooks 87 (73 in the delay chains at the group multiplexers and 14 SRAM
+clock feeds) and the repair 3.
+
+=============== ====== ========== ============ ===== ========== ==========
+Stage (r11)     Cells  Flip-flops Buffers and  Tie   Clock-tree Area (um2)
+                                  inverters          cells
+=============== ====== ========== ============ ===== ========== ==========
+Floorplan       69,780     10,029        7,237 1,589          0  1,189,542
+Placed          79,140     10,030       16,595 1,574          0  1,264,602
+Clock tree      84,027     10,030       21,482 1,574      3,602  1,427,303
+=============== ====== ========== ============ ===== ========== ==========
+
+From placement on, the flip-flops include one lockup latch of the scan
+chains, and the buffers and inverters of the tree stage include 1,178 hold
+delay cells.
+
+The requirements accept six to eight lanes, with the rate in proportion. At
+six lanes a row takes ceil(2048 / 6) = 342 cycles instead of 256, plus eight
+per segment in both cases. The RTL is written for eight lanes only, so the
+figures for six lanes are an estimate.
+
+Only the three resampling units hold logic in proportion to the lanes: the
+interpolators, funnel shifts, result queues and larger-level compares of pass
+one, the lane positions, crossbar, tap and coefficient registers of pass two,
+and the window and interpolators of pass three. Every other unit works on
+memory words, stream beats or die-table entries and keeps its size. The
+proportional part of each resampling unit was measured by synthesizing a copy
+of the RTL with the lane loops of ``hshear`` and ``vshear`` cut to six and
+their pixel registers narrowed to match (``unit_size.py --rtl``). That copy
+serves the count only and does not work as a design.
+
+Memory words stay eight pixels wide, so a gearbox between eight-pixel words
+and six-pixel groups is needed wherever the lane datapath meets a memory port.
+The 14 macros have 24 ports. The ingest writes the cache in 64-bit stream
+beats and the streamer reads the output rows into 32-bit pixel beats, and
+these sides need none. Gearboxes are needed at these places:
+
+- the two cache read paths of pass one, counted as two gearboxes each because
+  they carry 64-bit beats (4)
+- the ring write of pass one into port A of the eight line buffers (1)
+- the port B read of each line buffer into the crossbar (8)
+- the merge, which assembles words with their pixel masks ahead of its
+  read-modify-write of the output rows (1)
+
+A read gearbox holds the last word (32 flip-flops), takes each group from that
+word and the next at one of four alignments (24 four-way multiplexers),
+registers the group (24 flip-flops) and steps a two-bit phase, reading three
+words in four cycles. A write gearbox keeps up to six pixels left over and
+registers each word with its mask and address (89 flip-flops). Synthesized
+alone with the same mapping, a read gearbox takes 347 cells (58 flip-flops,
+5,385 um2) and a write gearbox 366 cells (89 flip-flops, 6,780 um2). The 12
+read and 2 write gearboxes thus add 4,896 cells, 874 flip-flops and
+78,180 um2. The sequencer would also have to divide pixel columns by six,
+which the estimate leaves out.
+
+The units then scale as follows.
+
+===================== ======== ======== ========== ==========
+Unit                  Cells    Cells    Flip-flops Flip-flops
+                      at 8     at 6     at 8       at 6
+===================== ======== ======== ========== ==========
+hshear (pass one)       31,471   24,666      3,307      3,091
+vshear                  10,503    8,213        958        781
+hshear (pass three)      6,346    4,767        338        282
+Other units             28,933   28,933      5,487      5,487
+Gearboxes (14)               0    4,896          0        874
+Total                   77,253   71,475     10,090     10,515
+===================== ======== ======== ========== ==========
+
+The two options compare as follows. The routed cell area is taken as 1.238
+times the synthesized area, the ratio of run r09 (1,390,262 um2 routed against
+1,122,964 um2 synthesized, section 12). Core and die follow section 11.2, at
+53% utilization and 1.4:1, with margins of 15.36 um at the sides and 15.12 um
+at top and bottom.
+
+===================== ======================== ========================
+Item                  ``LANES`` = 8            ``LANES`` = 6, estimate
+===================== ======================== ========================
+Cycles per row        256                      342
+Row time at 133 MHz   1.925 us                 2.571 us
+Rows per second       519,500                  388,900
+Synthesized cells     77,253                   71,475
+Flip-flops            10,090                   10,515
+Synthesized area      1,104,915 um2            1,066,167 um2
+Routed cell area      1,367,900 um2            1,319,900 um2
+Core                  2,672.23 x 1,908.73 um   2,648.41 x 1,891.72 um
+Die                   2,702.95 x 1,938.97 um,  2,679.13 x 1,921.96 um,
+                      5,240,900 um2            5,149,200 um2
+===================== ======================== ========================
+
+At eight lanes this die is 0.8% under the outline of section 12, which rests
+on the routed area of run r09 and stands. Six lanes would save 7.5% of the
+cells and 1.8% of the die at the cost of a quarter of the row rate, and the
+gearboxes would add more flip-flops than the narrower lanes give up.
+
+The plan's size of about 32,000 placed cells is therefore corrected to the
+measured 77,253 synthesized cells (79,140 placed in run r11). ``LANES`` stays
+at 8, the plan's default. Six lanes, the lower end of the accepted range,
+would still need about 71,500 cells, 2.2 times the planned 32,000. No
+function is cut to approach that figure, and the placed count against the
+requirements' figure is listed as a miss.
 
 11.2 Outline
 ------------
