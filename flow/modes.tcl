@@ -38,6 +38,16 @@ proc route_begin {} {
   global_route -start_incremental
 }
 
+# repair_timing reroutes its own edits on the global routes, and stops with
+# EST-0104 inside an incremental session that the script opened (run r11).
+# Only the legalization after it runs inside one.
+proc route_settle {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 proc route_refresh {} {
   detailed_placement
   global_route -end_incremental

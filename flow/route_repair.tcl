@@ -20,7 +20,7 @@ refeed_srams $::env(SRAM_CLOCK_LEAD) route_begin route_refresh
 # ----------------------------------------------------------------------------
 # Hold in shift and capture
 # ----------------------------------------------------------------------------
-repair_hold_in_modes global_routing route_begin route_refresh
+repair_hold_in_modes global_routing {} route_settle
 load_mode func global_routing
 
 # ----------------------------------------------------------------------------
