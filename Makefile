@@ -61,7 +61,9 @@ placed_checks: check_placed check_floorplan check_scan scan_shift early
 # ----------------------------------------------------------------------------
 # The placed checks run again on the final database, with the halos held.
 # The clock-tree check reads the extracted parasitics of the hand-off views,
-# at the slow and the fast corner, each in a session of its own.
+# at the slow and the fast corner, each in a session of its own. The views
+# are read back against the flat block, and each view check is given a bad
+# input that it must reject.
 FINAL_ODB   := $(RESULTS)/6_final.odb
 VIEWS_DIR   := $(abspath build/flow)/views
 FINAL_CHECK := $(FLOW) -k PLACED_ODB=$(FINAL_ODB) CHECK_ARGS= SCAN_DIR=$(abspath build/flow)/scan_final
@@ -74,7 +76,8 @@ final_checks: views
 	$(FINAL_CLOCK) CLOCK_SPEF=$(VIEWS_DIR)/limestone_slow.spef check_clocks || status=1; \
 	$(FINAL_CLOCK) CLOCK_CORNER=fast CLOCK_SPEF=$(VIEWS_DIR)/limestone_fast.spef check_clocks || status=1; \
 	$(FLOW) density || status=1; \
-	$(FLOW) check_cases density_case || status=1; \
+	$(FLOW) views_readback || status=1; \
+	$(FLOW) check_cases density_case views_cases || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

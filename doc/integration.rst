@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. integration.rst  Limestone-DSE notes for chip integration
+.. integration.rst  Limestone-DSE datasheet for chip integration
 .. ==========================================================================
 
 =======================================
@@ -9,55 +9,418 @@ Limestone-DSE chip integration notes
 1. Block
 ========
 
-Limestone-DSE is delivered as one flat hard macro with its GDS, LEF abstract,
-Liberty views for each mode and corner, the scan-inserted netlist, SPEF for
-each corner, the SDC for each mode, the pin list and the scan-chain
-definition. It carries no metal fill. Signals use Metal1 to Metal5, and the
-supply is brought in on TopMetal2.
+Limestone-DSE is one die-stamping engine of the rasterizer ASIC, delivered as
+one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
+2,714.40 x 1,946.70 um (specification, section 12). Signals use Metal1 to
+Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
+no metal fill. Each figure in these notes names the run that it comes from.
+Figures that need the routed database of run r11 are marked pending until
+that run ends.
+
+The pins stand on the edges that the data flow gives them, as listed below.
+Pin positions are those of run r11, whose pins are placed at the floorplan.
+
+================================ ======= =========================================
+Interface                        Edge    Pins (run r11)
+================================ ======= =========================================
+Through bus in (``xbus_i``)      west    128 on Metal3
+Through bus out (``xbus_o``)     east    128 on Metal3
+Pixel stream (``pix_*``)         east    36 on Metal3
+Pattern stream (``pat_*``)       north   68 on Metal2
+AXI4-Lite, clocks, resets, test  south   155 on Metal2
+Supply (``VDD``, ``VSS``)        north,  ten taps each on TopMetal2 (section 9.1)
+                                 south
+================================ ======= =========================================
+
+``limestone_pins.tsv`` (section 11) gives the layer, centre, edge, clock and
+budget of every pin.
 
 2. Clocks
 =========
 
-``clk_cfg`` must be divided from ``clk`` with its rising edges on every second
-rising edge of ``clk``. The block times every path between the two clocks
-single-cycle on ``clk`` and allows 0.2 ns of pin skew between them, in setup
-and in hold. The chip must keep the arrival of ``clk_cfg`` at its pin within
-0.2 ns of ``clk``.
+The block has six clock pins. Each clock is distributed inside the block
+from its pin, and the timing models carry the insertion delay in their arcs.
 
-In capture the four scan clocks are timed as aligned with 0.2 ns of allowance
-between any two of them. The chip's scan clock paths and the tester together
-must keep the skew between ``clk_scan0`` to ``clk_scan3`` at the block pins
-within that allowance. In shift the tester places their edges 2.5 ns apart, in
-group order.
+=============== ========= ============== ==========================================
+Clock           Period    Modes          Waveform
+=============== ========= ============== ==========================================
+``clk``         7.518 ns  func           rises at 0
+``clk_cfg``     15.036 ns func           divided from ``clk`` by two, rising on
+                                         every second rising edge of ``clk``
+``clk_scan0``   40.0 ns   shift, capture rises at 0
+``clk_scan1``   40.0 ns   shift, capture rises at 2.5 ns in shift, 0 in capture
+``clk_scan2``   40.0 ns   shift, capture rises at 5.0 ns in shift, 0 in capture
+``clk_scan3``   40.0 ns   shift, capture rises at 7.5 ns in shift, 0 in capture
+=============== ========= ============== ==========================================
+
+``clk_cfg`` is divided from ``clk`` outside the block and must keep its phase
+to it. Every path between the two clocks is timed single-cycle on ``clk``
+without a synchronizer, and the block's constraints allow 0.2 ns of skew
+between the two pins in setup and in hold. The chip must keep the edge of
+``clk_cfg`` at its pin within 0.2 ns of the coincident edge of ``clk``.
+
+The scan clocks are driven by the tester. In shift their rising edges are
+2.5 ns apart in group order, and in capture they are aligned. Between any two
+scan clock pins the chip and the tester together must keep the skew against
+these offsets within 0.2 ns. The capture constraints add that 0.2 ns to the
+uncertainty of every path between two groups. In shift no chain crosses a
+group and paths between groups are bounded to 30 ns, which leaves the same
+0.2 ns with margin.
+
+The chip's clock tree must allow for the latency of each clock from its pin
+to its registers, and the port budgets of section 7 count from its mean. The
+readback writes the arrival at each budget's reference register, the
+register nearest that mean, for every mode and corner
+(``readback/flat/MODE_CORNER.tsv``, rows ``reference``). The figures of the
+routed tree are pending on the final database of run r11.
 
 3. Resets
 =========
 
-Each reset pin enters a two-flop synchronizer of its own domain. A reset must
-be held low for at least four cycles of its clock with the clock running. The
-two resets are independent, and the effect of each alone is given in the
-specification, section 8. The die table has no reset, so the host writes all
-16 entries after power-up, with ``VALID`` at 0 in unused ones.
+Each clock domain has its own active-low reset pin, which enters a two-flop
+synchronizer of that domain. A reset must be held low for at least four
+cycles of its clock with the clock running. The two resets are independent,
+and each alone does the following (specification, section 8).
 
-4. Streams
-==========
+=============== ==============================================================
+Reset           Effect alone
+=============== ==============================================================
+``rst_n``       Stops the engine at once. ``pat_tready`` and ``pix_tvalid``
+                are low in reset and for the two ``clk`` cycles after
+                release, and a row in progress ends without ``pix_tlast``. A
+                BIST run is abandoned and its result cleared. The die table
+                and the configuration registers keep their values, and
+                ``STATUS.READY`` rises once the output buffers are cleared.
+``rst_cfg_n``   Returns the configuration registers to their reset values and
+                drops any AXI4-Lite transfer. The AXI4-Lite ready and valid
+                outputs and ``cfg_irq`` are low in reset and for two
+                ``clk_cfg`` cycles after release. The die table keeps its
+                contents, and a running frame finishes on the parameters
+                latched at its start.
+=============== ==============================================================
 
-The pattern store sends pattern rows in the order that the specification,
-section 4.2, defines from the die table, with ``pat_tuser`` on the first beat
-of each frame. A beat that is waiting on the stream when a frame starts
-without ``pat_tuser`` is discarded.
+The die table has no reset, so the host writes all 16 entries after
+power-up, with ``VALID`` at 0 in unused ones. The through bus is never reset.
+In test mode both synchronizers are bypassed and the reset pins drive the
+registers directly.
 
-5. Power
+In ``func`` the reset pins are bounded to one core period (7.518 ns) from the
+pin to every first synchronizer stage, without clock latency, and their hold
+is not checked. Liberty has no form for such a bound, so the models time the
+resets against their clocks like any input, and the chip must set the bound
+itself with a ``set_max_delay -ignore_clock_latency`` to each reset pin.
+
+4. Test
+=======
+
+4.1 Protocol
+------------
+
+The block has sixteen scan chains, four in each of four groups, with a scan
+clock for each group. ``test_mode`` high selects the scan clocks at every
+group's clock multiplexer, bypasses the reset synchronizers and holds every
+memory disabled. ``scan_en`` high shifts. ``scan_out`` is low while
+``test_mode`` is low. The modes are set as follows.
+
+============ ============== ============ ====================================
+Mode         ``test_mode``  ``scan_en``  Scan clocks
+============ ============== ============ ====================================
+Functional   0              0            not used
+Shift        1              1            25 MHz, edges 2.5 ns apart by group
+Capture      1              0            25 MHz, edges aligned
+============ ============== ============ ====================================
+
+Shift runs at 25 MHz. The tester applies ``scan_in`` and samples
+``scan_out`` within 16 ns of the edge of the chain's own group clock, counted
+at that clock's mean register arrival (section 2). The same 16 ns holds for
+every other port in the test modes. The tester's own skew between its data
+and the scan clock pins must stay inside that budget, and its clock pin skew
+inside the 0.2 ns of section 2.
+
+4.2 Chains
+----------
+
+The chains below are traced from each ``scan_out`` back to its ``scan_in``
+in the placed and clock-tree databases of run r11, which agree. The RTL changed after run r10, and its scan
+groups are now equalized by clock assignment, which gives 630 or 631
+flip-flops a chain at synthesis. The flow removes 107 unread flip-flops at
+the floorplan (specification, section 12), so the chains of run r11 hold 626
+or 627 (10,029 in all, 2,506 to 2,508 a group). A load takes as many shift
+cycles as the longest chain, 627.
+
+========= ==================== =============== ============ ========
+Chains    Ports                Group, clock    Flops        Lockups
+========= ==================== =============== ============ ========
+0 to 3    ``scan_in[3:0]``,    0,              627, 627,    0
+          ``scan_out[3:0]``    ``clk_scan0``   627, 626
+4 to 7    ``scan_in[7:4]``,    1,              627, 627,    0
+          ``scan_out[7:4]``    ``clk_scan1``   626, 626
+8 to 11   ``scan_in[11:8]``,   2,              627 each     0
+          ``scan_out[11:8]``   ``clk_scan2``
+12 to 15  ``scan_in[15:12]``,  3,              627 each     1, in
+          ``scan_out[15:12]``  ``clk_scan3``                chain 13
+========= ==================== =============== ============ ========
+
+A chain that passes from a group's ``clk`` subtree to its ``clk_cfg``
+subtree does so once, through a lockup latch, and both subtrees take the same
+scan clock in test mode. ``limestone_scan_chains.tsv`` gives every chain with
+its element order, and the scan shift simulation shifts random data through
+every chain of that table (section 11).
+
+5. Memory BIST
+==============
+
+The BIST runs March C- on all 14 macros at once through their BIST ports
+(specification, section 9). It is started by writing 1 to ``CTRL.BIST_START``
+(bit 1 at 0x000) while ``STATUS.READY`` is 1, and it runs for fewer than
+2,600 ``clk`` cycles. ``STATUS.BIST_BUSY`` is high meanwhile, and its end sets
+``IRQ_STATUS.BIST_DONE``. ``BIST_RESULT`` (0x018) then holds one fail bit
+per macro in ``FAIL`` (bits 13:0), and ``VALID`` (bit 16) is set. A core
+reset abandons the run and clears the result.
+
+6. Through bus
+==============
+
+``xbus_o`` carries ``xbus_i`` of exactly two ``clk`` cycles earlier. The bus
+passes two register stages, the first at the west side and the second at the
+east side, and is never reset, so its latency holds through either reset.
+Each end has 3.4 ns of the core period outside the block (section 7).
+
+7. Port budgets
+===============
+
+7.1 Budgets by mode
+-------------------
+
+A budget is the time outside the block, given as an input or output delay
+against its clock at the mean arrival of that clock's registers. The minimum
+of every budget is 0 ns. The budgets of each mode are listed below.
+
+============================ ============== ============== ==============
+Ports                        func           shift          capture
+============================ ============== ============== ==============
+``pat_*``                    3.8 ns,        16 ns,         16 ns,
+                             ``clk``        group 0        group 0
+``pix_*``                    3.0 ns,        16 ns,         16 ns,
+                             ``clk``        group 2        group 2
+``xbus_i``                   3.4 ns,        16 ns,         16 ns,
+                             ``clk``        group 1        group 1
+``xbus_o``                   3.4 ns,        16 ns,         16 ns,
+                             ``clk``        group 2        group 2
+``cfg_*``                    6.0 ns,        16 ns,         16 ns,
+                             ``clk_cfg``    group 3        group 3
+``rst_n``, ``rst_cfg_n``     7.518 ns       16 ns,         16 ns,
+                             bound          every group    every group
+``scan_in``                  7.518 ns       16 ns,         16 ns,
+                             bound          own group      own group
+``scan_out``                 none           16 ns,         16 ns,
+                                            own group      own group
+``test_mode``                held at 0      held at 1      held at 1
+``scan_en``                  held at 0      held at 1      held at 0
+============================ ============== ============== ==============
+
+A group's scan clock is ``clk_scan0`` to ``clk_scan3`` by group number, and
+chains 4g to 4g + 3 belong to group g. A bound is a path limit from the pin
+to the first register without clock latency, and its hold is not checked.
+
+7.2 Budgets at the pins
+-----------------------
+
+At the block's pins an input budget grows and an output budget shrinks by
+the mean register arrival of its clock (section 2). The hand-off constraints
+name the register nearest that mean as the reference of each budget, and the
+timing models give the same result from their arcs, which count from the
+clock pin.
+
+8. Timing models
+================
+
+8.1 What the models hold
+------------------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its
+own, with that corner's Liberty and SPEF alone and the mode's hand-off
+constraints without ``set_driving_cell``, because the chip counts its own
+drivers. With several corners in one session the fast model would take the
+slow corner's clock-to-output delays. Each model holds, for every port with a
+path:
+
+* setup and hold checks from each input to the clock that captures it, the
+  worst of all its registers,
+* one clock-to-output arc for each output edge, the latest, tabulated
+  against load,
+* the block's own load on each port as pin capacitance,
+* the supplies ``VDD`` and ``VSS`` as supply pins.
+
+``write_timing_model`` sets the constraints' 5% derates aside while it builds
+the arcs, so the models hold nominal delays of their corner, and the block's
+own variation is not in them (section 8.3).
+
+8.2 Readback
+------------
+
+``make -f flow/Makefile views_readback`` reads the LEF abstract and each
+model into a top that instantiates the block. It checks that the abstract
+and the model hold the same pins in the same directions, times the top
+against the hand-off constraints of the mode, and compares the setup and hold
+slack at every port with the flat routed block, timed with the same corner's
+Liberty and SPEF and the same constraints. Both sides are timed without
+derates. A budget that counts from a reference register inside the block is
+moved in the top by that register's clock arrival in the flat block. At an
+output, hold is compared after the output spread is taken off, the earliest
+of the latest arrivals of each edge less the earliest arrival, because the
+model holds only the latest. The readback fails when a difference exceeds
+the margin, or when a port is timed on one side only. The resets, bounded as
+section 3 describes, are listed and not compared.
+
+Each check is allowed a margin of 5 ps, and an output in addition the delay
+of its port net's resistance into its load. Both come from how the model is
+built. The setup and hold checks at an input are the flat block's own path
+margins against its clock insertion, and the moved budgets take the exact
+clock arrival at their reference register, so on the input side the two
+sides differ only by rounding. The model writes its tables to 0.01 ps and the
+comparison reads slacks to 1 ps, and the load table of an output arc is read
+between the points of the driver's own table, where the driver's delay is
+close to linear in load. 5 ps covers these with room. An output arc, however,
+adds the chip's load to the driver's delay at the driver's pin, while the
+flat block sees that load behind the resistance of the port net, so the
+model leaves out up to the Elmore delay of that resistance into the load.
+The readback bounds it for each output by the sum of the net's resistors in
+the corner's SPEF times the load of the constraints (20 fF), and reports it
+as the column ``allowed``.
+
+The views were tested on the clock-tree database of run r11, with
+parasitics estimated from the placement. Every mode and corner passed, and no difference came closer
+than 0.1 ps beyond its output's net delay. The largest differences, model
+less flat, were these.
+
+======== ======= ========================= ========================= ======= ======
+Mode     Corner  Setup                     Hold                      Checks  Result
+======== ======= ========================= ========================= ======= ======
+func     slow    +0.017 ns (``xbus_o[5]``) -0.014 ns (``xbus_o[6]``) 926     pass
+func     typ     +0.016 ns (``xbus_o[6]``) -0.016 ns (``xbus_o[8]``) 926     pass
+func     fast    +0.018 ns (``xbus_o[6]``) -0.020 ns (``xbus_o[6]``) 926     pass
+shift    slow    +0.044 ns                 -0.047 ns                 994     pass
+                 (``scan_out[3]``)         (``scan_out[7]``)
+shift    typ     +0.051 ns                 -0.055 ns                 994     pass
+                 (``scan_out[7]``)         (``scan_out[7]``)
+shift    fast    +0.058 ns                 -0.059 ns                 994     pass
+                 (``scan_out[3]``)         (``scan_out[3]``)
+capture  slow    +0.044 ns                 -0.047 ns                 994     pass
+                 (``scan_out[3]``)         (``scan_out[7]``)
+capture  typ     +0.051 ns                 -0.055 ns                 994     pass
+                 (``scan_out[7]``)         (``scan_out[7]``)
+capture  fast    +0.058 ns                 -0.059 ns                 994     pass
+                 (``scan_out[3]``)         (``scan_out[3]``)
+======== ======= ========================= ========================= ======= ======
+
+Each ``scan_out`` is driven by its chain's gate at the chain's last flip-flop
+across the block, and its net's allowance reached 0.102 ns. The estimate
+scales no resistance by corner, so these allowances are equal at every
+corner. The figures of the final views are pending on the final database of
+run r11.
+
+8.3 What the chip adds
+----------------------
+
+The chip applies its own derates to the models' clock-to-output arcs as to
+any cell, which covers the block's tree and output paths. The setup and hold
+checks at the inputs hold no derate of the block's internal paths or tree, so
+the chip adds at every input the block's own variation, 5% of the capture
+clock's insertion and of the path from the pin to its register, each way.
+The readback reports this as the largest difference with derates, model less
+flat, for each mode and corner. For setup at an output the chip adds the
+delay of the port net's resistance into its own load (column ``allowed``
+less 5 ps, at 20 fF), and for hold at an output it adds the output spread
+(column ``output_spread``), because the model holds only the latest arrival.
+Both columns are in ``readback/MODE_CORNER.tsv``. The figures of the final
+views are pending on the final database of run r11. The reset bound of
+section 3 is set at the chip.
+
+9. Power
 ========
 
-The block is fed from five taps per rail on TopMetal2 at its north edge and
-five at its south edge. Its own static drop is held to 1.6% of the supply at
-the workload's power, which is its share of the chip's 2% budget at 1.25 times
-that power. The chip's grid, bumps and package must keep their own drop to
-the taps within the rest of that budget, because the two drops add.
+9.1 Supply taps
+---------------
 
-6. Fill
-=======
+Each rail is fed from five taps on the outermost TopMetal2 strap at the north
+edge and five at the south edge. Each tap is a pin of the abstract, 10 um long
+and as wide as the strap, and the chip's grid must land on all twenty. The
+abstract leaves each tap a cut-out of the TopMetal2 spacing in its
+obstruction. The tap centres of run r11 are listed below in um from the
+block's lower left corner.
+
+====== ====== ========== =======================================================
+Rail   Edge   y          x of the five taps
+====== ====== ========== =======================================================
+VSS    north  1,918.72   283.72, 820.46, 1,357.20, 1,893.93, 2,430.67
+VDD    north  1,880.92   283.72, 820.46, 1,357.20, 1,893.93, 2,430.67
+VDD    south  66.52      283.72, 820.46, 1,357.20, 1,893.93, 2,430.67
+VSS    south  28.72      283.72, 820.46, 1,357.20, 1,893.93, 2,430.67
+====== ====== ========== =======================================================
+
+9.2 Static IR drop
+------------------
+
+The chip's limit is 2% of the supply on each rail at 1.25 times the
+workload's power, and the block's drop and the chip's drop to the taps add.
+Sign-off measures the block's own drop from its taps at the workload's power.
+Static drop is linear in current, so at 1.25 times the power it is 1.25 times
+larger, and the rest of the 2% is left to the chip's grid, bumps and package.
+The figures of run r10 are given below, and those of run r11 are pending on
+its sign-off.
+
+================== ========= ================= ============ ==================
+Workload (run r10) Power     Worst drop        At 1.25 x    Share of the
+                                                            chip's 2%
+================== ========= ================= ============ ==================
+Functional frame   172.0 mW  0.77% on VDD      0.96%        48%, 1.04% left
+                             (9.20 mV)
+Random-data shift  53.57 mW  0.243% on VSS     0.30%        15%, 1.70% left
+                             (2.92 mV)
+================== ========= ================= ============ ==================
+
+10. Antennas and fill
+=====================
+
+10.1 Pin antenna areas
+----------------------
+
+The abstract carries the antenna areas of every signal pin from the routed
+database. The gate area is that of every input on the pin's net inside the
+block, the diffusion area that of its driver and of any antenna diode on the
+net, and the partial metal area the block's own wiring of that net on each
+layer. The chip checks the wire that it joins to a pin against these areas.
+``limestone_antenna.tsv`` lists every pin. The metal areas need the routed
+database and are pending on the final database of run r11. The gate and
+diffusion areas of the clock-tree database of run r11 (um2) are given below.
+
+=========================== ======= ========= ============== ==============
+Pins                        Count   Layer     Gate area      Diffusion area
+=========================== ======= ========= ============== ==============
+``xbus_i``                  128     Metal3    0.181 to 0.213 0
+``xbus_o``                  128     Metal3    0              0.709
+``pat_*`` inputs            67      Metal2    0.109 to 0.181 0
+``pat_tready``              1       Metal2    0              0.709
+``pix_*`` outputs           35      Metal3    0              0.709
+``pix_tready``              1       Metal3    0.109          0
+``cfg_*`` inputs            71      Metal2    0 to 0.181     0
+``cfg_*`` outputs           42      Metal2    0              0.299 to 0.709
+``clk``, ``clk_cfg``        2       Metal2    1.451, 0.213   0
+``clk_scan0`` to 3          4       Metal2    0.181 to 0.213 0
+``rst_n``, ``rst_cfg_n``    2       Metal2    0.109          0
+``scan_in``                 16      Metal2    0.109 to 0.226 0
+``scan_out``                16      Metal2    0              0.632 to 2.827
+``scan_en``                 1       Metal2    0.181          0
+``test_mode``               1       Metal2    0.528          0
+=========================== ======= ========= ============== ==============
+
+The unused AXI4-Lite inputs (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]`` and
+both ``prot`` buses) connect to nothing inside the block and carry zero
+areas.
+
+10.2 Fill
+---------
 
 Fill is added at chip level, top-down, after the block is frozen, as
 "Using advanced planarity analysis to drive smarter filling strategies"
@@ -68,52 +431,117 @@ signed off without it. Fill should therefore keep its keep-out distance from
 these nets:
 
 * the through bus between its two register stages (``xbus_i`` to ``xbus_o``
-  crosses the centre band east to west in one cycle),
+  crosses the centre band from west to east in one cycle),
 * the clock trunks from ``clk``, ``clk_cfg`` and the scan clock pins to the
   group clock multiplexers,
 * the pixel stream outputs at the east edge.
 
-The routed block of run r10 has these densities over the whole die, from
-``make -f flow/Makefile density``: Activ 32.0%, GatPoly 21.7%, Metal1 25.1%,
-Metal2 16.2%, Metal3 20.8%, Metal4 14.4%, Metal5 9.5%, TopMetal1 10.3% and
-TopMetal2 15.1%. Every metal lies under the kit's minimum density, and the
-emptiest 800 um windows of Metal4 hold 1.5%, so the chip's fill must reach
-into the block's channels and over its macros. The run's record gives the
-window counts.
+The densities of the routed block are measured on its GDS over the whole die
+and in the windows of the kit's density deck. The routed block of run r10 had
+these densities over the whole die (``make -f flow/Makefile density``):
+Activ 32.0%, GatPoly 21.7%, Metal1 25.1%, Metal2 16.2%, Metal3 20.8%, Metal4
+14.4%, Metal5 9.5%, TopMetal1 10.3% and TopMetal2 15.1%. Metal2 to Metal5 lay
+under the deck's window minimum in 17 to 24 of its 24 windows, and the
+emptiest Metal4 window held 1.5%, so the chip's fill must reach into the
+block's channels and over its macros. The figures of run r11, which
+``limestone_density.tsv`` and ``limestone_density_windows.tsv`` give for
+each layer and window, are pending on its final GDS.
 
-7. Views
-========
+11. Views
+=========
 
 ``make views`` writes the hand-off views from the final database into
-``build/flow/views``, each in an OpenROAD session of its own. They are built
-files and are not committed.
+``build/flow/views``. They are built files and are not committed. Each view
+step runs in an OpenROAD session of its own and stops with an error, writing
+no view, when a pin, a port, a corner's Liberty, the SPEF of a connected net
+or a chain that it needs is missing. The files are listed below.
 
-=============================== ===============================================
-File                            Content
-=============================== ===============================================
-``limestone.lef``               abstract: pins, and every occupied layer
-                                blocked whole; supply pins as the TopMetal2
-                                taps
-``limestone.v``                 logical netlist of the final database, fill,
-                                tap and diode cells left out
-``limestone_power.v``           the same netlist with supply pins, every
-                                physical cell included
-``limestone_pins.tsv``          each pin: bus, direction, layer, centre, edge
-                                and the clock it is timed against
-``limestone_scan_chains.tsv``   the 16 chains in shift order, with their
-                                ports, clocks and lockup latches
-``limestone_MODE.sdc``          the constraints of ``func``, ``shift`` and
-                                ``capture``
-``limestone_CORNER.spef``       parasitics at ``slow``, ``fast`` and ``typ``
-``limestone_MODE_CORNER.lib``   timing model of each mode at each corner,
-                                written in a session with that corner alone,
-                                from the mode's constraints without
-                                ``set_driving_cell``
-=============================== ===============================================
+=================================== ============================================
+File                                Content
+=================================== ============================================
+``limestone.gds``                   the sign-off GDS, without metal fill
+``limestone_density.tsv``           layer densities over the die and the
+                                    extreme windows
+``limestone_density_windows.tsv``   layer densities of every window
+``limestone.lef``                   abstract: outline, pins with their layers
+                                    and shapes, antenna areas, Metal1 to
+                                    Metal5, TopMetal1 and TopMetal2 blocked
+                                    except around the pins, supply taps
+``limestone_antenna.tsv``           antenna areas of every signal pin
+``limestone.v``                     scan-inserted netlist, cells without
+                                    signal pins left out
+``limestone_power.v``               the same netlist with supply pins, every
+                                    cell included
+``limestone_pins.tsv``              each pin: bus, direction, use, layer,
+                                    centre, edge, and clock and budget in each
+                                    mode
+``limestone_scan_chains.tsv``       the 16 chains: ports, group, scan clock,
+                                    length, lockup latches and element order
+``limestone_MODE.sdc``              constraints of ``func``, ``shift`` and
+                                    ``capture`` with their reference
+                                    registers named
+``limestone_CORNER.spef``           parasitics at ``slow``, ``typ`` and
+                                    ``fast``
+``limestone_MODE_CORNER.lib``       timing model of each mode at each corner
+=================================== ============================================
+
+The views are built and checked by these commands, from the project's root.
+
+========================================================= =========================================
+Command                                                   Result
+========================================================= =========================================
+``make views``                                            every view above, after the flow
+``make -f flow/Makefile views``                           every view, from the final database
+``make -f flow/Makefile views_readback``                  section 8.2, each mode and corner in
+                                                          ``views/readback``
+``make -f flow/Makefile views_cases``                     the bad inputs of section 11.1
+``make -f flow/Makefile scan_shift``                      shift through every chain traced in the
+                                                          database, on its netlist
+========================================================= =========================================
+
+``VIEWS_ODB`` and ``VIEWS_DIR`` take the views from another database into
+another folder. An early view from an unrouted database takes
+``VIEWS_PARASITICS=global_routing`` (or ``placement``), and its SPEF and
+models then rest on the estimated parasitics, without metal antenna areas.
 
 The kit's extraction rules describe nominal interconnect only, so the slow
 and fast parasitics are the nominal extraction scaled by the kit's own
 spread of its maximum and minimum rule sets: 1.20, 1.10 and 1.14 on
 resistance, coupling and ground capacitance at the slow corner, and 0.80,
 0.90 and 0.86 at the fast corner. Sign-off extracts its own parasitics and
-does not read these files.
+does not read these files. The SRAMs are characterised at -55 C only, and
+that view stands in at the fast corner's -40 C.
+
+11.1 Bad inputs
+---------------
+
+Each check of the view steps was seen to fail on the bad input below.
+
+================================ ==============================================
+Check                            Bad input and result
+================================ ==============================================
+Chain trace (``chains`` step)    the stitcher's list with flops 10 and 11 of
+                                 chain 5 swapped: "chain 5 of 4_cts.odb
+                                 differs from scan_chains_swapped.tsv at
+                                 position 10"
+Abstract pins                    the tool's abstract without ``pix_tvalid``:
+                                 "has no signal pin for 1 ports", and with
+                                 ``pix_tvalid`` 1 um off its place: "places
+                                 pin pix_tvalid at"
+SPEF annotation                  the slow SPEF without the net of
+                                 ``pix_tvalid``: "leaves 1 connected drivers
+                                 without parasitics"
+Model arcs                       the ``func`` constraints with the timing of
+                                 ``pix_tready`` disabled: "gives 1 budgeted
+                                 ports no arc"
+Model corner                     the fast model given the slow Liberty: "is
+                                 not a fast corner view"
+Readback                         the fast ``func`` model read back as the slow
+                                 one: "READBACK FAIL func slow: 922 of 926
+                                 checks beyond the margin or unmatched"
+Unfilled GDS                     a small layout named ``limestone`` with
+                                 Metal1 fill: "Metal1 carries fill shapes"
+================================ ==============================================
+
+The cases ran on the clock-tree database of run r11, with parasitics
+estimated from the placement, and the GDS case needs no database.

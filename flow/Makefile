@@ -58,9 +58,13 @@ $(SCAN_NETLIST): $(PLACED_ODB)
 	echo "write_verilog $@" >> $(SCAN_DIR)/write_netlist.tcl
 	$(OPENROAD) -exit -no_init $(SCAN_DIR)/write_netlist.tcl
 
+# The simulation shifts through the chains of a chain table traced by the
+# hand-off view step from the same database as the netlist.
 scan_shift: $(SCAN_NETLIST)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile VIEWS_ODB=$(PLACED_ODB) \
+	  VIEWS_DIR=$(SCAN_DIR)/chains $(SCAN_DIR)/chains/limestone_scan_chains.tsv
 	python3 $(PROJECT_ROOT)/scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) \
-	  --chains $(CHAINS) --work $(SCAN_DIR)/shift
+	  --chains $(SCAN_DIR)/chains/limestone_scan_chains.tsv --work $(SCAN_DIR)/shift
 
 check_floorplan:
 	$(CHECK) --config $(PROJECT_ROOT)/flow/config.mk
