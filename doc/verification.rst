@@ -262,14 +262,13 @@ Holding ``next_known`` at 1 in ``tail_end`` therefore changes nothing.
 4. Known misses
 ===============
 
-The throughput bound of the specification, section 6.2, is not met in two
-cases, which the ``basics`` run prints row by row.
-
-* Stacked die rows whose dies do not line up run 6 to 23 cycles over the
-  bound in the rows of the overlap.
-* A frame whose owned windows start at row 0 runs 39 cycles over at row 2.
-
-The workload figure, which the goal judges, is 0.
+The throughput bound of the specification, section 6.2, is not met in one
+frame of the ``basics`` run, which prints it row by row. The ``edges`` frame
+runs 39 cycles over at row 2, because pass one paces every row and the
+stream waits for the longer pass-two row where a 60-word die starts to own.
+The workload figure, which the goal judges, is 0. The review of the pass-one
+schedule found further cases, which the design review lists with the frames
+that show them.
 
 5. Own checks
 =============
@@ -309,13 +308,29 @@ Script                      Checks                        Bad input
                             layer and window of the GDS,  and an SRAM macro's GDS read
                             against the kit's rules       as the top, which has no
                                                           upper metals
+``views.tcl``               every hand-off view complete: a stitch list with two flops
+                            pins, corners, parasitics,    of chain 5 swapped, a SPEF
+                            model arcs for every          without the ``pix_tvalid``
+                            budgeted port, chains traced  net, constraints without
+                            in the database               ``pix_tready`` timing, a slow
+                                                          model given as fast
+``views_antenna.py``        abstract outline, pin shapes, an abstract without
+                            antenna areas, obstructions   ``pix_tvalid``, and one with
+                                                          it moved 1 um
+``views_readback.tcl``      every model in a small top    the fast ``func`` model read
+                            against the flat block,       back as the slow one
+                            within the margin of the
+                            integration notes, 8.2
+``views.mk`` (GDS copy)     the hand-off GDS carries no   a small GDS with Metal1 fill
+                            fill
 =========================== ============================= =============================
 
 On the routed design, ``make final_checks`` runs the floorplan, placed, scan
 group and scan shift checks again on the final database and its netlist, the
 clock-tree check at the slow and the fast corner in the ``func`` and
 ``shift`` modes from the extracted parasitics of the hand-off views, and the
-layer density of the final GDS, then the bad inputs of every flow check.
+layer density of the final GDS, the read-back of the views, then the bad
+inputs of every flow and view check.
 
 The four-state check first failed on the RTL itself: ``pix_tlast`` and
 ``pix_tuser`` were unknown after reset, taken straight from queue entries
