@@ -20,8 +20,10 @@ refeed_srams $::env(SRAM_CLOCK_LEAD) route_begin route_refresh
 # ----------------------------------------------------------------------------
 # Hold in shift and capture
 # ----------------------------------------------------------------------------
-repair_hold_in_modes global_routing {} route_settle
-load_mode func global_routing
+# Hold in the test modes is repaired after the tree and again on the routed
+# design, in sessions of their own (eco.tcl). Here repair_timing stopped with
+# EST-0104 after the timer had been cleared for a mode (run r11), since the
+# resizer keeps state across sta::clear_sta.
 
 # ----------------------------------------------------------------------------
 # Antennas
