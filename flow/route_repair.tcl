@@ -1,5 +1,5 @@
 # ============================================================================
-# route_repair.tcl  Clock chains, hold in every mode and antennas
+# route_repair.tcl  Clock chains, SRAM clock feeds and antennas
 # ============================================================================
 
 source [file join [file dirname [info script]] cts_clock_groups.tcl]
