@@ -89,9 +89,13 @@ final_checks: views
 # the end if any of them failed.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 
-.PHONY: signoff views
+.PHONY: signoff views eco
 views: finish
 	$(FLOW) views
+
+# Post-route repair of the routed database as a flow variant (ECO_VARIANT)
+eco:
+	$(FLOW) eco
 
 signoff:
 	status=0; \

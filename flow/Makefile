@@ -159,6 +159,7 @@ image:
 	  xvfb-run -a -s "-screen 0 1920x1080x24" $(OPENROAD) -no_init -gui $(PROJECT_ROOT)/flow/layout_image.tcl
 
 include $(PROJECT_ROOT)/flow/views.mk
+include $(PROJECT_ROOT)/flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Layer density for chip-level fill

@@ -1,0 +1,590 @@
+# ============================================================================
+# eco.tcl  Post-route repair of slew, timing and antennas
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] modes.tcl]
+
+set eco_script [file normalize [info script]]
+set results    $::env(RESULTS_DIR)
+set reports    $::env(REPORTS_DIR)
+set modes      $::env(ECO_MODES)
+set main       [lindex $modes 0]
+set corners    $::env(CORNERS)
+set figures    $reports/5_4_eco_figures.tsv
+set cells      $results/5_4_eco_cells.tsv
+set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "run"}]
+file mkdir $results $reports
+
+# ============================================================================
+# Procedures
+# ============================================================================
+# The resizer keeps its list of drivers across sta::clear_sta, which the mode
+# loader calls, and repair_design then reads freed timing vertices (signal 11
+# in the second mode of one session). Each repair round therefore runs in a
+# session of its own, and this top session only starts them.
+proc session {step args} {
+  set ::env(ECO_STEP) $step
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  puts "eco: session $step $args"
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_script >@ stdout 2>@ stderr
+}
+
+proc extract {odb stem} {
+  set ::env(ECO_EXTRACT_ODB)  $odb
+  set ::env(ECO_EXTRACT_STEM) $::results/$stem
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname $::eco_script] eco_extract.tcl] >@ stdout 2>@ stderr
+  foreach suffix [concat nets.tsv [lmap corner $::corners {format %s.spef $corner}]] {
+    if {![file exists $::results/${stem}_$suffix]} {
+      error "eco: extraction wrote no $::results/${stem}_$suffix"
+    }
+  }
+}
+
+proc read_table {file} {
+  if {![file exists $file]} {
+    error "eco: no $file"
+  }
+  set rows {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line]} continue
+    lappend rows [split $line \t]
+  }
+  close $channel
+  return $rows
+}
+
+proc record {args} {
+  set channel [open $::figures a]
+  puts $channel [join $args \t]
+  close $channel
+}
+
+# The flow's routing hook (layers, capacity reserve, padding of clock cells)
+# holds for every legalization and global route of the repair.
+proc open_design {odb} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $odb
+  set ::block [ord::get_db_block]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Cells as received, without fill
+proc read_cells {} {
+  set cells [dict create]
+  foreach row [read_table $::cells] {
+    dict set cells [lindex $row 0] [lrange $row 1 end]
+  }
+  return $cells
+}
+
+# Cells added, or moved or resized since the design was received
+proc changed_cells {kinds} {
+  set before [read_cells]
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      if {"new" in $kinds} {
+        lappend changed $inst
+      }
+      continue
+    }
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    if {("moved" in $kinds && ($x != $new_x || $y != $new_y))
+        || ("resized" in $kinds && $master ne [[$inst getMaster] getName])} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Nets whose pins differ from those of the extracted database, and the nets
+# of the given cells
+proc stale_nets {stem {insts {}}} {
+  set extracted [dict create]
+  foreach row [read_table $::results/${stem}_nets.tsv] {
+    dict set extracted [lindex $row 0] [lrange $row 1 end]
+  }
+  set stale [dict create]
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $extracted $name] || [dict get $extracted $name] ne [net_pins $net]} {
+      dict set stale $name $net
+    }
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set stale [$net getName] $net
+      }
+    }
+  }
+  return [dict values $stale]
+}
+
+# Only new and resized cells move. The others are locked for the legalizer
+# and placed again after it.
+proc legalize {} {
+  set before [read_cells]
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The flow's mode loader estimates every net from the placement, and the
+# SPEF then replaces that for the nets as extracted. Nets that repair has
+# split or created since, and those of the given cells, are estimated again
+# from the placement. The loader leaves scan_en free in func for the flow's
+# shift repair, and here it is held low again as the constraints say, since
+# shift has a round of its own.
+proc load {mode stem {insts {}}} {
+  load_mode $mode placement
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/${stem}_$corner.spef
+  }
+  set count 0
+  foreach net [stale_nets $stem $insts] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL"} {
+      est::estimate_parasitic_net $sta_net
+      incr count
+    }
+  }
+  puts "eco: mode $mode loaded, $count nets estimated beside the extracted ones"
+}
+
+# Slew, capacitance or fanout violators, hold below its margin, or in the
+# main mode setup below its margin
+proc needs_repair {mode file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $file
+  set electrical [tcl::mathop::+ {*}[dict values [count_violators $file]]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
+  set hold_margin  [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+  puts "eco: mode $mode has $electrical electrical violators"
+  return [expr {$electrical > 0 || $hold < $hold_margin || ($mode eq $::main && $setup < $setup_margin)}]
+}
+
+proc count_violators {file} {
+  if {![file exists $file]} {
+    error "eco: no report $file"
+  }
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set check ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
+      set check $found
+    } elseif {$check ne "" && [string match *VIOLATED* $line]} {
+      dict incr counts $check
+    }
+  }
+  close $channel
+  return $counts
+}
+
+proc figures {stage mode} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    if {$scene eq "NULL"} {
+      error "eco: no corner $corner loaded"
+    }
+    set file $::reports/5_4_eco_${stage}_${mode}_${corner}_electrical.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+      -scenes $corner -no_line_splits > $file
+    set counts [count_violators $file]
+    set row [list \
+      [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
+      [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]] \
+      [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] \
+      [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+    record timing $stage $mode $corner {*}$row
+    puts [format "eco: %-6s %-8s %-5s setup %8.3f ns  tns %10.3f ns  hold %8.3f ns\
+      slew %d  cap %d  fanout %d" $stage $mode $corner {*}$row]
+  }
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "eco: no router report $file"
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+proc hold_area {} {
+  set hold  0.0
+  set total 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    set total [expr {$total + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  return [format "%.0f um2 of %.0f um2 (%.2f%%)" $hold $total [expr {100.0 * $hold / $total}]]
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# ============================================================================
+# Top session
+# ============================================================================
+if {$step eq "run"} {
+  # Inputs
+  foreach corner {slow fast} {
+    if {$corner ni $corners} {
+      error "eco: CORNERS is '$corners', and the repair needs the $corner corner"
+    }
+  }
+  set inputs [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC) $::env(ECO_SOURCE_DRC)]
+  foreach mode $modes {
+    lappend inputs [file dirname $::env(TREE_SDC_FILE)]/$mode.sdc
+  }
+  foreach file $inputs {
+    if {![file exists $file]} {
+      error "eco: no $file"
+    }
+  }
+  file delete $figures
+
+  # Rounds
+  extract $::env(ECO_SOURCE_ODB) 5_4_eco_before
+  session prepare
+
+  # Setup is repaired in the main mode only. The other modes' hold buffers
+  # can sit on its paths, so the main mode comes round again at the end.
+  set rounds $modes
+  if {[llength $modes] > 1} {
+    lappend rounds $main
+  }
+  set input $results/5_4_eco_0.odb
+  set index 0
+  foreach mode $rounds {
+    set output $results/5_4_eco_[incr index].odb
+    session repair ECO_MODE $mode ECO_INPUT $input ECO_OUTPUT $output
+    set input $output
+  }
+
+  session route ECO_INPUT $input
+  extract $results/6_1_fill.odb 5_4_eco_after
+  session measure
+
+  # Summary
+  set rows [read_table $figures]
+  set timing [dict create]
+  set counts [dict create]
+  foreach row $rows {
+    if {[lindex $row 0] eq "timing"} {
+      dict set timing {*}[lrange $row 1 3] [lrange $row 4 end]
+    } else {
+      dict set counts {*}[lrange $row 0 1] [lindex $row 2]
+    }
+  }
+  puts ""
+  puts [format "%-8s %-5s %-7s %9s %11s %9s %6s %6s %7s" \
+    mode corner stage "WNS (ns)" "TNS (ns)" "hold (ns)" slew cap fanout]
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach stage {before after} {
+        if {![dict exists $timing $stage $mode $corner]} {
+          error "eco: no $stage figures for mode $mode at the $corner corner"
+        }
+        puts [format "%-8s %-5s %-7s %9.3f %11.3f %9.3f %6d %6d %7d" \
+          $mode $corner $stage {*}[dict get $timing $stage $mode $corner]]
+      }
+    }
+  }
+  puts ""
+  foreach {key label} {drc "router violations" antenna "antenna nets" hold "hold buffers"} {
+    puts [format "%-18s before %-26s after %s" $label \
+      [dict get $counts $key before] [dict get $counts $key after]]
+  }
+  exit
+}
+
+# ============================================================================
+# Routed design as received
+# ============================================================================
+if {$step eq "prepare"} {
+  open_design $::env(ECO_SOURCE_ODB)
+  if {![design_is_routed]} {
+    error "eco: $::env(ECO_SOURCE_ODB) has unrouted nets"
+  }
+  # Figures before repair
+  foreach mode $modes {
+    load $mode 5_4_eco_before
+    figures before $mode
+  }
+  record drc before [drc_count $::env(ECO_SOURCE_DRC)]
+  record antenna before [check_antennas]
+  record hold before [hold_area]
+
+  # Metal fill would block the router, and the flow's fill is put back at
+  # the end.
+  remove_fillers
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
+
+  # Cells as received
+  set channel [open $cells w]
+  puts $channel "# Generated by flow/eco.tcl from $::env(ECO_SOURCE_ODB)"
+  foreach inst [$block getInsts] {
+    puts $channel [join [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]] \t]
+  }
+  close $channel
+
+  write_db $results/5_4_eco_0.odb
+  exit
+}
+
+# ============================================================================
+# Repair round in one mode
+# ============================================================================
+if {$step eq "repair"} {
+  set mode $::env(ECO_MODE)
+  open_design $::env(ECO_INPUT)
+
+  # The SPEF names pins that earlier rounds moved to other nets, and the
+  # reader warns of each (STA-1651). Those nets are estimated afresh.
+  suppress_message STA 1651
+  load $mode 5_4_eco_before [changed_cells {new moved}]
+  report_mode $mode
+
+  # On a routed design the resizer buffers and estimates its edits along
+  # global routes, and the guides that the detailed router leaves behind no
+  # longer reach every pin (RSZ-0074). The signal wires are therefore set
+  # aside for the round and the design is routed globally afresh. The wires
+  # go back on their nets before the database is written.
+  set wires [dict create]
+  set round [file rootname [file tail $::env(ECO_OUTPUT)]]
+  if {[needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
+    foreach net [signal_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $wire detach
+        dict set wires [$net getName] $wire
+      }
+    }
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -congestion_report_file $reports/congestion_$round.rpt
+    est::set_parasitics_src global_routing
+
+    repair_design_helper
+    if {$mode eq $main} {
+      repair_timing_helper -setup -skip_buffer_removal
+    }
+    repair_timing_helper -hold -skip_buffer_removal
+    report_mode $mode
+
+    # Each round leaves a legal placement, so that the next one times the
+    # cells where they will stay.
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental
+  }
+  puts "eco: hold buffers [hold_area]"
+
+  # Wires back on their nets
+  set lost 0
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      odb::dbWire_destroy $wire
+      incr lost
+    } else {
+      $wire attach $net
+    }
+  }
+  puts "eco: [dict size $wires] wires put back, $lost dropped with their nets"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# ============================================================================
+# Legalization and routing
+# ============================================================================
+if {$step eq "route"} {
+  open_design $::env(ECO_INPUT)
+
+  # Wires of changed nets
+  legalize
+  set changed [changed_cells {new moved resized}]
+  set dirty [stale_nets 5_4_eco_before $changed]
+  set removed [destroy_wires $dirty]
+  puts "eco: [llength $changed] cells new, moved or resized,\
+    [llength $dirty] nets changed, $removed wires removed"
+
+  # The global router leaves nets with wires as they are, so it routes just
+  # the changed nets here.
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_eco.rpt
+
+  # Detailed routing
+  set drc_report $reports/5_4_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # A net that the edits did not touch can lose the access to one of its
+  # pins (DRT-1231). Such nets lose their wires as well, and routing starts
+  # again. The error names the pin in the log only, so the log is kept.
+  proc route {} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      file delete $::drc_report
+      set log $::reports/5_4_eco_route_$attempt.log
+      utl::teeFileBegin $log
+      set failed [catch {detailed_route {*}$::route_args} message]
+      utl::teeFileEnd
+      if {!$failed} {
+        return [drc_count $::drc_report]
+      }
+      set nets [dict create]
+      set channel [open $log]
+      while {[gets $channel line] >= 0} {
+        if {![string match *DRT-1231* $line]} continue
+        foreach word [regexp -all -inline {[^\s(){}'",]+} $line] {
+          set word [string trimright $word .:]
+          foreach name [lsort -unique [list $word [string map {\\ {}} $word]]] {
+            set iterm [$::block findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+              dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+            set bterm [$::block findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+              dict set nets [[$bterm getNet] getName] [$bterm getNet]
+            }
+          }
+        }
+      }
+      close $channel
+      if {![dict size $nets]} {
+        error "eco: detailed routing stopped ($message), see $log"
+      }
+      puts "eco: DRT-1231, [destroy_wires [dict values $nets]] more wires removed:\
+        [dict keys $nets]"
+    }
+    error "eco: detailed routing still stops with DRT-1231 after four attempts"
+  }
+  set violations [route]
+
+  # Antennas
+  set antenna_args {}
+  append_env_var antenna_args ANTENNA_RATIO_MARGIN -ratio_margin 1
+  set round 0
+  while {[set antennas [check_antennas]] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr round
+    puts "eco: antenna round $round, $antennas nets"
+    repair_antennas {*}$antenna_args
+    check_placement
+    set violations [route]
+  }
+  check_antennas -report_file $reports/5_4_eco_antennas.log
+  record drc after $violations
+  record antenna after $antennas
+
+  if {$violations > 0 || $antennas > 0} {
+    write_db $results/5_4_eco_failed.odb
+    error "eco: routing ends with $violations violations and $antennas antenna nets,\
+      see $drc_report and $results/5_4_eco_failed.odb"
+  }
+
+  # Fill and result
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  if {$::env(USE_FILL)} {
+    density_fill -rules $::env(FILL_CONFIG)
+  }
+  global_connect
+  record hold after [hold_area]
+
+  write_db $results/6_1_fill.odb
+  file copy -force $::env(ECO_SOURCE_SDC) $results/6_1_fill.sdc
+  exit
+}
+
+# ============================================================================
+# Repaired design
+# ============================================================================
+if {$step eq "measure"} {
+  open_design $results/6_1_fill.odb
+  foreach mode $modes {
+    load $mode 5_4_eco_after
+    figures after $mode
+  }
+  exit
+}
+
+error "eco: unknown step $step"
