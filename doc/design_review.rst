@@ -211,9 +211,9 @@ the cases that the table names, worked again on the changed design.
        two segments over words that only two segments cover, so rows of the
        overlap run 6 to 23 cycles over the throughput bound.
      - minor
-     - Not fixed. The limitation is stated in specification sections 5.2 and
-       6.2, and the miss is listed.
-     - ``basics``: the stacked case prints each row's overhead
+     - Pass one gives each segment to the datapath that frees first
+       (specification section 5.2). Section 6 below reviews the rule.
+     - ``basics``: the stacked case is held to the bound
    * - C-03
      - Three segments of one pass-one datapath over one word exceed its two
        segment contexts, and the third is stamped wrongly.
@@ -266,3 +266,142 @@ was judged on the same findings:
   met their target at the tree, but the subtrees' insertions spread 1.589 ns
   after routing, and the flow repairs hold with the functional constraints
   only. Open.
+
+6. Review of the pass-one schedule
+==================================
+
+The rule that gives each pass-one segment to the datapath that frees first
+(specification section 5.2) was worked through by hand, with the reference
+model and on the RTL in the testbench, together with the throughput
+derivation of section 6.2. Dies are given as (``X0``, ``WM1``, ``Y0``) and
+are 24 rows high unless stated. Owned windows meet at the middle of each
+overlap.
+
+The cases in the table below hold. The RTL, the model and the specification
+agree on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Ties and segments that end at word 255: three segments reach word
+       255 and two free times meet at 256
+     - Datapath 0 takes the tie in the RTL and the model. ``segment_end`` is
+       at most 256 because ``X0 + WM1`` is an 8-bit sum under the rule
+       ``X0 + W <= 256``, so the 9-bit free times never overflow.
+     - ``basics``: stacked and edges cases
+   * - A row whose only segment is the 160-word die, so datapath 1 gets
+       just the end marker
+     - The marker clears both free times and reaches both queues.
+     - ``basics``: basics case, row 17
+   * - First row of a frame, and a core reset in mid-frame
+     - ``frame_start`` and reset clear the free times. A frame cannot start
+       while one runs.
+     - every frame of ``basics``; ``core_reset``
+   * - The example of section 5.2 and the workload's unaligned die row
+     - The model gives 262 cycles for the example and 9 and 12 extra cycles
+       for the workload's worst ring row, as the specification states.
+     - ``workload`` (the example is checked with the model only)
+   * - Two segments of one datapath on a word only under a third, and three
+       only under four with one nested
+     - No counterexample in 200,000 random rows of up to seven segments.
+     - reference model self-check
+
+The findings follow. Every case keeps the rules of section 2.3, and the
+frames that show them run at the end of the ``basics`` run. C-04 and C-05
+are fixed in the RTL. The frames of C-06 to C-08 are held to the pace that
+section 6.2 now derives, and C-09 is printed only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-04
+     - A die (0, 115, 10) under six dies (0, 15, 2), (20, 15, 2) and so on
+       to (100, 15, 2). Datapath 1 holds the wide die and needs the row's end
+       marker to move on. Datapath 0 takes the six others, its queue fills,
+       and the walk stops at the next entry, which does not take part but
+       needs room in that queue. Datapath 0 then stops at word 14 on its
+       result credits. The pixel stream stops at row 7. The model reports
+       256 cycles and no fault.
+     - serious
+     - Each pass-one datapath gets a lower bound on the first word of its
+       next segment, the ``X0`` of the last segment sent to the other
+       datapath and 256 once the walk has passed the last entry, and
+       resamples the words below it while that segment is on its way. The
+       walk no longer waits for room before reading an entry, and reads an
+       entry that takes part again once its queue has room (specification
+       section 5.2). Rows owned by the wide die now take 259 cycles.
+     - ``basics``: spaced_six case, held to the bound
+   * - C-05
+     - As C-04 with five upper dies and the wide die (0, 95, 10). The walk
+       waits on datapath 0's queue while datapath 1 waits for the marker.
+       Each ring row of the overlap takes 312 cycles against 256 in the
+       model, and rows owned by the wide die alone run 48 cycles over the
+       bound.
+     - serious
+     - Fixed with C-04. Rows owned by the wide die take 259 cycles.
+     - ``basics``: spaced_five case, held to the bound
+   * - C-06
+     - Four dies (4, 15, 2), (16, 15, 2), (28, 15, 2) and (40, 15, 2) that
+       overlap by 4 words, over a die (0, 55, 10) that comes first in the
+       table. The best schedule puts all four on the other datapath, which
+       resamples 12 words twice. The model gives 268 cycles a ring row and
+       the RTL 272, so rows owned by the wide die alone (one segment, bound
+       264) run 8 cycles over. Section 6.2 counts the
+       overlaps of both die rows against the segments of one output row.
+     - serious
+     - Datapath 0 stands back from a shared cache macro while it is ahead
+       (specification section 5.2), so the ring row takes 270 cycles and
+       the rows run 6 cycles over. Section 6.2 derives the pace that pass one
+       and ingest allow each row, 272 cycles here, and states the case: rows
+       under side-by-side overlaps of a wider die exceed the bound where the
+       words that one datapath resamples twice exceed ``8n - 4``.
+     - ``basics``: overlap_wide case, held to the pace; the reference model
+       writes the pace of every row into the case
+   * - C-07
+     - Dies (0, 31, 2), (28, 31, 2) and (56, 31, 2) over (28, 31, 10), 48
+       rows high. At word 60 the free times tie, and datapath 0, which holds
+       the lower die, also takes the third upper die. It resamples 8 words
+       twice (265 cycles a ring row), where the parity rule gave each
+       datapath 4. Rows owned by the lower die alone run 1 cycle over.
+     - minor
+     - Not fixed. Giving a tie to the datapath that did not take the previous
+       segment halves the doubled words here but raises them in other valid
+       tables (specification section 6.2 gives one, 8 to 12 words). Section
+       6.2 derives the pace of these rows, 268 cycles, and states the case.
+     - ``basics``: corner_tie case, held to the pace
+   * - C-08
+     - Two dies (0, 191, 2) and (0, 191, 10), 16 rows high. Each ring row of
+       the overlap needs two fresh pattern rows of 96 beats, and pass one
+       takes 292 cycles a ring row, so the one-segment rows run 28 cycles
+       over. 256-word dies take 388 cycles. Section 6.2 leaves out the
+       pattern stream, which carries two rows of ``PAT_BEATS`` beats for
+       every ring row of a stacked overlap. The schedule plays no part.
+     - serious
+     - Not fixed in the design. Section 6.2 bounds the cycles that ingest
+       needs for the pattern rows of each ring row and states the case:
+       stacked overlaps of dies as wide as the pattern row exceed the bound
+       for rows of one segment from ``PAT_BEATS`` 84. The pace is 301
+       cycles here.
+     - ``basics``: wide_stack case, held to the pace
+   * - C-09
+     - The ``edges`` frame, whose owned windows start at row 0: row 2, where
+       a 60-word die starts to own, runs 39 cycles over the bound. Pass one
+       paces every row and the pixel stream waits for the merge, so a row
+       whose pass-two time grows waits for it. 150 random frames that keep
+       the table rules, run outside the bench, showed the same at stacked
+       seams where pass-two words grow, up to 222 cycles over, with no pixel
+       error and no stalled stream.
+     - serious
+     - Not fixed. The stream start would have to be independent of row
+       content (output row, merge and vertical shear). Listed as a miss.
+     - ``basics``: edges case, printed only

@@ -322,8 +322,10 @@ at the row's end marker. Because entries that share a row stand in ascending
 whenever there is one. Two segments of one datapath therefore cover a word
 only where a third segment covers it too, and every extra cycle falls on a
 word that more than two segments cover. The choice depends on these two
-values alone, so the walk knows the datapath's queue before it reads the
-entry.
+values alone, so it is known before the entry is read. The walk reads an
+entry without waiting for room in the chosen queue, because most entries take
+no part in a given row. An entry that takes part and finds its queue full is
+read again once the queue has room.
 
 For example, an upper die row with dies over words 184 to 219 and 216 to 255
 stacked on a lower row with dies over words 184 to 219, 218 to 235 and 232 to
@@ -333,6 +335,26 @@ cover, and the ring row costs 6 extra cycles. Taking the segments in turn
 would give datapath 0 the second upper die and the third lower die together,
 for 28 extra cycles, 24 of them on words 232 to 255 that only two segments
 cover.
+
+A datapath resamples a word once it knows whether its next segment covers
+the word. While that segment is still on its way, the sequencer gives the
+datapath a lower bound on its first word: the ``X0`` of the last segment
+sent to the other datapath in the row, since later entries of the row start
+no further left, and 256 once the walk has passed the last entry. The bound
+is cleared with the end marker. The sequencer passes it on from the cycle
+after the datapath's queue was seen empty, and the datapath registers it, so
+it never arrives ahead of a segment pushed before it. A datapath with no next
+segment in hand and an empty landing queue resamples the words below the
+bound. Without it, a datapath holding a wide die would wait for the end
+marker while the other datapath took the small dies above it and filled its
+queue, and that datapath would stop on its result credits, because the ring
+takes a word only when both datapaths have resampled it.
+
+Both datapaths read the pattern cache, which serves datapath 0 first when
+both read one macro in the same cycle, and the datapath that is not served
+loses the cycle. Datapath 0 therefore stands back from a shared macro while
+it has at least three words more in flight than datapath 1, so that the
+datapath that is behind keeps its read.
 
 Each datapath holds two segment contexts, the current and the next. A table
 in which three segments of one datapath cover one word is therefore outside
@@ -402,28 +424,105 @@ The pixel stream takes 256 cycles a row. Pass two and pass three spend one
 cycle on every owned word and margin word, and no setup cycle between
 segments. A row with ``n`` segments therefore costs at most ``256 + 3n``
 cycles there: the owned words tile the row, a seam inside a word adds one
-word, and two margin words go with each segment. Pass one spends 256 cycles
-on every ring row, plus at most one for each word that more than two segments
-cover, because the schedule of section 5.2 gives a datapath two segments on
-a word only there. Such a word lies in a side-by-side overlap of at most 4
-words. Where stacked die rows line up, it is a four-die corner, which adds at
-most 4 cycles, and such a row of the ring belongs to an output row four rows
-later that also has at least four segments. Where they do not line up, each
-overlap of either die row adds at most 4 cycles, shared between the two
-datapaths. The worst row is therefore within ``256 + 8n`` cycles, with ``5n``
-cycles left for pipeline turnaround between rows. In the workload, whose last
-die row does not line up with the one above it, the worst ring row gives its
-two datapaths 9 and 12 extra cycles (268 cycles) and is read by output rows
-of four segments.
+word, and two margin words go with each segment. A row without an owned
+window streams zeros and waits for neither pass.
+
+A row with an owned window also waits for pass one and ingest. Pass two
+starts output row ``y`` once pass one has written ring row ``y+3``, and pass
+one starts a ring row once ingest has written its pattern rows, which it does
+while pass one works on the ring row before. With ``P(r)`` the cycles that
+pass one spends on ring row ``r``, and ``I(r)`` the cycles from the start of
+ring row ``r`` until ingest lets ring row ``r+1`` start, the interval that
+they allow before row ``y`` is::
+
+    pace(y) = P(y+3) + max(0, I(y+2) - P(y+2))
+
+A row with an owned window follows the row before it within
+``max(256 + 8n, pace(y))`` cycles, as long as passes two and three finish
+each row before the stream needs it (see the end of this section).
+
+Pass one spends 256 cycles on the words of a ring row, one cycle at its
+start while the first segment moves into place, and one for each word that a
+datapath resamples twice, counted on the datapath with more of them (``D``).
+By section 5.2 such a word is covered by more than two segments, so it lies
+in a side-by-side overlap, and each overlap of one datapath's segments adds
+at most 4 to ``D``. A cache read that meets a read of the other datapath on
+one macro costs one of them a cycle, and the datapath that sets the pace
+loses such reads only while the two are about level (section 5.2). Three
+cycles a ring row are allowed for these reads and for a segment that reaches
+its datapath after the word where it starts. The derivation does not bound
+them, and no ring row of the testbench's cases loses more than three::
+
+    P(r) = 260 + D(r)
+
+Ingest writes the row set of ring row ``r+1``, ``F`` fresh rows and
+``B = F * PAT_BEATS`` beats, while pass one works on ring row ``r``. It takes
+the first beat 6 cycles after both datapaths have begun ring row ``r``, takes
+at most one beat a cycle with one idle cycle between rows, and ring row
+``r+1`` can start 4 cycles after the last beat. A beat waits while pass one
+reads its macro. A datapath that walks one segment at a word a cycle reads a
+beat every second cycle and the macros in turn, and against such reads ingest
+still writes a beat at least every second cycle, with one more wait at the
+start of each segment. Where a datapath holds two segments on one word, its
+reads come closer together, and every read may cost ingest a cycle. With ``R``
+the words that pass one covers in ring row ``r``, ``s`` its segments and ``Q``
+its cache reads (``1 + (W-1) >> 1`` for each segment)::
+
+    I(r) = 9 + B + F + min(B, R/2 + s)    no word resampled twice
+    I(r) = 9 + B + F + Q                  otherwise
+
+The reference model computes ``pace(y)`` for every row of every case. The
+requirement's ``256 + 8n`` cycles hold wherever ``pace(y)`` stays within
+them. Two kinds of valid table exceed them:
+
+* Side-by-side overlaps that the schedule of section 5.2 puts on one
+  datapath, above or below rows of fewer segments. Such rows exceed the
+  bound where ``D`` of the ring rows that they read is more than ``8n - 4``,
+  for example two overlaps of 4 words over rows of one segment. Dies that
+  overlap side by side above a wider die all go to the datapath that does
+  not hold the wider die. Where the two values of section 5.2 tie, the
+  segment goes to datapath 0 even if datapath 0 took the previous one.
+  Giving a tie to the other datapath halves ``D`` in the corner_tie case but
+  raises it elsewhere: upper dies over words 4 to 11, 8 to 15 and 12 to 27
+  above dies over words 8 to 15, 12 to 19 and 16 to 23 go from 8 to 12. The
+  tie stays with datapath 0.
+* Stacked overlaps of wide dies, where each ring row needs a fresh row of
+  each die row. With two dies as wide as the pattern row,
+  ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
+  ``PAT_BEATS`` 84. The schedule plays no part.
+
+The table below gives the testbench's cases of both kinds. The testbench
+holds their rows to ``max(256 + 8n, pace(y))`` and every other frame of the
+``basics`` run but the edges case to ``256 + 8n``.
+
+================  ================================  =====  =====  ========
+Case              Dies                              Pace   Bound  Measured
+================  ================================  =====  =====  ========
+``corner_tie``    three 32-word dies over one       268    264    265
+                  under two of their overlaps,
+                  ``D`` = 8 after a tie
+``overlap_wide``  four 16-word dies overlapping by  272    264    270
+                  4 words over a 56-word die,
+                  ``D`` = 12
+``wide_stack``    two 192-word dies stacked over    301    264    292
+                  8 rows, ``PAT_BEATS`` 96,
+                  ``B`` = 192
+================  ================================  =====  =====  ========
+
+The bound that charges every read is loose. At the four-die corners of the
+workload, where ``F`` is 4 and side-by-side overlaps meet, it gives up to 409
+cycles, and the frame measures no row over ``256 + 8n``. The workload's worst
+ring row has ``D`` = 12 (272 cycles) and is read by output rows of four
+segments.
 
 The derivation holds while passes two and three finish each row before the
 stream needs it. Where they take less time per row than pass one, pass one
-sets the pace instead, at about 257 cycles a ring row. Pass two then starts
-each output row once pass one has written the last ring row it reads, and
-the stream starts the row once the merge has finished it. The interval to a
-row is thus one pass-one row plus the growth in pass-two time over the
-previous row, and a row whose owned and margin words grow by more than eight
-per added segment exceeds the bound by the difference.
+sets the pace instead. Pass two then starts each output row once pass one
+has written the last ring row it reads, and the stream starts the row once
+the merge has finished it. The interval to a row is thus one pass-one row
+plus the growth in pass-two time over the previous row, and a row whose owned
+and margin words grow by more than eight per added segment exceeds the bound
+by the difference.
 
 The edges case shows this at row 2, where a 60-word die starts to own. Pass
 two finishes row 1 86 cycles after its last ring row is written and row 2
@@ -554,12 +653,15 @@ the configuration registers, which write it.
 The groups are balanced by clock assignment alone, because every group root
 selects ``clk`` (or ``clk_cfg``) in ``func`` and a flip-flop's group therefore
 only matters in test mode. The sequencer's table walk (stages 1 to 3 and the
-die's horizontal shift in stage 4, 273 flip-flops) takes group 3's clock, next
-to the die table that it reads. Pass one's ring write address (8 flip-flops),
-the pass-two interpolators of lanes 0 to 2 and the pass-two row shift (40
-flip-flops) take the centre branch of group 1. The floorplanned design of run
-r11 then holds 2,507, 2,506, 2,508 and 2,508 scan flip-flops in groups 0 to
-3 (10,029 in all, each 25.0%), so every chain holds 626 or 627.
+die's first word and horizontal shift in stage 4, 281 flip-flops) takes group
+3's clock, next to the die table that it reads. Pass one's ring write
+address and its cache-read lead flag (9 flip-flops), and the pass-two
+interpolators of lanes 0 and 1 with the row shift and phase (32 flip-flops)
+take the centre branch of group 1. A synthesis and floorplan of the RTL of
+section 12 then holds 2,520, 2,517, 2,517 and 2,516 scan flip-flops in
+groups 0 to 3 (10,070 in all, each 25.0%), so every chain holds 629 or 630.
+Run r11, on the RTL before the fix of section 12, held 2,507, 2,506, 2,508
+and 2,508 (chains of 626 or 627).
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -888,6 +990,17 @@ Scan groups equalized by       Chains ran from 558 to 679 flip-flops
 clock assignment (section      across groups (stitch of run r10)
 10.2)
 ============================== ==========================================
+
+After run r11 had started, the review of the pass-one schedule (design
+review, section 6) found that a legal table with six narrow dies over a wide
+one stopped the engine (C-04) and that five slowed it by 48 cycles a row
+(C-05). The RTL therefore changed once more, at the commit that holds this
+section: each pass-one datapath gets a lower bound on the first word of its
+next segment, the walk reads an entry before it waits for queue room, and
+datapath 0 stands back from a cache macro that datapath 1 also reads while
+it is ahead (section 5.2). The change adds 40 flip-flops, and the scan
+groups were balanced again (section 10.2). The layout of run r11 carries
+the RTL of commit ac8d178, before this change.
 
 Synthesis in the flow keeps 10,136 flip-flops, and the flow's dead-logic
 elimination removes 107 more at the floorplan (run r11): 86 bits of pass

@@ -66,17 +66,20 @@ mode and the through bus and register checks of capture stay on throughout.
 ==========
 
 The figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the RTL of commit cfb999e, the RTL of
-run r11 (record r11). The runs of record r04 on commit cdeb119 caught 27 of
-30 and 16 of 20 mutants, with 98.9% of lines and 98.2% of branches.
+lock,design,bench,coverage,mutants`` on the RTL after the pass-one fix of the
+specification, section 12 (the commit that holds this section). The RTL of
+run r11 (commit ac8d178), before that fix, gave 99.1% of lines, 98.4% of
+branches and the same mutant counts. The runs of record r04 on commit
+cdeb119 caught 27 of 30 and 16 of 20 mutants, with 98.9% of lines and 98.2%
+of branches.
 
 ===================================== ================ ==========
 Check                                 Result           Bar
 ===================================== ================ ==========
 Bench runs                            9 of 9 pass      all
-RTL simulation time, all runs         14.6 s           40 s
-Line coverage                         99.1%            90%
-Branch coverage                       98.4%            90%
+RTL simulation time, all runs         15.5 s           40 s
+Line coverage                         99.2%            90%
+Branch coverage                       98.5%            90%
 Mutants caught, all modules           27 of 30         85%
 Mutants caught, control logic         18 of 20         70%
 ``FIGURE row_overhead_cycles``        0                0 or less
@@ -113,7 +116,7 @@ Mutant                                       Number    Answer
 ============================================ ========= =====================
 ``clk_scan3`` inverted at the configuration  earlier   caught, 3.1
 clock multiplexer                            draw
-pass-one ``drop`` of datapath 0,             92, 100   caught, 3.2
+pass-one ``drop`` of datapath 0,             93, 101   caught, 3.2
 ``next_known`` inverted and ``next_valid``
 stuck at 0
 engine clock gate enable, ``core_rst_n``     17        equivalent, 3.3
@@ -122,11 +125,11 @@ cache macro 1 ``read_issued`` stuck at 1     6         equivalent, 3.4
 ingest slot release, slot 7 against the      9         equivalent within the
 first row of the next set, bit 2 of the                table rules, 3.5
 slot's row stuck at 1
-pass-two ``in_box`` stuck at 1 at the ring   102       equivalent, 3.6
+pass-two ``in_box`` stuck at 1 at the ring   103       equivalent, 3.6
 read enable
 line-buffer BIST read enable stuck on        earlier   equivalent, 3.6
                                              draw
-pass-one ``tail_end`` of datapath 1,         105       equivalent, 3.7
+pass-one ``tail_end`` of datapath 1,         106       equivalent, 3.7
 ``next_known`` stuck at 1
 ============================================ ========= =====================
 

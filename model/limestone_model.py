@@ -242,6 +242,57 @@ def pass_one_cycles(dies, r):
 
 
 # ----------------------------------------------------------------------------
+# Row pace
+# ----------------------------------------------------------------------------
+# Cycles of a ring row beyond its words and doubled words: one while the
+# first segment moves into place, and three for reads lost on a shared cache
+# macro while the datapaths are level and for a segment that arrives late
+PASS_ONE_TURN = 4
+
+# Cycles from the start of a ring row to the first beat of the next row set,
+# and from its last beat to the start of the next ring row
+INGEST_START = 6
+INGEST_END = 4
+
+
+def cache_reads(die):
+    """Pattern beats that a datapath reads for one segment of the die."""
+    return 1 + (die.w - 1) // 2
+
+
+def ring_row_cycles(dies, r, pat_beats):
+    """Cycles that pass one spends on ring row r, and cycles from its start
+    to the earliest start of ring row r+1 that ingest allows (0 without
+    fresh rows)."""
+    cover = datapath_cover(dies, r)
+    doubled = int((cover > 1).sum(axis=1).max())
+    pass_one = ROW_WORDS + doubled + PASS_ONE_TURN
+    fresh = len(need(dies, r + 1) - need(dies, r))
+    if not fresh:
+        return pass_one, 0
+
+    # Each read may cost a write a cycle. Datapaths that read one segment at
+    # a time leave at least one write every second cycle while they read.
+    beats = fresh * pat_beats
+    row_segments = [d for d in dies if d.covers_row(r)]
+    if doubled:
+        lost = sum(cache_reads(d) for d in row_segments)
+    else:
+        read_cycles = int((cover.sum(axis=0) > 0).sum())
+        lost = min(beats, read_cycles // 2 + len(row_segments))
+    return pass_one, INGEST_START + beats + fresh - 1 + lost + INGEST_END
+
+
+def row_pace(dies, y, pat_beats):
+    """Largest interval from the first beat of output row y-1 to that of
+    row y that pass one and ingest allow. Row y waits for ring row y+3, which
+    starts once ingest has filled its row set during ring row y+2."""
+    pass_one, ingest = ring_row_cycles(dies, y + 2, pat_beats)
+    following, _ = ring_row_cycles(dies, y + 3, pat_beats)
+    return following + max(0, ingest - pass_one)
+
+
+# ----------------------------------------------------------------------------
 # Table rules
 # ----------------------------------------------------------------------------
 def table_faults(dies, frame_rows, pat_beats):
@@ -329,6 +380,12 @@ def self_check():
     stacked = [Die(0, 39, 0, 9), Die(0, 19, 8, 9), Die(16, 23, 8, 9), Die(36, 39, 0, 9)]
     assert datapaths(stacked) == [0, 1, 1, 0]
     assert pass_one_cycles(stacked, 8) == ROW_WORDS + 4
+
+    # Two 192-word dies stacked over 8 rows: ingest writes two 96-beat rows
+    # for each ring row of the overlap while both datapaths read.
+    tall_pair = [Die(0, 191, 0, 15), Die(0, 191, 8, 15)]
+    assert ring_row_cycles(tall_pair, 10, 96) == (ROW_WORDS + 4, 6 + 192 + 1 + 96 + 2 + 4)
+    assert row_pace(tall_pair, 8, 96) == 301
 
     # three nested segments of one datapath break the last table rule
     nested = [Die(0, 63, 0, 9), Die(1, 7, 0, 9), Die(2, 40, 0, 9), Die(3, 7, 0, 9), Die(4, 7, 0, 9)]

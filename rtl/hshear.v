@@ -18,6 +18,7 @@ module hshear #(
     input  wire [1:0]   segment_valid,
     input  wire [87:0]  segment_desc,
     output wire [1:0]   segment_ready,
+    input  wire [17:0]  segment_bound,
 
     // Pass one: cache slots and fill progress
     input  wire [7:0]   slot_busy,
@@ -186,6 +187,9 @@ module hshear #(
             wire [1:0]  result_ready;
             wire [63:0] result_head;
             wire        assemble;
+            wire [1:0]  reads;
+            wire [1:0]  stand_back;
+            wire [3:0]  flight [0:1];
 
             for (d = 0; d < 2; d = d + 1) begin : g_datapath
 
@@ -287,10 +291,13 @@ module hshear #(
 
                 reg          row_ok;
                 reg          next_row_ok;
+                reg  [8:0]   next_bound;
                 wire         row_ready     = (filled_rows > row_index) & (row_index < total_rows);
                 wire         next_ready    = (filled_rows > row_after) & (row_after < total_rows);
                 wire         in_row        = ~word[8];
-                wire         settled       = row_ok & in_row & next_known & (current_valid | ~next_valid);
+                wire         below_next    = ~next_known & ~head_valid & (word < next_bound);
+                wire         next_settled  = next_known & (current_valid | ~next_valid);
+                wire         settled       = row_ok & in_row & (next_settled | below_next);
                 wire         promote       = row_ok & in_row & ~current_valid & next_known & next_valid;
                 wire         tail_end      = row_ok & ~in_row & next_known & next_end;
                 wire         drop          = row_ok & ~in_row & next_known & next_valid;
@@ -361,6 +368,18 @@ module hshear #(
                     end
                 end
 
+                // With the next segment still on its way, a word below the
+                // sequencer's bound is settled, since that segment cannot
+                // cover it. The bound is registered here, so it lands no
+                // earlier than the descriptors pushed before it.
+                always @(posedge datapath_clk) begin
+                    if (!rst_n || frame_start) begin
+                        next_bound <= 9'd0;
+                    end else begin
+                        next_bound <= segment_bound[9*d +: 9];
+                    end
+                end
+
                 // Both row tests are registered, so a filled row is seen a
                 // cycle late. The next-row test is never read in the cycle
                 // after a row end, which lets it clear there.
@@ -377,7 +396,8 @@ module hshear #(
                     end
                 end
 
-                assign fetch_request[d]       = job_ready & fetch;
+                assign reads[d]               = job_ready & fetch;
+                assign fetch_request[d]       = reads[d] & ~stand_back[d];
                 assign fetch_slot[3*d +: 3]   = select_slot;
                 assign fetch_beat[7*d +: 7]   = beat;
                 assign walked_rows[d]         = row_index;
@@ -533,6 +553,8 @@ module hshear #(
                 wire head_ok  = (job_count != 3'd0) & (~info_fetch | job_arrived[job_read]);
                 assign pop    = head_ok & (words_in_flight < RESULT_CREDITS);
 
+                assign flight[d] = words_in_flight;
+
                 wire [63:0] old_beat = info_fetch ? (info_first ? 64'd0 : newer[info_context]) :
                                        info_zero  ? newer[info_context] :
                                        older[info_context];
@@ -636,6 +658,27 @@ module hshear #(
                 assign result_ready[d]         = (result_count != 4'd0);
                 assign result_head[32*d +: 32] = results[result_read];
             end
+
+            // ----------------------------------------------------------------
+            // Cache reads of both datapaths on one macro
+            // ----------------------------------------------------------------
+            // The cache serves datapath 0 first. A datapath that loses a read
+            // loses a cycle of the row unless it is ahead, so datapath 0
+            // stands back while it has at least three words more in flight
+            // than datapath 1. A smaller lead is often gone a few words
+            // later, and standing back then costs the row a cycle.
+            reg ahead;
+
+            always @(posedge clk_second) begin
+                if (!rst_n || frame_start) begin
+                    ahead <= 1'b0;
+                end else begin
+                    ahead <= (flight[0] > flight[1] + 4'd2);
+                end
+            end
+
+            assign stand_back[0] = ahead & reads[1] & (fetch_beat[1:0] == fetch_beat[8:7]);
+            assign stand_back[1] = 1'b0;
 
             // ----------------------------------------------------------------
             // Ring row assembly, larger level of the two datapaths

@@ -230,14 +230,15 @@ module limestone (
     wire [1:0]   pass_one_valid;
     wire [87:0]  pass_one_desc;
     wire [1:0]   pass_one_ready;
+    wire [17:0]  pass_one_bound;
     wire         pass_two_valid;
     wire [86:0]  pass_two_desc;
     wire         pass_two_ready;
 
-    // The table walk's first stages take group 3's clock, and pass one's row
-    // bounds and half of the pass-two interpolators the centre branch, so
-    // that the four scan groups hold equal flop counts. Every group root
-    // selects clk in functional mode.
+    // The table walk's first stages take group 3's clock, and a few
+    // registers of pass one and pass two the centre branch, so that the four
+    // scan groups hold equal flop counts. Every group root selects clk in
+    // functional mode.
     sequencer u_sequencer (
         .clk                 (clk_g1),
         .clk_table           (clk_g3),
@@ -264,6 +265,7 @@ module limestone (
         .pass_one_valid      (pass_one_valid),
         .pass_one_desc       (pass_one_desc),
         .pass_one_ready      (pass_one_ready),
+        .pass_one_bound      (pass_one_bound),
         .pass_two_valid      (pass_two_valid),
         .pass_two_desc       (pass_two_desc),
         .pass_two_ready      (pass_two_ready)
@@ -367,6 +369,7 @@ module limestone (
         .segment_valid     (pass_one_valid),
         .segment_desc      (pass_one_desc),
         .segment_ready     (pass_one_ready),
+        .segment_bound     (pass_one_bound),
         .slot_busy         (slot_busy),
         .slot_rows         (slot_rows),
         .filled_rows       (filled_rows),
@@ -475,6 +478,7 @@ module limestone (
         .segment_valid     (2'b00),
         .segment_desc      (88'd0),
         .segment_ready     (),
+        .segment_bound     (18'd0),
         .slot_busy         (8'd0),
         .slot_rows         (96'd0),
         .filled_rows       (17'd0),

@@ -38,6 +38,7 @@ module sequencer (
     output wire [1:0]   pass_one_valid,
     output wire [87:0]  pass_one_desc,
     input  wire [1:0]   pass_one_ready,
+    output wire [17:0]  pass_one_bound,
 
     // Owned segments for passes two and three
     output wire         pass_two_valid,
@@ -99,10 +100,17 @@ module sequencer (
 
     // Pass-one datapath that frees first
     // Each value is the word after the datapath's last covered word in the
-    // row, 0 for none. The pick rests on these alone, so the walk knows the
-    // queue it needs room in before it reads the entry.
+    // row, 0 for none. The pick rests on these alone, so it is known before
+    // the entry is read.
     reg  [8:0]  one_free [0:1];
     wire        pick = (one_free[1] < one_free[0]);
+
+    // Lower bound on the first word of each datapath's next segment
+    reg  [8:0]  one_bound [0:1];
+    reg  [1:0]  one_drained;
+
+    // An entry read while its queue was full is read again
+    reg         one_held;
 
     wire [2:0]  scan_active;
     wire [2:0]  scan_want;
@@ -119,11 +127,13 @@ module sequencer (
     assign scan_active[TWO]  = run & (scan_row[TWO] < {1'b0, frame_rows});
 
     assign scan_want[NEED] = scan_active[NEED] & ~in_flight[NEED] & ~scan_entry[NEED][4];
-    assign scan_want[ONE]  = scan_active[ONE] & ~in_flight[ONE] & ~scan_entry[ONE][4] & one_room[pick];
+    assign scan_want[ONE]  = scan_active[ONE] & ~in_flight[ONE] & ~scan_entry[ONE][4] & (one_room[pick] | ~one_held);
     assign scan_want[TWO]  = scan_active[TWO] & ~in_flight[TWO] & ~scan_entry[TWO][4] & two_room;
 
+    wire one_walked = scan_active[ONE] & ~in_flight[ONE] & scan_entry[ONE][4];
+
     assign scan_finish[NEED] = scan_active[NEED] & ~in_flight[NEED] & scan_entry[NEED][4] & ~need_valid;
-    assign scan_finish[ONE]  = scan_active[ONE] & ~in_flight[ONE] & scan_entry[ONE][4] & (one_room == 2'b11);
+    assign scan_finish[ONE]  = one_walked & (one_room == 2'b11);
     assign scan_finish[TWO]  = scan_active[TWO] & ~in_flight[TWO] & scan_entry[TWO][4] & two_room;
 
     wire [1:0] grant = scan_want[ONE] ? 2'd1 : scan_want[TWO] ? 2'd2 : 2'd0;
@@ -299,7 +309,6 @@ module sequencer (
         s4_owner       <= s3_owner;
         s4_take        <= s3_take;
         s4_pattern_row <= s3_pattern_row;
-        s4_x0          <= s3_x0;
         s4_wm1         <= s3_wm1;
         s4_first       <= s3_first;
         s4_last        <= s3_last;
@@ -316,6 +325,7 @@ module sequencer (
 
     always @(posedge clk_table) begin
         s4_sx <= s3_sx;
+        s4_x0 <= s3_x0;
     end
 
     // ------------------------------------------------------------------------
@@ -349,6 +359,12 @@ module sequencer (
     wire done_need = s4_valid & (s4_owner == NEED);
     wire done_one  = s4_valid & (s4_owner == ONE);
     wire done_two  = s4_valid & (s4_owner == TWO);
+
+    // The walk reads an entry without waiting for room in its queue, since
+    // most entries do not take part in the row. An entry that does take
+    // part but finds the queue full is read again once there is room.
+    wire one_taken = done_one & s4_take & one_room[pick];
+    wire one_retry = done_one & s4_take & ~one_room[pick];
 
     // ------------------------------------------------------------------------
     // Sorted list of the rows a ring row needs
@@ -410,6 +426,9 @@ module sequencer (
             in_flight      <= 3'd0;
             one_free[0]    <= 9'd0;
             one_free[1]    <= 9'd0;
+            one_held       <= 1'b0;
+            one_bound[0]   <= 9'd0;
+            one_bound[1]   <= 9'd0;
             list_present   <= 4'd0;
             prior_present  <= 4'd0;
             need_valid     <= 1'b0;
@@ -449,14 +468,35 @@ module sequencer (
             end
 
             // Pass-one segments, then a marker in both queues
-            if (done_one & s4_take & (segment_end > one_free[pick])) begin
+            if (one_taken & (segment_end > one_free[pick])) begin
                 one_free[pick] <= segment_end;
+            end
+            if (scan_want[ONE]) begin
+                one_held <= 1'b0;
+            end
+            if (one_retry) begin
+                one_held        <= 1'b1;
+                scan_entry[ONE] <= scan_entry[ONE] - 5'd1;
             end
             if (scan_finish[ONE]) begin
                 one_free[0]     <= 9'd0;
                 one_free[1]     <= 9'd0;
                 scan_row[ONE]   <= scan_row[ONE] + 17'd1;
                 scan_entry[ONE] <= 5'd0;
+            end
+
+            // Entries that share a row stand in ascending X0, so a segment
+            // sent to one datapath starts no later than any segment that the
+            // other can still get in the row. Once the walk has passed the
+            // last entry, neither gets another segment before the marker.
+            if (scan_finish[ONE]) begin
+                one_bound[0] <= 9'd0;
+                one_bound[1] <= 9'd0;
+            end else if (one_walked) begin
+                one_bound[0] <= 9'd256;
+                one_bound[1] <= 9'd256;
+            end else if (one_taken) begin
+                one_bound[~pick] <= {1'b0, s4_x0};
             end
 
             // Owned segments, then a marker
@@ -475,8 +515,8 @@ module sequencer (
     wire [1:0]  one_push;
     wire [87:0] one_entry = {2{scan_finish[ONE] ? {43'd0, 1'b1} : pass_one_entry}};
 
-    assign one_push[0] = scan_finish[ONE] | (done_one & s4_take & ~pick);
-    assign one_push[1] = scan_finish[ONE] | (done_one & s4_take & pick);
+    assign one_push[0] = scan_finish[ONE] | (one_taken & ~pick);
+    assign one_push[1] = scan_finish[ONE] | (one_taken & pick);
 
     genvar q;
     generate
@@ -512,9 +552,21 @@ module sequencer (
                 end
             end
 
-            assign pass_one_valid[q]        = head_valid;
+            // A bound holds for the datapath only once every segment pushed
+            // before it has left this queue, so it is passed on from the
+            // cycle after the queue was seen empty.
+            always @(posedge clk) begin
+                if (!rst_n || frame_start) begin
+                    one_drained[q] <= 1'b0;
+                end else begin
+                    one_drained[q] <= ~head_valid & ~tail_valid & ~one_push[q];
+                end
+            end
+
+            assign pass_one_valid[q]         = head_valid;
             assign pass_one_desc[44*q +: 44] = head;
-            assign one_room[q]              = ~tail_valid;
+            assign pass_one_bound[9*q +: 9]  = one_bound[q] & {9{one_drained[q]}};
+            assign one_room[q]               = ~tail_valid;
         end
     endgenerate
 

@@ -42,7 +42,7 @@ module vshear (
     // ------------------------------------------------------------------------
     localparam       LANES        = 8;
     localparam [4:0] CREDITS      = 5'd12;
-    localparam       CENTRE_LANES = 3;
+    localparam       CENTRE_LANES = 2;
 
     // ------------------------------------------------------------------------
     // Coefficient table, {-K3, K2, K1, -K0}
@@ -186,7 +186,6 @@ module vshear (
             left_trim   <= head_left;
             right_trim  <= head_right;
             offset      <= head_offset;
-            phase       <= head_phase;
             accumulator <= head_base;
             shear       <= head_shear;
         end else if (word_issue) begin
@@ -197,6 +196,7 @@ module vshear (
     always @(posedge clk_second) begin
         if (load) begin
             shift_y <= head_shift;
+            phase   <= head_phase;
         end
     end
 

@@ -726,22 +726,39 @@ module limestone_tb;
   // pass one fills the ring at the frame start.
   int worst_overhead = -1000000;
 
-  task automatic row_overhead(string name, int row_cycles, bit bounded = 0);
+  // Row limits of a frame
+  typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
+
+  // With PACE a row that has segments may also take the interval that pass
+  // one and ingest allow, which the case gives after the segment counts.
+  task automatic row_overhead(string name, int row_cycles, row_limit_t limit = PRINT_ONLY);
     int first_row = 0;
     int worst_row = 0;
     int worst = -1000000;
+    int excess_row = 0;
+    int excess = -1000000;
 
     while (first_row < frame_rows - 1 && run_words[4 + first_row] == 0)
       first_row++;
     for (int y = first_row + 1; y < frame_rows; y++) begin
-      int overhead = row_start[y] - row_start[y - 1] - row_cycles - 8 * run_words[4 + y];
+      int segments = run_words[4 + y];
+      int pace = run_words[4 + frame_rows + y];
+      int interval = row_start[y] - row_start[y - 1];
+      int overhead = interval - row_cycles - 8 * segments;
+      int allowed = row_cycles + 8 * segments;
 
+      if (limit == PACE && segments > 0 && pace > allowed)
+        allowed = pace;
       if (overhead > 0)
-        $display("row %0d: %0d cycles after row %0d, %0d segments, overhead %0d", y,
-                 row_start[y] - row_start[y - 1], y - 1, run_words[4 + y], overhead);
+        $display("row %0d: %0d cycles after row %0d, %0d segments, overhead %0d, allowed %0d",
+                 y, interval, y - 1, segments, overhead, allowed);
       if (overhead > worst) begin
         worst = overhead;
         worst_row = y;
+      end
+      if (interval - allowed > excess) begin
+        excess = interval - allowed;
+        excess_row = y;
       end
     end
     $display("%s: %0d rows in %0d cycles, worst row %0d with %0d segments, overhead %0d",
@@ -749,8 +766,8 @@ module limestone_tb;
              run_words[4 + worst_row], worst);
     if (worst > worst_overhead)
       worst_overhead = worst;
-    if (bounded && worst > 0)
-      fail($sformatf("%s: row %0d takes %0d cycles over its bound", name, worst_row, worst));
+    if (limit != PRINT_ONLY && excess > 0)
+      fail($sformatf("%s: row %0d takes %0d cycles over its limit", name, excess_row, excess));
   endtask
 
   task automatic test_workload();
@@ -788,15 +805,21 @@ module limestone_tb;
   // Row intervals are held to the throughput bound, except in the edges
   // frame, which only prints them. There pass one paces the rows, and row 2,
   // where a 60-word die starts to own, waits for the longer pass-two row.
+  // Rows of one segment that wait for ring rows where one datapath resamples
+  // 8 or 12 words twice (corner_tie, overlap_wide), or for two wide pattern
+  // rows a ring row (wide_stack), are held to the pace of pass one and
+  // ingest instead.
   task automatic test_basics();
-    string cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
-    bit    bounded [6] = '{1, 0, 1, 1, 1, 1};
-    int    lanes = 8;
+    string      cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
+    row_limit_t limits [6] = '{THROUGHPUT, PRINT_ONLY, THROUGHPUT, THROUGHPUT, THROUGHPUT, THROUGHPUT};
+    string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
+    row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
+    int         lanes = 8;
 
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
       run_frame(cases[i]);
-      row_overhead(cases[i], (2048 + lanes - 1) / lanes, bounded[i]);
+      row_overhead(cases[i], (2048 + lanes - 1) / lanes, limits[i]);
     end
 
     // nested segments outside the table rules
@@ -806,6 +829,14 @@ module limestone_tb;
     write_reg(PAT_BEATS, pat_beats_m1);
     start_frame();
     finish_frame();
+
+    // Pass-one schedule and stacked overlaps. A frame whose segments starve
+    // a pass-one datapath can stop the pixel stream, which ends the run, so
+    // those frames come last.
+    foreach (schedule[i]) begin
+      run_frame(schedule[i]);
+      row_overhead(schedule[i], (2048 + lanes - 1) / lanes, paced[i]);
+    end
   endtask
 
   task automatic test_stalls();
