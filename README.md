@@ -101,9 +101,10 @@ The project needs these installed tools:
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
-| `make views` | the hand-off views (LEF, netlists, pins, chains, SDC, SPEF and Liberty per mode and corner) into `build/flow/views/` |
-| `make final_checks` | the own checks on the routed design: floorplan and utilization, placed checks, scan groups and chains, scan shift simulation on the final netlist, clock trees at both corners, layer density, and every bad input |
-| `make ci` | what CI runs (`.ci/run`): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
+| `make views` | the hand-off views (GDS, layer densities, LEF with antenna areas, netlists, pins, chains, SDC per mode, SPEF per corner and Liberty per mode and corner) into `build/flow/views/` |
+| `make eco ECO_VARIANT=NAME` | the post-route repair stage on the routed database: every mode on extracted parasitics, incremental routing of the changed nets, and that variant's final database and GDS |
+| `make final_checks` | the own checks on the routed design: floorplan and utilization, placed checks, scan groups and chains, scan shift simulation on the final netlist, clock trees at both corners, layer density, read-back of the views against the flat block, and every bad input |
+| `make ci` | what CI runs (`.ci/run`, which turns timing-driven global placement off to keep CI near 20 minutes): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
 | `make -f flow/Makefile check_cases` | runs the flow checks on inputs that each must fail (needs the clock-tree database) |
 | `make x_reset`, `make x_reset_case` | the four-state reset check on the RTL and on its bad input |
 
