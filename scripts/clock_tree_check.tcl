@@ -119,7 +119,7 @@ set test_mode_net [[$block findBTerm test_mode] getNet]
 set roots [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
-  if {[pin_net $inst S] ne $test_mode_net} continue
+  if {[source_port [pin_net $inst S]] ne "test_mode"} continue
   if {![regexp {^clk_scan(\d)$} [source_port [pin_net $inst A1]] -> group]} continue
   dict set roots [$inst getName] [list $group [source_port [pin_net $inst A0]]]
 }

@@ -83,7 +83,7 @@ roots = {}
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("sg13g2_mux2_"):
         continue
-    if net_of(inst, "S") != test_mode_net:
+    if source_port(net_of(inst, "S")) != "test_mode":
         continue
     match = re.fullmatch(r"clk_scan(\d)", source_port(net_of(inst, "A1")))
     if match:
@@ -204,6 +204,8 @@ for chain in sorted(chains):
         previous_net = net_of(inst, "Q")
     out_net = block.findBTerm(f"scan_out[{chain}]").getNet()
     gate = driver_of(out_net)
+    while gate is not None and REPEATER.fullmatch(gate.getInst().getMaster().getName()):
+        gate = driver_of(net_of(gate.getInst(), "A"))
     gate_inputs = {through_repeaters(iterm.getNet()) for iterm in gate.getInst().getITerms()
                    if iterm.isInputSignal()} if gate else set()
     gated = (gate is not None and gate.getInst().getMaster().getName().startswith("sg13g2_and2_")
