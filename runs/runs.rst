@@ -26,4 +26,5 @@ r07 9ed1975    cts    +0.026   --       -0.063    0           --  81,715 --
 r08 see record cts    +0.060   --       -0.059    not run     --  81,793 --
 r09 8195870    routed -3.305   -255.9   -0.337    0           54  82,743 56.1%
 r10 c2d572c    routed -1.119   -24.2    -0.103    0           47  84,573 53.8%
+r11 ac8d178    routed -0.787   -6.37    -0.033    0           0   84,982 53.9%
 === ========== ====== ======== ======== ========= =========== === ====== =====

@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r10](runs/r10_routed.png)
+![Routed layout of run r11](runs/r11_routed.png)
 
-*Routed layout of run r10 (commit c2d572c): pattern cache at the north-west, line-buffer ring at the south-west, output rows 60 um off the east edge.*
+*Routed layout of run r11 (flow commit 1cd9f26, RTL ac8d178): pattern cache at the north-west, line-buffer ring at the south-west, output rows off the east edge.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -18,61 +18,68 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-The design is **not signed off**: no SIGNOFF PASS exists. The second full
-pass (run r10) took the committed design from synthesis through scan
-insertion, clock trees, global and detailed routing to GDS, and ran
-`signoff run signoff/limestone.toml --record` whole, in the `func`, `shift`
-and `capture` modes at the slow, typical and fast corners, with both static
-IR workloads (the shift workload as the `limestone-shift` variant of the same
-configuration). The run reached its verdict, SIGNOFF FAIL, in 1 h 56 min:
-`drc` failed on the router's five leftover spacing violations and on
-off-grid edges of the TopMetal2 supply taps (the tap script now cuts them to
-the grid), and `gatesim` and `rtl` failed only because the pending list of
-run r09 still held rows for them, while every item of their own passed. With
-the pending list as committed now, every failure of the run is listed. Every miss stands in
+The design is **not signed off**: no SIGNOFF PASS exists. The third full
+pass (run r11) took the RTL of commit ac8d178 from synthesis through scan
+insertion, clock trees and routing to GDS, and sign-off judged it in parts
+that ran side by side (`--only` groups with their own output folders, from a
+work tree of commit 1cd9f26), so no verdict of a whole run exists for it.
+Every part has ended except `drc`, which had not when this was written. The
+router ended with no violation, LVS found no open or short, no net is over
+the antenna ratio, and the clock, routing and antenna checks passed every
+item of their own. Timing is open in every mode: setup -0.787 ns in `func`,
+and hold by up to 0.260 ns, most of it in `capture`. The slew, capacitance,
+clock-tree and throughput misses are listed too. Every miss stands in
 [signoff/pending](signoff/pending) with its figure, and the run's record is
-[runs/r10_second_full_pass.rst](runs/r10_second_full_pass.rst). The first
-full pass (run r09) also ran to a verdict, SIGNOFF FAIL, recorded in
-[runs/r09_first_full_pass.rst](runs/r09_first_full_pass.rst).
+[runs/r11_third_full_pass.rst](runs/r11_third_full_pass.rst). Runs r09 and
+r10 each ran sign-off whole to SIGNOFF FAIL, recorded under [runs/](runs/).
+
+The post-route repair stage (`make eco`) repairs every mode on extracted
+parasitics and routes the changed nets again. It has run on a small test
+design only, and not yet on this layout, whose hold and electrical misses it
+is meant for.
 
 The design is flat, so flat timing across a hierarchy does not apply: it has
 no hardened sub-block whose views a top would time.
 
-**RTL freeze.** The RTL is frozen at commit 135464b, unchanged in run r10.
-The outline that 53% utilization gives on the routed design of run r09 is a
-core of 2,683.68 x 1,916.46 um and a die of 2,714.40 x 1,946.70 um
-(5.284 mm2), derived in [doc/plan.rst](doc/plan.rst), section 12, and run
-r10 was laid out on it. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+**RTL freeze.** The RTL was frozen again at commit cfb999e, after a batch of
+changes with reasons (the specification, section 12), and run r11 was laid
+out from commit ac8d178, which moves only registers between scan groups.
+After the run had started, the independent review of the pass-one schedule
+found that a legal table could stop the engine (finding C-04), and the RTL
+changed once more to fix it. That RTL, the one on `main`, is verified on its
+own (bench, coverage, mutants, four-state reset) but not laid out. The
+outline is the core of 2,683.68 x 1,916.46 um and die of 2,714.40 x
+1,946.70 um (5.284 mm2) derived in [doc/plan.rst](doc/plan.rst), section 12.
 
 The table gives each target against its measured figure. Each figure names the
 run (records in [runs/](runs/)) and the commit that produced it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | sign-off setup WNS -1.119 ns, 121 of 21,903 endpoints, TNS -24.2 ns (miss); -3.305 ns in r09 | r10, c2d572c |
-| Hold, `func` | 50 ps uncertainty, slow and fast | -0.103 ns slow, -0.155 ns fast, 7 and 62 endpoints, clk to clk_cfg (miss) | r10, c2d572c |
-| Hold, `shift` and `capture` | at every corner | shift -0.473 ns (14 to 48 endpoints); capture -2.157 ns (102 to 392 endpoints) (miss) | r10, c2d572c |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r10, c2d572c |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.084, 2.323 and 2.519 ns between groups against the own limit of 1.25 ns | r10, c2d572c |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r10, c2d572c |
-| Scan groups | each under 30% of scan flops | 25.1%, 27.1%, 25.5%, 22.3% of 10,014 | r10, c2d572c |
-| Chains | balanced, none crosses a group | 16 chains, none crosses; equal within each group, 558 to 679 across groups (miss); shift simulation through all 16 on the final netlist passes | r10, c2d572c |
-| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 53.8% routed (limit +2 points) | r10, c2d572c |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns | group skews 1.015, 0.360, 0.583, 0.684 ns; clk_cfg +0.466 ns in group 3; 9 of 14 SRAM leads in the window; scan subtrees spread 1.589 ns (miss) | r10, c2d572c |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 47 router violations and 6 shorts left at the die table's lane clock roots (miss) | r10, c2d572c |
-| Layout and decks | DRC, LVS, antenna clean | LVS: 5 shorts from the router (miss); antenna: 37 nets over the ratio, worst 582.40 against 200 (miss); DRC: 4 Metal2 and 1 Metal3 spacing markers at the router's leftovers and 64 off-grid supply tap edges (miss) | r10, c2d572c |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r10, c2d572c |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r10, c2d572c |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: worst 0.77% (9.20 mV on VDD), sign-off `ir` passes; shift workload: 53.57 mW, worst 0.243% (2.92 mV on VSS), passes | r10, c2d572c |
-| Hold buffers | under 10% of cell area | 1.35% (1,182 cells, 19,302 of 1,431,150 um2) | r10, c2d572c |
-| Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; stacked rows that do not line up 6 to 23 over (miss) | r10, c2d572c |
-| Size | about 32,000 placed cells | 84,573 placed (miss); sign-off `size` on the synthesised logic passes | r10, c2d572c |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 98.9% and 98.2%; 27 of 30 and 16 of 20 | r10, c2d572c |
-| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones | r10, c2d572c |
-| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r10, c2d572c |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | CI, c2d572c |
-| Sign-off | SIGNOFF PASS at every corner in every mode | SIGNOFF FAIL in a whole run: 20 checks passed; drc failed; routing, antenna, lvs, slack, clocks and electrical open; gatesim and rtl passed every own item but failed on stale pending rows, since removed | r10, c2d572c |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | sign-off setup WNS -0.787 ns, 25 of 21,936 endpoints, TNS -6.37 ns (miss); -1.119 ns in r10 | r11, 1cd9f26 |
+| Hold, `func` | 50 ps uncertainty, slow and fast | -0.033 ns slow, -0.060 ns fast, 2 and 21 endpoints, clk to clk_cfg (miss) | r11, 1cd9f26 |
+| Hold, `shift` and `capture` | at every corner | shift -0.013 ns fast (2 endpoints at scan_in[9]); capture -0.129 ns slow, -0.260 ns fast (10 and 92 endpoints between groups) (miss) | r11, 1cd9f26 |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r11, 1cd9f26 |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.546, 2.361 and 3.187 ns mean to mean between groups against the own limit of 1.25 ns | r11, 1cd9f26 |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r11, 1cd9f26 |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,507, 2,506, 2,508 and 2,508 of 10,029 | r11, 1cd9f26 |
+| Chains | balanced, none crosses a group | 16 chains of 626 or 627 flops, none crosses, one lockup latch; shift simulation through all 16 on the final netlist passes | r11, 1cd9f26 |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 53.9% routed (limit +2 points) | r11, 1cd9f26 |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns | group skews 0.649, 0.397, 0.592, 0.290 ns; clk_cfg +0.501 ns in group 3; 8 of 14 SRAM leads in the window; scan subtrees spread 0.700 ns (miss) | r11, 1cd9f26 |
+| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations after iteration 5; sign-off `routing` items all pass | r11, 1cd9f26 |
+| Layout and decks | DRC, LVS, antenna clean | LVS clean (no open, no short); antenna: no net over the ratio; DRC not judged, the run had not ended (open) | r11, 1cd9f26 |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r11, 1cd9f26 |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r11, 1cd9f26 |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 172.7 mW, worst 0.77% (9.25 mV), sign-off `ir` passes; shift workload: 53.41 mW, worst 0.244% (2.93 mV), passes | r11, 1cd9f26 |
+| Hold buffers | under 10% of cell area | 1.51% (1,332 cells, 21,742 of 1,439,266 um2) | r11, 1cd9f26 |
+| Electrical | Liberty and SDC limits, a buffer at every port | 115 slew and 67 capacitance pins over at slow; 19 `scan_in` ports without a buffer (miss) | r11, 1cd9f26 |
+| Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; the edges frame 39 cycles over at row 2, and random frames up to 222 over at stacked seams (miss) | bench, 41aeee1 |
+| Size | about 32,000 placed cells | 84,982 routed, 79,140 placed (miss; the plan's size is corrected to the measured 77,253 synthesized cells); sign-off `size` passes | r11, 1cd9f26 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 99.2% and 98.5%; 27 of 30 and 18 of 20 | 41aeee1 |
+| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones | r11, 1cd9f26 |
+| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r11, 1cd9f26 |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | 41aeee1 |
+| Sign-off | SIGNOFF PASS at every corner in every mode | no whole run; in parts, slack and electrical open, drc not judged, every other check passing its own items | r11, 1cd9f26 |
 
 The misses stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
