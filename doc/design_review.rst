@@ -405,3 +405,26 @@ section 6.2 now derives, and C-09 is printed only.
      - Not fixed. The stream start would have to be independent of row
        content (output row, merge and vertical shear). Listed as a miss.
      - ``basics``: edges case, printed only
+
+7. Findings in the third full pass
+==================================
+
+Run r11 (RTL ac8d178, flow commit 1cd9f26) was judged on the same findings
+of the plan's review:
+
+* DR-11: ``func`` hold misses from the BIST result registers into the
+  configuration read data by 0.033 ns at the slow corner and 0.060 ns at the
+  fast corner, on 2 and 21 endpoints. The ``clk_cfg`` registers sit 0.501 ns
+  after the ``clk`` registers of group 3 on the extracted parasitics, where
+  the tree stage had matched them to 0.04 ns. Open.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and detailed
+  routing ended with no violation after iteration 5. Closed.
+* DR-16: hold buffers take 1.51% of the cell area, and every group's skew
+  is under 0.752 ns (0.290 to 0.649 ns). Six of the 14 SRAM clocks lead
+  their registers by less than 0.3 ns. Open for the SRAM leads.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold misses on 10 to 92 endpoints, worst -0.260 ns at
+  the fast corner (-2.157 ns in r10), between groups whose scan subtrees
+  spread 0.700 ns after routing. Hold was repaired in every mode after the
+  tree, and the post-route repair stage has not run on this layout. Open.
+

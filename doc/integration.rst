@@ -367,17 +367,15 @@ workload's power, and the block's drop and the chip's drop to the taps add.
 Sign-off measures the block's own drop from its taps at the workload's power.
 Static drop is linear in current, so at 1.25 times the power it is 1.25 times
 larger, and the rest of the 2% is left to the chip's grid, bumps and package.
-The figures of run r10 are given below, and those of run r11 are pending on
-its sign-off.
+The figures of run r11's sign-off are given below (those of run r10 were
+within 0.01 points of them).
 
 ================== ========= ================= ============ ==================
-Workload (run r10) Power     Worst drop        At 1.25 x    Share of the
+Workload (run r11) Power     Worst drop        At 1.25 x    Share of the
                                                             chip's 2%
 ================== ========= ================= ============ ==================
-Functional frame   172.0 mW  0.77% on VDD      0.96%        48%, 1.04% left
-                             (9.20 mV)
-Random-data shift  53.57 mW  0.243% on VSS     0.30%        15%, 1.70% left
-                             (2.92 mV)
+Functional frame   172.7 mW  0.77% (9.25 mV)   0.96%        48%, 1.04% left
+Random-data shift  53.41 mW  0.244% (2.93 mV)  0.31%        15%, 1.69% left
 ================== ========= ================= ============ ==================
 
 10. Antennas and fill
@@ -443,9 +441,24 @@ Activ 32.0%, GatPoly 21.7%, Metal1 25.1%, Metal2 16.2%, Metal3 20.8%, Metal4
 14.4%, Metal5 9.5%, TopMetal1 10.3% and TopMetal2 15.1%. Metal2 to Metal5 lay
 under the deck's window minimum in 17 to 24 of its 24 windows, and the
 emptiest Metal4 window held 1.5%, so the chip's fill must reach into the
-block's channels and over its macros. The figures of run r11, which
-``limestone_density.tsv`` and ``limestone_density_windows.tsv`` give for
-each layer and window, are pending on its final GDS.
+block's channels and over its macros. The routed block of run r11 gives the
+figures below (``limestone_density.tsv``, windows of 800 um at 400 um steps;
+``limestone_density_windows.tsv`` lists every window).
+
+=========== ========= ============ ============ ======================
+Layer       Die       Emptiest     Fullest      Windows under the
+            density   window       window       deck's minimum
+=========== ========= ============ ============ ======================
+Activ       32.1%     29.3%        36.8%        0
+GatPoly     21.7%     17.5%        28.5%        --
+Metal1      25.2%     19.7%        29.8%        7
+Metal2      16.3%     6.4%         22.9%        24
+Metal3      20.9%     9.3%         29.4%        17
+Metal4      14.2%     1.4%         24.0%        24
+Metal5      9.5%      4.0%         14.8%        24
+TopMetal1   10.3%     10.2%        10.8%        --
+TopMetal2   15.1%     14.6%        16.1%        --
+=========== ========= ============ ============ ======================
 
 11. Views
 =========
