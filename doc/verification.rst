@@ -342,9 +342,11 @@ that have no reset. They are now qualified by ``pix_tvalid``.
 6. Final netlist
 ================
 
-Run r10 ran the bench on the synthesised and on the final netlist of the
-routed design under ``signoff`` (``gatesim``), from three random starts and
-from all ones: every run passed on both netlists, the ``scan`` run included.
+Runs r10 and r11 ran the bench on the synthesised and on the final netlist
+of the routed design under ``signoff`` (``gatesim``), from three random
+starts and from all ones: every run passed on both netlists in both, the
+``scan`` run included. In run r11 the ``rtl`` proof was again complete and
+``equiv`` passed.
 In run r09 the ``scan`` run had failed on the final netlist at 4,112 ns.
 The first difference from the RTL run lay at the first shift edge, where
 the stitched chains loaded ``u_sequencer.run`` and
@@ -363,8 +365,12 @@ Synthesis now keeps every register cell apart and named (specification,
 section 12). ``equiv`` proved the final netlist equal to
 the synthesised one in both runs.
 
-The own checks on the final database and netlist of run r10 (``make
-final_checks``) gave: scan groups and chains pass, the scan shift simulation
-through all 16 chains passes, utilization 53.8% passes against 53%, layer
-density measures, and the clock-tree check fails the items listed in the
-record of run r10. Each of their bad inputs was rejected in the same run.
+The own checks on the final database and netlist of run r11 ran as the
+parts of ``make final_checks``, recorded in the run's record. The floorplan
+check and the scan shift simulation through all 16 chains passed. The scan
+group check and the clock-tree check of that commit found no clock root,
+since repair had buffered ``test_mode`` at the group multiplexers and put
+wire buffers on four ``scan_out`` nets; both now trace through buffers, and
+then the scan group check passed and the clock-tree check gave the misses
+listed in ``signoff/pending``. The scan group check's bad input was rejected
+again with the new script.
