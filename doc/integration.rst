@@ -14,8 +14,8 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 2,714.40 x 1,946.70 um (specification, section 12). Signals use Metal1 to
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
-Figures that need the routed database of run r11 are marked pending until
-that run ends.
+Figures of the routed design come from the final database of run r11. Where
+a table of the views folder is not transcribed here, the text says so.
 
 The pins stand on the edges that the data flow gives them, as listed below.
 Pin positions are those of run r11, whose pins are placed at the floorplan.
@@ -71,8 +71,9 @@ The chip's clock tree must allow for the latency of each clock from its pin
 to its registers, and the port budgets of section 7 count from its mean. The
 readback writes the arrival at each budget's reference register, the
 register nearest that mean, for every mode and corner
-(``readback/flat/MODE_CORNER.tsv``, rows ``reference``). The figures of the
-routed tree are pending on the final database of run r11.
+(``readback/flat/MODE_CORNER.tsv``, rows ``reference``). The arrivals on the
+final database of run r11 are in its views folder and are not transcribed
+here.
 
 3. Resets
 =========
@@ -317,8 +318,9 @@ capture  fast    +0.058 ns                 -0.059 ns                 994     pas
 Each ``scan_out`` is driven by its chain's gate at the chain's last flip-flop
 across the block, and its net's allowance reached 0.102 ns. The estimate
 scales no resistance by corner, so these allowances are equal at every
-corner. The figures of the final views are pending on the final database of
-run r11.
+corner. On the final views of run r11 every model read back within this margin:
+926 checks in ``func`` and 994 in ``shift`` and ``capture`` at each of the
+slow, typical and fast corners (``make -f flow/Makefile views_readback``).
 
 8.3 What the chip adds
 ----------------------
@@ -333,8 +335,8 @@ flat, for each mode and corner. For setup at an output the chip adds the
 delay of the port net's resistance into its own load (column ``allowed``
 less 5 ps, at 20 fF), and for hold at an output it adds the output spread
 (column ``output_spread``), because the model holds only the latest arrival.
-Both columns are in ``readback/MODE_CORNER.tsv``. The figures of the final
-views are pending on the final database of run r11. The reset bound of
+Both columns are in ``readback/MODE_CORNER.tsv``. On the final views of run
+r11 all nine read-backs passed. The reset bound of
 section 3 is set at the chip.
 
 9. Power
@@ -389,8 +391,9 @@ database. The gate area is that of every input on the pin's net inside the
 block, the diffusion area that of its driver and of any antenna diode on the
 net, and the partial metal area the block's own wiring of that net on each
 layer. The chip checks the wire that it joins to a pin against these areas.
-``limestone_antenna.tsv`` lists every pin. The metal areas need the routed
-database and are pending on the final database of run r11. The gate and
+``limestone_antenna.tsv`` lists every pin. The metal areas of the final
+database of run r11 are in ``limestone_antenna.tsv`` and are not transcribed
+here. The gate and
 diffusion areas of the clock-tree database of run r11 (um2) are given below.
 
 =========================== ======= ========= ============== ==============
