@@ -253,6 +253,13 @@ scripts of commit 1cd9f26 except where named:
   scan subtrees spread 0.700 ns in ``shift`` (limit 0.150), where the
   global-route estimate had read 0.122 ns; hold buffers 1.51% of the
   cell area.
+* Views from the final database, and their read-back in a small top against
+  the flat block: all nine models pass (926 checks in ``func``, 994 in
+  ``shift`` and ``capture``, at each corner).
+* Layer density of the final GDS measured (integration notes, section 10).
+* Bad inputs: the floorplan, scan group, clock-tree (fixed script), density
+  and every view check rejected theirs. The clock-tree case had failed to
+  reject with the script of commit 1cd9f26, for the reason above.
 
 What failed or went unchecked
 =============================
