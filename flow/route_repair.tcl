@@ -18,6 +18,14 @@ balance_chains 0.12 route_begin route_refresh
 refeed_srams $::env(SRAM_CLOCK_LEAD) route_begin route_refresh
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# After the last repair that can remove a buffer: the scan inputs and
+# test_mode reached logic with no buffer between in run r11.
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_inputs sg13g2_buf_2 route_begin route_refresh
+
+# ----------------------------------------------------------------------------
 # Hold in shift and capture
 # ----------------------------------------------------------------------------
 # Hold in the test modes is repaired after the tree and again on the routed
