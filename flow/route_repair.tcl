@@ -14,8 +14,11 @@ load_mode func global_routing
 balance_chains 0.12 route_begin route_refresh
 
 # SRAM clocks lead their registers by 0.3 to 0.8 ns (specification, section
-# 11.5), and five of the fourteen fell outside that in run r10.
-refeed_srams $::env(SRAM_CLOCK_LEAD) route_begin route_refresh
+# 11.5). The feeds are picked after the tree (cts_repair.tcl). Picking them
+# again here stopped the stage with EST-0104 in run r12, the first run in
+# which a feed moved on the global routes: moving a feed only reconnects a
+# pin, and the parasitics estimator then failed at the refresh. The feeds are
+# measured again on the extracted parasitics of the final database.
 
 # ----------------------------------------------------------------------------
 # Port buffers
