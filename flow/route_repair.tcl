@@ -14,19 +14,13 @@ load_mode func global_routing
 balance_chains 0.12 route_begin route_refresh
 
 # SRAM clocks lead their registers by 0.3 to 0.8 ns (specification, section
-# 11.5). The feeds are picked after the tree (cts_repair.tcl). Picking them
-# again here stopped the stage with EST-0104 in run r12, the first run in
-# which a feed moved on the global routes: moving a feed only reconnects a
-# pin, and the parasitics estimator then failed at the refresh. The feeds are
-# measured again on the extracted parasitics of the final database.
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-# After the last repair that can remove a buffer: the scan inputs and
-# test_mode reached logic with no buffer between in run r11.
-source [file join [file dirname [info script]] port_buffers.tcl]
-buffer_bare_inputs sg13g2_buf_2 route_begin route_refresh
+# 11.5). The feeds are picked after the tree (cts_repair.tcl). In run r12
+# both edits that followed the chain trim here stopped the stage with
+# EST-0104 (inconsistent parasitics state): picking a feed again, at the
+# refresh after the first run in which a feed moved, and then a buffer on
+# each unbuffered input port, at its start. The feeds are measured again on
+# the extracted parasitics of the final database, and the port buffers wait
+# for a step that has run clean.
 
 # ----------------------------------------------------------------------------
 # Hold in shift and capture

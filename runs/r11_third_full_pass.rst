@@ -180,7 +180,7 @@ antenna           row only     1 of 2       no net over the ratio
 power             PASS         4 of 4       172.7 mW on the functional frame
 ir                PASS         2 of 2       0.77% (9.25 mV)
 lvs               row only     11 of 12     no open, no short, 517 ports
-drc               not ended    --           see below
+drc               row only     3 of 4       862 rules, no marker (see below)
 corners           PASS         15 of 15
 parasitics        PASS         3 of 3
 slack             open         --           setup -0.787 ns; hold see below
@@ -194,8 +194,12 @@ levels, faults    N/A          --
 record            N/A          --           17 figures written
 ================= ============ ============ ====================================
 
-The ``drc`` part had not ended when this record was written. In run r10
-the deck's longest part took 95 minutes on one thread.
+The ``drc`` part had not ended when this record was first written. It was
+run again from the same work tree and GDS after that landing
+(``--only drc``, 81 minutes): the kit's deck ran 862 KLayout rules and
+left no marker, and the GDS matched the database in wires and cells. Its
+one failed item is the list's own: the pending row ``limestone:drc`` still
+stood, and was then removed.
 
 Timing against run r10, at the slow corner unless named:
 
@@ -264,7 +268,8 @@ scripts of commit 1cd9f26 except where named:
 What failed or went unchecked
 =============================
 
-* ``drc`` had not ended; it is listed as not judged.
+* ``drc`` had not ended when the record was first written; its later run
+  passed every item of its own (above).
 * The post-route repair stage was tested on a small design only, so the
   hold misses of every mode, the clock chains and the electrical misses
   were not repaired after routing.
