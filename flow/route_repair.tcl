@@ -1,9 +1,21 @@
 # ============================================================================
-# route_repair.tcl  Clock chains, SRAM clock feeds and antennas
+# route_repair.tcl  Antennas and clock chains on the global routes
 # ============================================================================
 
 source [file join [file dirname [info script]] cts_clock_groups.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes go in with a margin on the ratio, because detailed routing lengthens
+# some nets and every later round of repair costs another detailed route.
+# The repair runs first, on the state that the stock stage leaves: in run
+# r12 it stopped with EST-0104 after the chain trim, as every incremental
+# edit after the trim did. The few short nets that the trim adds are left to
+# the antenna repair after detailed routing.
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+global_connect
 
 # ----------------------------------------------------------------------------
 # Delay chains on the global routes
@@ -31,11 +43,8 @@ balance_chains 0.12 route_begin route_refresh
 # resizer keeps state across sta::clear_sta.
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Checks
 # ----------------------------------------------------------------------------
-# Diodes go in with a margin on the ratio, because detailed routing lengthens
-# some nets and every later round of repair costs another detailed route.
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
