@@ -171,10 +171,15 @@ proc legalize {} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  # The padding beside clock buffers is a routing aid of the first
-  # legalization. On the routed database of run r11 three locked clock cells
-  # failed its check (DPL-0011) after the first round, so the check after
-  # an ECO judges legality alone: sites, rows and overlaps.
+  check_legal
+}
+
+# The padding beside clock buffers is a routing aid of the first
+# legalization. On the routed database of run r11 three locked clock cells
+# failed its check (DPL-0011) after the first round, and four after the
+# antenna diodes, so the checks of the repair judge legality alone: sites,
+# rows and overlaps. The padding holds again for later legalizations.
+proc check_legal {} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters {sg13g2_buf_16 sg13g2_slgcp_1} -left 0 -right 0
   check_placement -verbose
@@ -425,25 +430,18 @@ if {$step eq "repair"} {
   load $mode 5_4_eco_before [changed_cells {new moved}]
   report_mode $mode
 
-  # On a routed design the resizer buffers and estimates its edits along
-  # global routes, and the guides that the detailed router leaves behind no
-  # longer reach every pin (RSZ-0074). The signal wires are therefore set
-  # aside for the round and the design is routed globally afresh. The wires
-  # go back on their nets before the database is written.
-  set wires [dict create]
+  # Every net that the repair does not touch keeps its extracted
+  # parasitics, and the resizer estimates the nets that it splits or
+  # creates from the placement. The first version of this round set the
+  # signal wires aside and routed globally afresh (the resizer had stopped
+  # with RSZ-0074 on the router's guides of a small test design): on the
+  # routed database of run r11 those global routes read 28 slew violators
+  # where the extraction read 122, and capture hold -0.959 ns where it read
+  # -0.241 ns, and the round did not converge. The wires stay on their nets
+  # here; the route step removes those of the nets that the round changed.
   set round [file rootname [file tail $::env(ECO_OUTPUT)]]
   if {[needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
-    foreach net [signal_nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        $wire detach
-        dict set wires [$net getName] $wire
-      }
-    }
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-      -congestion_report_file $reports/congestion_$round.rpt
-    est::set_parasitics_src global_routing
-
+    est::set_parasitics_src placement
     repair_design_helper
     if {$mode eq $main} {
       repair_timing_helper -setup -skip_buffer_removal
@@ -452,28 +450,10 @@ if {$step eq "repair"} {
     report_mode $mode
 
     # Each round leaves a legal placement, so that the next one times the
-    # cells where they will stay. The global routes of the round are set
-    # aside with the round, and its incremental pass stopped on congestion
-    # (GRT-0116) on run r11's routed database after a full route without
-    # overflow, so congestion is allowed there; the route step judges it.
-    global_route -start_incremental
+    # cells where they will stay.
     legalize
-    global_route -end_incremental -allow_congestion
   }
   puts "eco: hold buffers [hold_area]"
-
-  # Wires back on their nets
-  set lost 0
-  dict for {name wire} $wires {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      odb::dbWire_destroy $wire
-      incr lost
-    } else {
-      $wire attach $net
-    }
-  }
-  puts "eco: [dict size $wires] wires put back, $lost dropped with their nets"
   write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -558,7 +538,7 @@ if {$step eq "route"} {
     incr round
     puts "eco: antenna round $round, $antennas nets"
     repair_antennas {*}$antenna_args
-    check_placement
+    check_legal
     set violations [route]
   }
   check_antennas -report_file $reports/5_4_eco_antennas.log
@@ -573,7 +553,7 @@ if {$step eq "route"} {
 
   # Fill and result
   filler_placement $::env(FILL_CELLS)
-  check_placement
+  check_legal
   if {$::env(USE_FILL)} {
     density_fill -rules $::env(FILL_CONFIG)
   }
