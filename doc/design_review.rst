@@ -428,3 +428,34 @@ of the plan's review:
   spread 0.700 ns after routing. Hold was repaired in every mode after the
   tree, and the post-route repair stage has not run on this layout. Open.
 
+
+8. Findings in the fourth full pass
+===================================
+
+Run r12 (RTL 41aeee1 with the fixes of section 6, flow commit 9e539bb) was
+judged on the same findings, by sign-off in parts and the own checks on the
+final database:
+
+* DR-11: ``func`` hold misses by 0.012 ns at the slow corner and 0.071 ns
+  at the fast corner (2 and 19 endpoints), now at SRAM data inputs rather
+  than at the configuration read data. The ``clk_cfg`` registers sit
+  0.419 ns after the ``clk`` registers of group 3 on the extracted
+  parasitics (0.501 ns in r11), where the tree stage had matched them to
+  0.033 ns. Open.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and detailed
+  routing ended with no violation after iteration 5, and again after the
+  antenna diodes. Closed, as in r11.
+* DR-16: hold buffers take 1.73% of the cell area. Group 0's skew is
+  0.843 ns against 0.752 ns at the slow corner, its latest register a
+  pattern-cache read-data register whose clock pins also break the clock
+  slew limit at the typical corner (658 ps on 11 pins). Ten of the 14 SRAM
+  clocks lead their registers by less than 0.3 ns. Open.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold misses on 48 to 302 endpoints, worst -0.278 ns at
+  the slow corner, between groups whose scan subtrees spread 0.802 ns after
+  routing, where the global-route trim had left 0.071 ns. Open; the
+  post-route repair stage, which repairs hold in every mode on the
+  extracted parasitics, ran on this layout afterwards (record of run r12).
+* C-04 and C-05: the layout carries the fix, and the ``basics`` run, which
+  holds both cases, passes on the synthesised and the final netlist
+  (``gatesim``).

@@ -661,7 +661,8 @@ take the centre branch of group 1. A synthesis and floorplan of the RTL of
 section 12 then holds 2,520, 2,517, 2,517 and 2,516 scan flip-flops in
 groups 0 to 3 (10,070 in all, each 25.0%), so every chain holds 629 or 630.
 Run r11, on the RTL before the fix of section 12, held 2,507, 2,506, 2,508
-and 2,508 (chains of 626 or 627).
+and 2,508 (chains of 626 or 627). Run r12, on the RTL of section 12, held
+2,520, 2,517, 2,517 and 2,516 in its final database (chains of 629 or 630).
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -821,7 +822,8 @@ cells and 1.8% of the die at the cost of a quarter of the row rate, and the
 gearboxes would add more flip-flops than the narrower lanes give up.
 
 The plan's size of about 32,000 placed cells is therefore corrected to the
-measured 77,253 synthesized cells (79,140 placed in run r11). ``LANES`` stays
+measured 77,253 synthesized cells (79,140 placed in run r11, 79,454 in run
+r12 on the RTL of section 12). ``LANES`` stays
 at 8, the plan's default. Six lanes, the lower end of the accepted range,
 would still need about 71,500 cells, 2.2 times the planned 32,000. No
 function is cut to approach that figure, and the placed count against the
@@ -1000,13 +1002,17 @@ next segment, the walk reads an entry before it waits for queue room, and
 datapath 0 stands back from a cache macro that datapath 1 also reads while
 it is ahead (section 5.2). The change adds 40 flip-flops, and the scan
 groups were balanced again (section 10.2). The layout of run r11 carries
-the RTL of commit ac8d178, before this change.
+the RTL of commit ac8d178, before this change; run r12 lays out this
+section's RTL (commit 41aeee1), which stands frozen.
 
 Synthesis in the flow keeps 10,136 flip-flops, and the flow's dead-logic
 elimination removes 107 more at the floorplan (run r11): 86 bits of pass
 one's ``older`` and window words, 11 of pass three's window and 10 of the
-vertical shear's step registers, which no output reads. These bits are still
-declared in the RTL, an open item of the register cleanup.
+vertical shear's step registers, which no output reads. On this section's
+RTL synthesis keeps 10,176 and the floorplan removes 106 (run r12). These
+bits are still declared in the RTL, an open item of the register cleanup:
+the layout does not carry them, since the flow removes them before
+placement.
 
 The BIST compare already takes the capture register at the macro pins
 (section 9), so the worst setup path of run r10 asked for no RTL change. Its

@@ -342,10 +342,11 @@ that have no reset. They are now qualified by ``pix_tvalid``.
 6. Final netlist
 ================
 
-Runs r10 and r11 ran the bench on the synthesised and on the final netlist
-of the routed design under ``signoff`` (``gatesim``), from three random
-starts and from all ones: every run passed on both netlists in both, the
-``scan`` run included. In run r11 the ``rtl`` proof was again complete and
+Runs r10, r11 and r12 ran the bench on the synthesised and on the final
+netlist of the routed design under ``signoff`` (``gatesim``), from three
+random starts and from all ones: every run passed on both netlists in each,
+the ``scan`` run included (run r12: 18 of 18 items, on the RTL of commit
+41aeee1). In runs r11 and r12 the ``rtl`` proof was again complete and
 ``equiv`` passed.
 In run r09 the ``scan`` run had failed on the final netlist at 4,112 ns.
 The first difference from the RTL run lay at the first shift edge, where
@@ -374,3 +375,10 @@ wire buffers on four ``scan_out`` nets; both now trace through buffers, and
 then the scan group check passed and the clock-tree check gave the misses
 listed in ``signoff/pending``. The scan group check's bad input was rejected
 again with the new script.
+
+The same parts ran on the final database of run r12 (commit 9e539bb, RTL
+41aeee1) inside ``make signoff``: the floorplan check, the scan group check
+(``SCAN GROUPS PASS``, chains of 629 or 630) and the scan shift simulation
+through all 16 chains (``SCAN SHIFT PASS``) passed, the views read back
+within their margin in all nine modes and corners, and every bad input was
+rejected. The clock-tree check gave the misses listed in ``signoff/pending``.
