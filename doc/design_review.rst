@@ -455,7 +455,8 @@ final database:
   the slow corner, between groups whose scan subtrees spread 0.802 ns after
   routing, where the global-route trim had left 0.071 ns. Open; the
   post-route repair stage, which repairs hold in every mode on the
-  extracted parasitics, ran on this layout afterwards (record of run r12).
+  extracted parasitics, ran on this layout afterwards and had not ended
+  when this was written (record of run r12).
 * C-04 and C-05: the layout carries the fix, and the ``basics`` run, which
   holds both cases, passes on the synthesised and the final netlist
   (``gatesim``).

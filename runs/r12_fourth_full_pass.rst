@@ -155,6 +155,7 @@ antenna           PASS         1 of 1       no net over the ratio
 power             PASS         4 of 4       173.7 mW on the functional frame
 ir                PASS         2 of 2       0.763% (9.16 mV)
 lvs               PASS         11 of 11     no open, no short
+drc               PASS         3 of 3       862 rules, no marker
 corners           PASS         15 of 15
 parasitics        PASS         3 of 3
 slack             open         35 of 45     setup -2.453 ns; hold see below
@@ -202,7 +203,10 @@ their estimates. Hold in ``func`` misses at SRAM data inputs, in ``shift``
 at ``scan_in[13]``, and in ``capture`` between groups whose scan subtrees
 spread 0.80 ns after routing. The clock slew at the typical corner sits on
 the clock pins of eleven read-data registers of pattern-cache macro 1,
-which are also group 0's latest registers; its cause was not analysed.
+which are also group 0's latest registers. They hang on a branch net of
+group 0's tree (``clknet_4_3_0_clk_g0_regs``: a 16x buffer with eight loads
+spread over 274 x 193 um beside pattern-cache macro 3), not on a leaf; the
+routed length of that net was not read.
 
 Own checks on the final database
 ================================
@@ -230,3 +234,43 @@ Own checks on the final database
 * Layer density of the final GDS (integration notes, section 10).
 * Bad inputs: every case of the floorplan, placed, scan group, clock-tree,
   density and view checks was rejected.
+
+Post-route repair stage on r12
+==============================
+
+The second version of the post-route repair stage (``make eco``, flow
+commit dd5a97c; see ``r11_eco_trial.rst``) ran on the routed database of
+r12 at four threads, beside the sign-off parts, into the flow variant
+``eco``. Its own extraction of the received database read setup
+-2.458 ns (TNS -31.45 ns) in ``func`` at the slow corner, against
+sign-off's -2.453 ns, and capture hold -0.292 ns.
+
+========== ============================== ======================================
+Round      Before, after (ns)             Repair
+========== ============================== ======================================
+func       setup -2.458, +0.079;          101 slew, 15 fanout and 109
+           hold -0.113, +0.030            capacitance violators found, 52
+                                          buffers on 209 nets; 66 hold buffers
+shift      hold -0.178, +0.030            8 hold buffers
+capture    hold -0.793, +0.030            397 hold buffers
+func       setup -2.025 (TNS -375.1),     setup repair stopped with
+           -1.506 (TNS -119.1)            ``RSZ-0062``, 349 endpoints left
+========== ============================== ======================================
+
+The capture round read hold at -0.793 ns where the received extraction
+read -0.292 ns: the loader estimates from the placement every net that an
+earlier round changed or whose cells moved (431 nets here), clock nets of
+moved registers among them, and those estimates moved the scan subtrees
+apart. Its 397 hold buffers sit on functional paths and are timed there
+only against capture's 40 ns period, so the last functional round found
+setup at -2.025 ns and could not bring it back. The stage's next version
+must keep the extracted parasitics of clock nets, and guard functional
+setup while it repairs capture hold. Hold buffers rose from 1.73% to 2.30%
+of the cell area.
+
+The route step removed the wires of 2,389 changed nets (1,263 cells new,
+moved or resized) and routed them from 6,237 violations after the first
+iteration to 0, then took two antenna rounds (40 and 5 nets). It had not
+ended when this record was written, so the variant's final database was
+neither measured by the stage nor judged by sign-off, and the sign-off
+figures of r12 above are those of the flow's own database.

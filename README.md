@@ -27,23 +27,26 @@ and was run again in the same folder after each fix (record). `make
 signoff` then built the views and ran the own checks, and its whole
 sign-off run was stopped for time; sign-off judged the layout in parts that
 ran side by side (`--only` groups with their own output folders), so no
-verdict of a whole run exists for r12. LVS found no open or short, the
-router ended with no violation, no net is over the antenna ratio, and the
-placement, grid, routing, power, IR, logic and gate-level checks passed
-every item. Timing is open in every mode: setup -2.453 ns in `func`, where
+verdict of a whole run exists for r12. The kit's DRC deck ran its 862 rules
+with no marker, LVS found no open or short, the router ended with no
+violation, no net is over the antenna ratio, and the placement, grid,
+routing, power, IR, logic and gate-level checks passed every item. Timing is open in every mode: setup -2.453 ns in `func`, where
 the pattern-cache BIST compare runs through size-1 cells on long nets, and
 hold by up to 0.278 ns, most of it in `capture`. Clock slew at the typical
 corner, electrical limits, the own clock-tree limits and the throughput
 bound are missed too. Every miss stands in [signoff/pending](signoff/pending)
 with its figure, and the run's record is
-[runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst). The kit's
-DRC deck passed run r11's GDS with no marker; r12's DRC is given in its
-record.
+[runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
 The post-route repair stage (`make eco`) repairs every mode on the
 extracted parasitics and routes the changed nets again. Its second version
-ran on run r12's routed database after sign-off had started (record); it is
-a flow variant that `make signoff` does not build.
+ran on run r12's routed database beside sign-off and had not ended when
+this was written: it met functional setup in its first round (-2.458 to
++0.079 ns by its own estimate), but its capture round, which re-estimates
+the clock nets of moved cells, added 397 hold buffers against a hold miss
+that the extraction does not show, and functional setup fell back to
+-1.506 ns. It is a flow variant that `make signoff` does not build
+(records of runs r11 and r12).
 
 A release run (`signoff run signoff/limestone.toml --release`) was started
 once, on commit 282e212, by a script that waited for the flow's reset check
@@ -77,7 +80,7 @@ run (records in [runs/](runs/)) and the commit that produced it.
 | Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.2% routed (limit +2 points) | r12, 9e539bb |
 | Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns | group skews 0.843, 0.437, 0.573, 0.300 ns (clk_cfg 0.556); clk_cfg +0.419 ns in group 3; 4 of 14 SRAM leads in the window; scan subtrees spread 0.802 ns; sign-off clock slew 658 ps at typical on 11 pins (miss) | r12, 9e539bb |
 | Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations after iteration 5; sign-off `routing` 6 of 6 | r12, 9e539bb |
-| Layout and decks | DRC, LVS, antenna clean | LVS 11 of 11 (no open, no short); antenna: no net over the ratio; DRC: see the run record (r11's GDS passed the deck with no marker) | r12, 9e539bb |
+| Layout and decks | DRC, LVS, antenna clean | DRC: 862 rules, no marker; LVS 11 of 11 (no open, no short); antenna: no net over the ratio | r12, 9e539bb |
 | Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r12, 9e539bb |
 | Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r12, 9e539bb |
 | Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 173.7 mW, worst 0.763% (9.16 mV), sign-off `ir` passes; shift workload: 53.59 mW, worst 0.240% (2.88 mV), passes | r12, 9e539bb |
@@ -89,7 +92,7 @@ run (records in [runs/](runs/)) and the commit that produced it.
 | Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones (18 of 18) | r12, 9e539bb |
 | RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r12, 9e539bb |
 | Four-state reset | no control output unknown after reset | `X RESET PASS` | r12, 9e539bb |
-| Sign-off | SIGNOFF PASS at every corner in every mode | no whole run; in parts, slack and electrical open, clocks failing on clock slew, every other judged check passing its own items | r12, 9e539bb |
+| Sign-off | SIGNOFF PASS at every corner in every mode | no whole run; in parts, slack and electrical open, clocks failing on clock slew, every other check (drc and lvs included) passing its own items | r12, 9e539bb |
 
 The misses stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
