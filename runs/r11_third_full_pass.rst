@@ -195,7 +195,7 @@ record            N/A          --           17 figures written
 ================= ============ ============ ====================================
 
 The ``drc`` part had not ended when this record was first written. It was
-run again from the same work tree and GDS after that landing
+run again later from the same work tree and GDS
 (``--only drc``, 81 minutes): the kit's deck ran 862 KLayout rules and
 left no marker, and the GDS matched the database in wires and cells. Its
 one failed item is the list's own: the pending row ``limestone:drc`` still
