@@ -655,14 +655,19 @@ selects ``clk`` (or ``clk_cfg``) in ``func`` and a flip-flop's group therefore
 only matters in test mode. The sequencer's table walk (stages 1 to 3 and the
 die's first word and horizontal shift in stage 4, 281 flip-flops) takes group
 3's clock, next to the die table that it reads. Pass one's ring write
-address and its cache-read lead flag (9 flip-flops), and the pass-two
-interpolators of lanes 0 and 1 with the row shift and phase (32 flip-flops)
-take the centre branch of group 1. A synthesis and floorplan of the RTL of
+address (8 flip-flops) and the pass-two interpolators of lanes 0 and 1 with
+the row shift and phase (32 flip-flops) take the centre branch of group 1.
+Pass one's cache-read lead flag took group 1's clock too until the register
+cleanup of section 12, which took 9 flip-flops out of group 0, and it now
+takes group 0's clock again. A synthesis and floorplan of the RTL of
 section 12 then holds 2,520, 2,517, 2,517 and 2,516 scan flip-flops in
 groups 0 to 3 (10,070 in all, each 25.0%), so every chain holds 629 or 630.
 Run r11, on the RTL before the fix of section 12, held 2,507, 2,506, 2,508
 and 2,508 (chains of 626 or 627). Run r12, on the RTL of section 12, held
 2,520, 2,517, 2,517 and 2,516 in its final database (chains of 629 or 630).
+The global placement of CI's flow on the RTL after the register cleanup of
+section 12 holds 2,512, 2,515, 2,515 and 2,516 (10,058 in all), so every
+chain holds 628 or 629.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -1005,14 +1010,62 @@ groups were balanced again (section 10.2). The layout of run r11 carries
 the RTL of commit ac8d178, before this change; run r12 lays out this
 section's RTL (commit 41aeee1), which stands frozen.
 
-Synthesis in the flow keeps 10,136 flip-flops, and the flow's dead-logic
-elimination removes 107 more at the floorplan (run r11): 86 bits of pass
-one's ``older`` and window words, 11 of pass three's window and 10 of the
-vertical shear's step registers, which no output reads. On this section's
-RTL synthesis keeps 10,176 and the floorplan removes 106 (run r12). These
-bits are still declared in the RTL, an open item of the register cleanup:
-the layout does not carry them, since the flow removes them before
-placement.
+Synthesis in the flow keeps 10,136 flip-flops on the RTL of run r11 and
+10,176 on this section's RTL. The flow's dead-logic elimination then removed
+107 (run r11) and 106 (run r12) of them at the floorplan, because no output
+reads them. The 106 of run r12 were found by comparing the flip-flops of its
+synthesized netlist with those left in its floorplan database. The RTL now
+leaves out every bit of these registers that no output reads. The table
+below counts them in flip-flops of the synthesized netlist, beside those
+that the floorplan of run r12 removed.
+
+=================================== ================ ============
+Register                            Removed at       Left out of
+                                    floorplan        the RTL
+=================================== ================ ============
+Pass one, datapath 0, ``older``     18               24
+Pass one, datapath 0, ``window``    21               24
+Pass one, datapath 1, ``older``     24               24
+Pass one, datapath 1, ``window``    23               24
+Pass three, ``window``              10               12
+Vertical shear, ``held_step``       10               10
+Sum                                 106              118
+=================================== ================ ============
+
+The funnel reads window bits 12 to 83 at every offset. The three outer
+pixels at each end of a pass-one window and the three lowest pixels of pass
+three's window are therefore not registered, nor the three low pixels of
+each ``older`` beat, which reach only those. The segment base from the
+sequencer is a multiple of four, so the vertical shear holds each lane step
+of lanes 1 to 7 without its two low bits, which never carry into the
+position. Synthesis had left 12 of the unread bits as inputs of the funnel
+multiplexer, on offsets that cannot occur, so the floorplan kept them
+(window bits 8 to 10 and the matching ``older`` bits of datapath 0, window
+bit 86 of datapath 1, window bits 8 and 11 of pass three). Synthesis of the
+new RTL keeps 10,058 flip-flops. These are exactly the 10,070 that the
+floorplan of run r12 kept, less those 12. Synthesis numbers the bits of
+``older`` from zero, so RTL bit 12 appears as bit 0 in the netlist. The
+floorplan of the new netlist removes no instance.
+
+By ``scripts/unit_size.py`` the units hold 10,012 flip-flops and
+1,096,075 um2 against 10,130 and 1,111,787 um2 before the change. The flat
+netlist after the floorplan's buffer removal holds 1,198,839 um2 of standard
+cells, ties included, against 1,196,305 um2 in run r12. The unit counts show
+no such rise, so it comes from the restructuring of the flat synthesis. The
+bench gives the same figures and cycle counts as on the RTL before the
+change.
+
+The cleanup came after run r12 and the release run r13, which lay out the
+RTL of commit 41aeee1. The RTL now stands frozen at the commit that holds
+this paragraph, and the next layout carries it. Its chains will hold 12
+fewer flip-flops, and the group balance and the figures of the integration
+notes will be measured again on that layout. Equivalence with the earlier
+RTL was shown on the scratch copies of pass one and pass three with every
+output proven equal, and on the vertical shear only with the two low bits
+of the segment base held at zero. The floorplan of run r12 had removed the
+same step bits as unread on the flat netlist, and no bench assertion checks
+the base. The mutation run leaves one more
+survivor on the cleaned RTL (design verification, section 3.8).
 
 The BIST compare already takes the capture register at the macro pins
 (section 9), so the worst setup path of run r10 asked for no RTL change. Its

@@ -66,8 +66,10 @@ mode and the through bus and register checks of capture stay on throughout.
 ==========
 
 The figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the RTL after the pass-one fix of the
-specification, section 12 (the commit that holds this section). The RTL of
+lock,design,bench,coverage,mutants`` on the RTL after the register cleanup
+of the specification, section 12 (the commit that holds this section). The
+RTL of runs r12 and r13 (commit 41aeee1), before the cleanup, gave the same
+coverage and 27 of 30 mutants over all modules (3.8). The RTL of
 run r11 (commit ac8d178), before that fix, gave 99.1% of lines, 98.4% of
 branches and the same mutant counts. The runs of record r04 on commit
 cdeb119 caught 27 of 30 and 16 of 20 mutants, with 98.9% of lines and 98.2%
@@ -80,7 +82,7 @@ Bench runs                            9 of 9 pass      all
 RTL simulation time, all runs         15.5 s           40 s
 Line coverage                         99.2%            90%
 Branch coverage                       98.5%            90%
-Mutants caught, all modules           27 of 30         85%
+Mutants caught, all modules           26 of 30         85%
 Mutants caught, control logic         18 of 20         70%
 ``FIGURE row_overhead_cycles``        0                0 or less
 ===================================== ================ ==========
@@ -106,7 +108,8 @@ configuration clock multiplexer and a BIST read enable of the line buffers.
 Each is answered below, either by a check that fails with it or by an
 argument that no input that the specification allows changes an output. With
 these checks the same draw leaves five survivors, and 27 of 30 and 18 of 20
-are caught.
+are caught. On the RTL after the register cleanup the draw leaves a sixth
+survivor (3.8), and 26 of 30 and 18 of 20 are caught.
 
 The table lists the survivors and their answers, with the number of each
 in the mutant list of the run.
@@ -131,6 +134,8 @@ line-buffer BIST read enable stuck on        earlier   equivalent, 3.6
                                              draw
 pass-one ``tail_end`` of datapath 1,         106       equivalent, 3.7
 ``next_known`` stuck at 1
+pass-three window bit 22 inverted (draw on   26        equivalent within the
+the RTL after the register cleanup)                    table rules, 3.8
 ============================================ ========= =====================
 
 3.1 Configuration clock in test mode
@@ -261,6 +266,20 @@ because ``next_end`` implies ``next_known`` in every cycle:
   marker is held, because a split needs a valid next segment.
 
 Holding ``next_known`` at 1 in ``tail_end`` therefore changes nothing.
+
+3.8 Low pixels of the pass-three window
+--------------------------------------
+
+The register cleanup of the specification, section 12, narrowed the
+pass-three window to bits 12 to 95, which moved mutant 26 of the draw from
+window bit 10 (replaced by the mutation run as equivalent) to window bit 22.
+The funnel takes 44 bits from window bit ``4 * (offset + 7)``. Within the
+table rules the pass-three offset is -1 or 0, so the funnel reads bits 24 to
+71 and never bit 22. The mutant changes the pixels only at offsets from -4
+to -2, which no legal table gives. This is an argument from the table
+rules, and no formal proof or bench case stands behind it. With it, the draw
+on the RTL after the cleanup catches 26 of 30 over all modules, against 27
+before.
 
 4. Known misses
 ===============

@@ -541,31 +541,35 @@ module hshear #(
                 wire        info_opens    = info[1];
                 wire        info_closes   = info[0];
 
-                reg  [3:0]  words_in_flight;
-                reg  [63:0] older [0:1];
-                reg  [63:0] newer [0:1];
-                reg         window_valid;
-                reg  [95:0] window;
-                reg  [2:0]  window_offset;
-                reg  [3:0]  window_phase;
-                reg  [2:0]  window_tags;
+                // The funnel reads window bits 12 to 83 at every offset. The
+                // three outer pixels at each end of the window are therefore
+                // not registered, nor the three low pixels of an older beat,
+                // which reach only those.
+                reg  [3:0]   words_in_flight;
+                reg  [63:12] older [0:1];
+                reg  [63:0]  newer [0:1];
+                reg          window_valid;
+                reg  [83:12] window;
+                reg  [2:0]   window_offset;
+                reg  [3:0]   window_phase;
+                reg  [2:0]   window_tags;
 
                 wire head_ok  = (job_count != 3'd0) & (~info_fetch | job_arrived[job_read]);
                 assign pop    = head_ok & (words_in_flight < RESULT_CREDITS);
 
                 assign flight[d] = words_in_flight;
 
-                wire [63:0] old_beat = info_fetch ? (info_first ? 64'd0 : newer[info_context]) :
-                                       info_zero  ? newer[info_context] :
-                                       older[info_context];
-                wire [63:0] new_beat = info_fetch ? job_beat[job_read] :
-                                       info_zero  ? 64'd0 :
-                                       newer[info_context];
+                wire [63:12] old_beat = info_fetch ? (info_first ? 52'd0 : newer[info_context][63:12]) :
+                                        info_zero  ? newer[info_context][63:12] :
+                                        older[info_context];
+                wire [63:0]  new_beat = info_fetch ? job_beat[job_read] :
+                                        info_zero  ? 64'd0 :
+                                        newer[info_context];
 
                 // Pattern words outside the die's columns read as zero
-                wire [31:0] left_word   = info_odd ? old_beat[31:0] : old_beat[63:32];
-                wire [31:0] centre_word = info_odd ? old_beat[63:32] : new_beat[31:0];
-                wire [31:0] right_word  = (info_odd ? new_beat[31:0] : new_beat[63:32]) & {32{~info_last}};
+                wire [31:12] left_word   = info_odd ? old_beat[31:12] : old_beat[63:44];
+                wire [31:0]  centre_word = info_odd ? old_beat[63:32] : new_beat[31:0];
+                wire [19:0]  right_word  = (info_odd ? new_beat[19:0] : new_beat[51:32]) & {20{~info_last}};
 
                 always @(posedge datapath_clk) begin
                     if (pop) begin
@@ -590,7 +594,7 @@ module hshear #(
                 end
 
                 assign job_valid[d]              = window_valid;
-                assign job_window[96*d +: 96]    = window;
+                assign job_window[96*d +: 96]    = {12'd0, window, 12'd0};
                 assign job_offset[3*d +: 3]      = window_offset;
                 assign job_phase[4*d +: 4]       = window_phase;
                 assign job_tags[TAGS*d +: TAGS]  = {14'd0, window_tags};
@@ -669,7 +673,7 @@ module hshear #(
             // later, and standing back then costs the row a cycle.
             reg ahead;
 
-            always @(posedge clk_second) begin
+            always @(posedge clk) begin
                 if (!rst_n || frame_start) begin
                     ahead <= 1'b0;
                 end else begin
@@ -775,8 +779,10 @@ module hshear #(
         // --------------------------------------------------------------------
         end else begin : g_pass_three
 
-            // Three pass-two words slide through; the centre one is resampled
-            reg  [95:0]     window;
+            // Three pass-two words slide through; the centre one is resampled.
+            // The funnel never reads the three lowest pixels, so they are not
+            // kept.
+            reg  [95:12]    window;
             reg             window_valid;
             reg  [2:0]      window_offset;
             reg  [3:0]      window_phase;
@@ -784,7 +790,7 @@ module hshear #(
 
             always @(posedge clk) begin
                 if (word_valid & ~word_marker) begin
-                    window <= {word_data, window[95:32]};
+                    window <= {word_data, window[95:44]};
                 end
             end
 
@@ -803,7 +809,7 @@ module hshear #(
             end
 
             assign job_valid[0]       = window_valid;
-            assign job_window[95:0]   = window;
+            assign job_window[95:0]   = {window, 12'd0};
             assign job_offset[2:0]    = window_offset;
             assign job_phase[3:0]     = window_phase;
             assign job_tags[TAGS-1:0] = window_tags;

@@ -273,17 +273,21 @@ module vshear (
             if (lane == 0) begin : g_first
                 assign lane_step = 16'sd0;
             end else begin : g_step
-                // Lane i of a word sits i columns right of lane 0
+                // Lane i of a word sits i columns right of lane 0. The base
+                // from the sequencer is a multiple of four, so the two low
+                // step bits never carry into the position and are not held.
+                /* verilator lint_off UNUSEDSIGNAL */
                 wire signed [15:0] head_step = $signed({{4{head_shear[11]}}, head_shear}) * $signed({13'd0, INDEX});
-                reg  signed [15:0] held_step;
+                /* verilator lint_on UNUSEDSIGNAL */
+                reg  signed [15:2] held_step;
 
                 always @(posedge clk) begin
                     if (load) begin
-                        held_step <= head_step;
+                        held_step <= head_step[15:2];
                     end
                 end
 
-                assign lane_step = held_step;
+                assign lane_step = {held_step, 2'b00};
             end
 
             always @(posedge clk) begin
