@@ -5,6 +5,9 @@
 SIGNOFF_CONFIG := signoff/limestone.toml
 FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 RESULTS        := build/flow/results/ihp-sg13g2/limestone/base
+FINAL_VARIANT  ?= base
+FINAL          := build/flow/results/ihp-sg13g2/limestone/$(FINAL_VARIANT)
+export FINAL_VARIANT
 
 # ----------------------------------------------------------------------------
 # Test inputs
@@ -64,7 +67,7 @@ placed_checks: check_placed check_floorplan check_scan scan_shift early
 # at the slow and the fast corner, each in a session of its own. The views
 # are read back against the flat block, and each view check is given a bad
 # input that it must reject.
-FINAL_ODB   := $(RESULTS)/6_final.odb
+FINAL_ODB   := $(FINAL)/6_final.odb
 VIEWS_DIR   := $(abspath build/flow)/views
 FINAL_CHECK := $(FLOW) -k PLACED_ODB=$(FINAL_ODB) CHECK_ARGS= SCAN_DIR=$(abspath build/flow)/scan_final
 FINAL_CLOCK := $(FLOW) CTS_ODB=$(FINAL_ODB)
@@ -89,19 +92,26 @@ final_checks: views
 # the end if any of them failed.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 
-.PHONY: signoff views eco
-views: finish
+.PHONY: signoff views eco final
+views: final
 	$(FLOW) views
 
-# Post-route repair of the routed database as a flow variant (ECO_VARIANT)
-eco:
+# Post-route repair of the routed database as a flow variant (ECO_VARIANT).
+# With FINAL_VARIANT=eco the repaired database is the final one.
+eco: finish
 	$(FLOW) eco
+
+ifeq ($(FINAL_VARIANT),base)
+final: finish
+else
+final: eco
+endif
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k finish x_reset x_reset_case views final_checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir $(SHIFT_IR) || status=1; \
+	$(MAKE) --no-print-directory -k final x_reset x_reset_case views final_checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) --only power,ir $(SHIFT_IR) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

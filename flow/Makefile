@@ -6,6 +6,11 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/limestone/base
+
+# The final database is the flow's own, or that of the post-route repair
+# with FINAL_VARIANT=eco.
+FINAL_VARIANT ?= base
+FINAL         := $(WORK_HOME)/results/ihp-sg13g2/limestone/$(FINAL_VARIANT)
 OPENROAD     ?= openroad
 
 # ORFS declares some stage outputs only as side effects, so it runs serially
@@ -165,7 +170,7 @@ include $(PROJECT_ROOT)/flow/eco.mk
 # Layer density for chip-level fill
 # ----------------------------------------------------------------------------
 PYTHON_EXE  ?= python3
-DENSITY_GDS ?= $(RESULTS)/6_final.gds
+DENSITY_GDS ?= $(FINAL)/6_final.gds
 DENSITY      = $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layer_density.py
 SRAM_GDS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 

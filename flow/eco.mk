@@ -30,6 +30,22 @@ ECO_SOURCE_DRC ?= $(WORK_HOME)/reports/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_BASE)/5_ro
 ECO_MODES          ?= func shift capture
 ECO_RC_FACTORS     ?= slow $(slow_RC) fast $(fast_RC)
 ECO_ANTENNA_ROUNDS ?= 3
+
+# Functional setup slack (ns) below which the shift and capture rounds leave
+# a net alone, and the slow-corner slew (ns) above which a clock net gets a
+# clock buffer near its sinks farther than ECO_CLOCK_NEAR (um) from the
+# driver. The sign-off limit on clock slew is 0.15 ns at the typical corner;
+# the one net over it on run r12 read 0.869 ns at the slow corner, and the
+# next 0.362 ns.
+ECO_GUARD_SETUP    ?= 0.75
+ECO_CLOCK_SLEW     ?= 0.4
+ECO_CLOCK_NEAR     ?= 60
+ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
+
+# Longest wire (um) that the repair leaves unbuffered, and the cell that
+# buffers a port
+ECO_MAX_WIRE_LENGTH ?= 400
+ECO_PORT_BUFFER     ?= sg13g2_buf_2
 ECO_CORES          ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -44,7 +60,10 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
              ECO_MODES="$(ECO_MODES)" ECO_RC_FACTORS="$(ECO_RC_FACTORS)" \
              ECO_SOURCE_ODB=$(ECO_SOURCE_ODB) ECO_SOURCE_SDC=$(ECO_SOURCE_SDC) \
-             ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+             ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+             ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+             ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
+             ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
 .PHONY: eco eco_finish
 eco:

@@ -2,8 +2,8 @@
 # views.mk  Hand-off views from the routed database
 # ============================================================================
 
-VIEWS_ODB        ?= $(RESULTS)/6_final.odb
-VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_ODB        ?= $(FINAL)/6_final.odb
+VIEWS_GDS        ?= $(FINAL)/6_final.gds
 VIEWS_CHAINS     ?= $(RESULTS)/scan_chains.tsv
 VIEWS_DIR        ?= $(WORK_HOME)/views
 VIEWS_PARASITICS ?= extracted

@@ -20,7 +20,11 @@ related_clocks = [["clk", "clk_cfg"], ["clk_scan0", "clk_scan1", "clk_scan2", "c
 #   signoff run signoff/limestone.toml -D ir=shift -D ir_run=test=scan \
 #     -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 # (make signoff runs both).
+#
+# The final database is the flow's own (variant base) or that of the
+# post-route repair, chosen with -D final=eco (make signoff FINAL_VARIANT=eco).
 [vars]
+final   = "base"
 ir      = "func"
 ir_run  = "test=workload"
 ir_from = "frame_from_ns"
@@ -31,8 +35,8 @@ ir_to   = "frame_to_ns"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/flow/results/ihp-sg13g2/limestone/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/limestone/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/limestone/$final/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/limestone/$final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Power workload
