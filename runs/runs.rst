@@ -28,9 +28,12 @@ r09 8195870    routed -3.305   -255.9   -0.337    0           54  82,743 56.1%
 r10 c2d572c    routed -1.119   -24.2    -0.103    0           47  84,573 53.8%
 r11 ac8d178    routed -0.787   -6.37    -0.033    0           0   84,982 53.9%
 r12 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
+r13 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
-Records without a row of their own: ``r11_eco_trial.rst`` (the post-route
-repair stage tried on run r11's routed database, stopped before a final
-database) and ``release_282e212.rst`` (a release run that judged a build
-without layout).
+Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
+of run r12. Records without a row of their own: ``r11_eco_trial.rst`` (the
+post-route repair stage tried on run r11's routed database, stopped before
+a final database), ``r12_eco.rst`` (the stage's second and third versions
+on run r12's routed database) and ``release_282e212.rst`` (a release run
+that judged a build without layout).
