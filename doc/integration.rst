@@ -14,8 +14,14 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 2,714.40 x 1,946.70 um (specification, section 12). Signals use Metal1 to
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
-Figures of the routed design come from the final database of run r12. Where
-a table of the views folder is not transcribed here, the text says so.
+Figures of the routed design come from the final database of run r12. Run
+r13, release 1.0 (commit 3a74e07), rebuilt that database from a clean
+checkout with a byte-identical DEF, and its views, read-backs and own checks
+gave the same figures. The views of release 1.0 are those that ``make
+views`` builds from commit 3a74e07. The chains of the RTL after the
+register cleanup hold 12 fewer flip-flops, and no layout carries that RTL
+yet. Where a table of the views folder is not transcribed here, the text
+says so.
 
 The pins stand on the edges that the data flow gives them, as listed below.
 Pin positions are those of run r12, whose pins are placed at the floorplan.
