@@ -94,7 +94,7 @@ FAST_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
                 $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 CLOCK_CHECK   = CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF) \
                 CLOCK_LIBERTY="$(if $(filter fast,$(CLOCK_CORNER)),$(FAST_LIBERTY),$(LIBERTY))" \
-                CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+                CLOCK_RC=$(PROJECT_ROOT)/flow/parasitics.tcl PARASITICS_CORNER=$(CLOCK_CORNER) \
                 $(OPENROAD) -exit -no_init -threads 4 $(PROJECT_ROOT)/scripts/clock_tree_check.tcl
 
 .PHONY: check_clocks

@@ -66,6 +66,14 @@ export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
                    $(shell echo "$(MARGIN_X) + $(CORE_WIDTH)" | bc) \
                    $(shell echo "$(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
 
+# Wire parasitics of every estimate, fitted on a routed database's sign-off
+# extraction (flow/rc_fit.py). With the platform's figures, run r13 read its
+# worst path at +0.016 ns after the repair at global routing and -2.453 ns at
+# sign-off: Metal5, which carries a quarter of the routed length and most of
+# the long nets, was estimated at 0.086 fF/um against 0.164 extracted, and
+# sign-off's slow corner scales every capacitance by 1.12.
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/parasitics.tcl
+
 export MAKE_TRACKS            = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL          = $(PROJECT_ROOT)/flow/fastroute.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1

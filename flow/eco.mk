@@ -45,6 +45,8 @@ ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
 # Longest wire (um) that the repair leaves unbuffered, and the cell that
 # buffers a port
 ECO_MAX_WIRE_LENGTH ?= 400
+# Shortest chain of rebuffer cells in series that a setup round removes
+ECO_REBUFFER_CHAIN  ?= 4
 ECO_PORT_BUFFER     ?= sg13g2_buf_2
 ECO_CORES          ?= 12
 
@@ -63,7 +65,7 @@ ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAM
              ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
              ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
-             ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
+             ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN)
 
 .PHONY: eco eco_finish
 eco:

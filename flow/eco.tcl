@@ -496,6 +496,75 @@ proc repair_design_long {} {
   log_cmd repair_design {*}$args
 }
 
+# Buffers that repair_timing strings in series. On the third version's
+# routed database of run r12 (variant eco3), the second-worst setup path ran
+# through 46 size-1 rebuffer cells in one chain (5.5 ns of its 7.5), and six
+# more chains held 5 to 22. Each chain of at least `shortest` rebuffer cells,
+# each driving only the next, is removed, and the round then repairs setup
+# again without buffering.
+proc rebuffer_chains {shortest} {
+  set made {}
+  foreach inst [$::block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      dict set made [$inst getName] 1
+    }
+  }
+  set chains {}
+  dict for {name _} $made {
+    set inst [$::block findInst $name]
+    set input [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}
+    }] 0]
+    # A chain starts where the driver is not a rebuffer cell of one load
+    set head 1
+    if {$input ne "" && $input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $made [[$iterm getInst] getName]]
+            && [llength [$input getITerms]] == 2} {
+          set head 0
+        }
+      }
+    }
+    if {!$head} continue
+    set chain [list $name]
+    while {1} {
+      set output [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+      }] 0]
+      if {$output eq "" || $output eq "NULL" || [llength [$output getITerms]] != 2} break
+      set next ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || ![dict exists $made [$next getName]]} break
+      set inst $next
+      lappend chain [$inst getName]
+    }
+    if {[llength $chain] >= $shortest} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc remove_rebuffer_chains {shortest} {
+  set chains [rebuffer_chains $shortest]
+  set names [concat {*}$chains]
+  puts "eco: [llength $chains] rebuffer chains of $shortest or more,\
+    [llength $names] cells[expr {[llength $chains] ? ", longest [tcl::mathfunc::max {*}[lmap c $chains {llength $c}]]" : ""}]"
+  # remove_buffers with no argument strips every buffer, the clock tree too
+  if {[llength $names] == 0} {
+    return 0
+  }
+  remove_buffers {*}$names
+  if {[llength [rebuffer_chains $shortest]]} {
+    error "eco: rebuffer chains left after their removal"
+  }
+  return [llength $names]
+}
+
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -657,6 +726,9 @@ if {$step eq "repair"} {
     repair_design_long
     if {$mode eq $main} {
       repair_timing_helper -setup -skip_buffer_removal
+      if {[remove_rebuffer_chains $::env(ECO_REBUFFER_CHAIN)]} {
+        repair_timing_helper -setup -skip_buffer_removal -skip_buffering
+      }
     }
     repair_timing_helper -hold -skip_buffer_removal
     report_mode $mode

@@ -12,7 +12,7 @@ proc load_mode {mode parasitics} {
   }
   set ::clock_tree_built 1
   source [file join [file dirname $::env(TREE_SDC_FILE)] $mode.sdc]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   set_propagated_clock [all_clocks]
 
   # scan_en stays free in func, as in the tree hook

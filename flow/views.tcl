@@ -2,6 +2,8 @@
 # views.tcl  Hand-off views of the block, one step per session
 # ============================================================================
 
+set views_dir [file dirname [file normalize [info script]]]
+
 set step    $::env(VIEWS_STEP)
 set odb     $::env(VIEWS_ODB)
 set out_dir $::env(VIEWS_DIR)
@@ -578,7 +580,9 @@ if {$step eq "spef"} {
     # An early view from an unrouted database. The estimate takes the
     # corner's Liberty only for the pin capacitances.
     read_corner_liberty $corner
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set ::env(PARASITICS_CORNER) $corner
+    source [file join $::views_dir parasitics.tcl]
+    unset ::env(PARASITICS_CORNER)
     estimate_parasitics -$parasitics -spef_file $spef.raw
     if {![file exists $spef.raw]} {
       error "views: estimate_parasitics wrote no $spef.raw"
