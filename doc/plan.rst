@@ -961,6 +961,36 @@ between them. The SRAM window runs from 0.2 ns short of the 0.5 ns target,
 where a fifth of the 1.0 ns slow-corner hold need returns to delay cells, to
 0.3 ns beyond it, which the macro input paths absorb in setup.
 
+11.6 Parasitic estimates
+------------------------
+
+Every repair before routing times the design on estimated wires: from the
+placement with a resistance and capacitance per micron of net, and from the
+global routes with a figure per layer and per cut. The platform's figures
+came from other designs. On run r13 the repair after global routing ended
+at +0.016 ns, and sign-off read -2.453 ns on the same paths. Two causes were
+measured on that run's routed database and its sign-off extraction:
+
+* Metal5 carries 23% of the routed signal length and most of the long nets,
+  and the platform estimates it at 0.086 fF/um. A least-squares fit of each
+  net's extracted capacitance on its routed length per layer gives
+  0.164 fF/um. The nets of 1 mm and more carry 1.29 times their estimate.
+* Sign-off scales every capacitance by 1.12 at the slow corner and by 0.88
+  at the fast corner (the units of its corner SPEF), and resistance not at
+  all. The flow estimated both corners at the nominal figures.
+
+The same fit puts Metal2 and Metal3 resistance at about a third of the
+platform's figures, and every cut at the technology's 20 ohm for the
+platform's 2 ohm. The flow now reads ``flow/parasitics.tcl``, which
+``flow/rc_fit.py`` generates from such a fit (25,611 signal and 2,149 clock
+nets of 20 um and more on run r13), with each corner's scale. Run r13's
+database after the repair at global routing, routed globally again and
+timed at the slow corner, reads -0.37 ns with the platform's figures and
+-1.48 ns with the fitted ones (TNS -0.99 and -60.4 ns), against sign-off's
+-2.453 ns on the routed design. The fit is of one layout and holds while
+the layer use stays alike. A later layout can be fitted again with the same
+scripts.
+
 12. RTL freeze
 ==============
 

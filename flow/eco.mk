@@ -47,6 +47,8 @@ ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
 ECO_MAX_WIRE_LENGTH ?= 400
 # Shortest chain of rebuffer cells in series that a setup round removes
 ECO_REBUFFER_CHAIN  ?= 4
+# Rounds of routing again the nets that the extraction leaves open
+ECO_OPEN_ROUNDS     ?= 2
 ECO_PORT_BUFFER     ?= sg13g2_buf_2
 ECO_CORES          ?= 12
 
@@ -59,18 +61,26 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 # eco_finish builds the final database and GDS again from the variant's
 # 6_1_fill.odb.
-ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_MODES="$(ECO_MODES)" ECO_RC_FACTORS="$(ECO_RC_FACTORS)" \
              ECO_SOURCE_ODB=$(ECO_SOURCE_ODB) ECO_SOURCE_SDC=$(ECO_SOURCE_SDC) \
              ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
              ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
-             ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN)
+             ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN) \
+             ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS)
+ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
+ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run
 
-.PHONY: eco eco_finish
+.PHONY: eco eco_opens eco_finish
 eco:
 	$(ECO_REPAIR)
+	$(ECO_OPENS)
 	$(ECO_ORFS) do-6_report do-gds
+
+# Nets that the extraction leaves open are routed again (flow/eco.tcl).
+eco_opens:
+	$(ECO_OPENS)
 
 eco_finish:
 	$(ECO_ORFS) do-6_report do-gds

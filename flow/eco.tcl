@@ -565,6 +565,90 @@ proc remove_rebuffer_chains {shortest} {
   return [llength $names]
 }
 
+# Detailed routing of the nets without wires. A net that the edits did not
+# touch can lose the access to one of its pins (DRT-1231). Such nets lose
+# their wires as well, and routing starts again. The error names the pin in
+# the log only, so the log is kept.
+proc route_args {drc_report} {
+  set args [list -output_drc $drc_report -verbose 1]
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $args
+}
+
+proc route {drc_report stem} {
+  set args [route_args $drc_report]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $drc_report
+    set log $::reports/${stem}_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route {*}$args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return [drc_count $drc_report]
+    }
+    set nets [dict create]
+    set channel [open $log]
+    while {[gets $channel line] >= 0} {
+      if {![string match *DRT-1231* $line]} continue
+      foreach word [regexp -all -inline {[^\s(){}'",]+} $line] {
+        set word [string trimright $word .:]
+        foreach name [lsort -unique [list $word [string map {\\ {}} $word]]] {
+          set iterm [$::block findITerm $name]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+          }
+          set bterm [$::block findBTerm $name]
+          if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            dict set nets [[$bterm getNet] getName] [$bterm getNet]
+          }
+        }
+      }
+    }
+    close $channel
+    if {![dict size $nets]} {
+      error "eco: detailed routing stopped ($message), see $log"
+    }
+    puts "eco: DRT-1231, [destroy_wires [dict values $nets]] more wires removed:\
+      [dict keys $nets]"
+  }
+  error "eco: detailed routing still stops with DRT-1231 after four attempts"
+}
+
+# Drivers that a SPEF leaves without parasitics although their net has
+# other pins. The extraction can miss where a branch joins its net without a
+# vertex there, and then writes that branch apart from the driver's tree.
+proc open_nets {} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set nets [dict create]
+  foreach line [lrange [split $report \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      set inst [$::block findInst $inst_name]
+      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    } else {
+      set pin [$::block findBTerm $name]
+    }
+    if {$pin eq "NULL"} {
+      error "eco: unannotated pin $name not found in the database"
+    }
+    # An output left unconnected, such as a clock tree's dummy load, has no net
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -767,57 +851,7 @@ if {$step eq "route"} {
 
   # Detailed routing
   set drc_report $reports/5_4_eco_drc.rpt
-  set route_args [list -output_drc $drc_report -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  # A net that the edits did not touch can lose the access to one of its
-  # pins (DRT-1231). Such nets lose their wires as well, and routing starts
-  # again. The error names the pin in the log only, so the log is kept.
-  proc route {} {
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-      file delete $::drc_report
-      set log $::reports/5_4_eco_route_$attempt.log
-      utl::teeFileBegin $log
-      set failed [catch {detailed_route {*}$::route_args} message]
-      utl::teeFileEnd
-      if {!$failed} {
-        return [drc_count $::drc_report]
-      }
-      set nets [dict create]
-      set channel [open $log]
-      while {[gets $channel line] >= 0} {
-        if {![string match *DRT-1231* $line]} continue
-        foreach word [regexp -all -inline {[^\s(){}'",]+} $line] {
-          set word [string trimright $word .:]
-          foreach name [lsort -unique [list $word [string map {\\ {}} $word]]] {
-            set iterm [$::block findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-              dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-            set bterm [$::block findBTerm $name]
-            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-              dict set nets [[$bterm getNet] getName] [$bterm getNet]
-            }
-          }
-        }
-      }
-      close $channel
-      if {![dict size $nets]} {
-        error "eco: detailed routing stopped ($message), see $log"
-      }
-      puts "eco: DRT-1231, [destroy_wires [dict values $nets]] more wires removed:\
-        [dict keys $nets]"
-    }
-    error "eco: detailed routing still stops with DRT-1231 after four attempts"
-  }
-  set violations [route]
+  set violations [route $drc_report 5_4_eco_route]
 
   # Antennas
   set antenna_args {}
@@ -828,7 +862,7 @@ if {$step eq "route"} {
     puts "eco: antenna round $round, $antennas nets"
     repair_antennas {*}$antenna_args
     check_legal
-    set violations [route]
+    set violations [route $drc_report 5_4_eco_route]
   }
   check_antennas -report_file $reports/5_4_eco_antennas.log
   record drc after $violations
@@ -851,6 +885,72 @@ if {$step eq "route"} {
 
   write_db $results/6_1_fill.odb
   file copy -force $::env(ECO_SOURCE_SDC) $results/6_1_fill.sdc
+  exit
+}
+
+# ============================================================================
+# Nets that the extraction leaves open
+# ============================================================================
+# On run r14's routed database the extraction bound one branch of the clock
+# net clknet_leaf_2_clk_g1_regs to no node of its driver's tree: the SPEF
+# holds the branch to one register as an island, and that register's clock
+# pin had no parasitics. The wires themselves are whole (LVS passes). Each
+# such net loses its wires and is routed again, and the database is
+# extracted again, for at most ECO_OPEN_ROUNDS rounds.
+if {$step eq "opens_run"} {
+  set database $results/6_1_fill.odb
+  if {![file exists $database]} {
+    error "eco: no $database"
+  }
+  set list $results/5_4_eco_opens.tsv
+  file delete $list
+  for {set round 1} {$round <= $::env(ECO_OPEN_ROUNDS)} {incr round} {
+    extract $database 5_4_eco_opens_$round
+    session opens ECO_OPENS_STEM 5_4_eco_opens_$round
+    set rows [read_table $list]
+    set found [lindex $rows end 1]
+    if {[lindex $rows end 0] != $round || ![string is integer -strict $found]} {
+      error "eco: $list has no count for round $round"
+    }
+    if {$found == 0} break
+  }
+  record opens after $found
+  if {$found > 0} {
+    puts "eco: $found nets still open in the extraction after [incr round -1] rounds, see $list"
+  }
+  exit
+}
+
+if {$step eq "opens"} {
+  open_design $results/6_1_fill.odb
+  set stem $::env(ECO_OPENS_STEM)
+  foreach corner $corners {
+    read_spef -corner $corner $results/${stem}_$corner.spef
+  }
+  set nets [open_nets]
+  set round [lindex [split $stem _] end]
+  set channel [open $results/5_4_eco_opens.tsv a]
+  puts $channel [join [list $round [dict size $nets] {*}[dict keys $nets]] \t]
+  close $channel
+  puts "eco: round $round, [dict size $nets] nets open in the extraction: [dict keys $nets]"
+  if {[dict size $nets] == 0} {
+    exit
+  }
+
+  # The fill stays: filler cells carry no routing shapes.
+  set removed [destroy_wires [dict values $nets]]
+  puts "eco: $removed wires removed"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_opens.rpt
+  set drc_report $reports/5_4_eco_opens_drc.rpt
+  set violations [route $drc_report 5_4_eco_opens_route_$round]
+  set antennas [check_antennas]
+  if {$violations > 0 || $antennas > 0} {
+    write_db $results/5_4_eco_opens_failed.odb
+    error "eco: routing the open nets again ends with $violations violations and\
+      $antennas antenna nets, see $drc_report and $results/5_4_eco_opens_failed.odb"
+  }
+  global_connect
+  write_db $results/6_1_fill.odb
   exit
 }
 
