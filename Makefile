@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/limestone.toml
 FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 RESULTS        := build/flow/results/ihp-sg13g2/limestone/base
-FINAL_VARIANT  ?= base
+FINAL_VARIANT  ?= eco
 FINAL          := build/flow/results/ihp-sg13g2/limestone/$(FINAL_VARIANT)
 export FINAL_VARIANT
 

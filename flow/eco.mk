@@ -36,9 +36,13 @@ ECO_ANTENNA_ROUNDS ?= 3
 # clock buffer near its sinks farther than ECO_CLOCK_NEAR (um) from the
 # driver. The sign-off limit on clock slew is 0.15 ns at the typical corner;
 # the one net over it on run r12 read 0.869 ns at the slow corner, and the
-# next 0.362 ns.
+# next 0.362 ns. A threshold of 0.4 ns left 315 ps at typical on r12's
+# repaired database and run r14's sign-off read 213 ps at typical on a net
+# under it. sg13g2_buf_16's output transition at the slow corner is about
+# 1.5 times the typical one (the kit's Liberty tables), so 0.15 ns at
+# typical reads about 0.23 ns at slow; the threshold keeps a margin below.
 ECO_GUARD_SETUP    ?= 0.75
-ECO_CLOCK_SLEW     ?= 0.4
+ECO_CLOCK_SLEW     ?= 0.2
 ECO_CLOCK_NEAR     ?= 60
 ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
 
