@@ -29,6 +29,8 @@ r10 c2d572c    routed -1.119   -24.2    -0.103    0           47  84,573 53.8%
 r11 ac8d178    routed -0.787   -6.37    -0.033    0           0   84,982 53.9%
 r12 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
 r13 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
+r14 7217674    routed -0.362   -4.05    -0.021    0           0   86,895 54.3%
+r15 7217674    eco    -0.275   -2.04    -0.334    0           0   90,704 55.7%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -36,4 +38,10 @@ of run r12. Records without a row of their own: ``r11_eco_trial.rst`` (the
 post-route repair stage tried on run r11's routed database, stopped before
 a final database), ``r12_eco.rst`` (the stage's second and third versions
 on run r12's routed database) and ``release_282e212.rst`` (a release run
-that judged a build without layout).
+that judged a build without layout). Run r14 (flow commit 60bfb3c) is the
+first layout of the RTL frozen at 7217674 and the first whose estimates take
+the fitted wire parasitics; its build folder was lost with its machine, and
+its record holds the figures read while it ran; run r15 repeated its
+stages with the same figures (cells and utilization of r14's row are
+r15's), then built the post-route repair and signed off its database
+(row ``eco``: hold is the worst of every mode and corner, capture at fast).

@@ -41,6 +41,21 @@ figure and the attempts made, the release run's record is
 [runs/r13_release.rst](runs/r13_release.rst), and the figures of the
 layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
+**Latest run, r15 (commit 1063668, RTL 7217674), not signed off.** `make
+signoff` now builds the post-route repair stage and signs off its database
+(`FINAL_VARIANT` defaults to `eco`). In run r15 the flow's own database
+repeated run r14's figures, and the repaired database's sign-off items read:
+antenna, parasitics, LVS, routing, IR, gatesim and every check of function
+and logic pass; clock slew is within its limit; setup -0.275 ns in `func`
+at slow (40 endpoints); hold met in `func`, -0.012 ns in `shift` at fast and
+-0.334 ns in `capture` at fast; 18 slew and 6 capacitance pins over. The
+kit's DRC deck, the verdict and the shift workload's IR variant had not
+ended when the records were written. The own checks fail on utilization
+(55.7% against the floorplan's upper limit of 55.0%), group 0's skew
+(1.011 ns) and the scan subtrees' spread (0.982 ns). The record is
+[runs/r15_repaired_pass.rst](runs/r15_repaired_pass.rst); the target table
+below is still release 1.0's.
+
 The post-route repair stage (`make eco`, or `make signoff
 FINAL_VARIANT=eco` to sign off the repaired database) repairs every mode on
 the extracted parasitics and routes the changed nets again. Its third
@@ -51,10 +66,9 @@ version ran on run r12's routed database and is recorded in
 capacitance pins to 30 and 16 and buffered all 22 ports, but it raised the
 utilization to 55.5%, past the floorplan limit, and its nets routed slower
 than the estimates that it repaired on. The kit's DRC deck and LVS passed on the repaired database. It is not part of
-release 1.0, and `make signoff` keeps the flow's own database unless told
-otherwise. `make signoff FINAL_VARIANT=eco` has not yet run as one command:
-the stage, the views and own checks on its database, and its sign-off ran
-one after another in work trees of run r12's folder.
+release 1.0. On r12's layout the stage, the views and own checks on its
+database, and its sign-off ran one after another in work trees of run r12's
+folder; run r15 is the first `make signoff` that runs them as one command.
 
 After the release, the RTL no longer declares the 106 flip-flops that the
 flow's floorplan removed as unread, nor 12 more that fed only funnel offsets
@@ -126,7 +140,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again on the shift workload's static IR; fails at the end if any of them failed. With `FINAL_VARIANT=eco` the post-route repair runs after the flow, and the views, own checks and sign-off read its database |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again on the shift workload's static IR; fails at the end if any of them failed. The post-route repair runs after the flow, and the views, own checks and sign-off read its database (`FINAL_VARIANT=base` keeps the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
