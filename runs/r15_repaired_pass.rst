@@ -93,9 +93,8 @@ repair (below).
 Sign-off of the repaired database
 =================================
 
-``make signoff``'s own ``signoff run`` on variant ``eco``; its items, as
-printed (the kit's DRC deck had not ended when this was written, so the
-verdict is not recorded here):
+``make signoff``'s own ``signoff run`` on variant ``eco``; its items and
+verdict, as printed:
 
 .. code-block:: text
 
@@ -119,9 +118,16 @@ verdict is not recorded here):
    FAIL  clocks       36 of 37: the only failure is the pending row
                       limestone:clocks, under which nothing fails: clock
                       slew is within 150 ps on every pin
+   PASS  drc          3 of 3 items passed, 2902 s
+   SIGNOFF FAIL limestone-func (not signed off): 26 passed; failed: clocks,
+   record; open: slack, electrical; not applicable: frozen, rebuilt,
+   levels, faults
 
 Hold in ``func`` is met at every corner. The pending row for clocks is
 removed, and no row is added for antenna or parasitics, which pass.
+``record`` compared with run r13's figures in ``runs/signoff.csv``, which
+still holds them, since the shift workload's IR variant of this run had not
+ended when this was written.
 
 Own checks on the repaired database
 ===================================

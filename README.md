@@ -48,9 +48,12 @@ repeated run r14's figures, and the repaired database's sign-off items read:
 antenna, parasitics, LVS, routing, IR, gatesim and every check of function
 and logic pass; clock slew is within its limit; setup -0.275 ns in `func`
 at slow (40 endpoints); hold met in `func`, -0.012 ns in `shift` at fast and
--0.334 ns in `capture` at fast; 18 slew and 6 capacitance pins over. The
-kit's DRC deck, the verdict and the shift workload's IR variant had not
-ended when the records were written. The own checks fail on utilization
+-0.334 ns in `capture` at fast; 18 slew and 6 capacitance pins over; the
+kit's DRC deck passes. Verdict: `SIGNOFF FAIL limestone-func (not signed
+off): 26 passed; failed: clocks, record; open: slack, electrical`, where
+`clocks` failed only on its pending row, now removed, and `record` on
+r13's figures in `runs/signoff.csv`. The shift workload's IR variant had
+not ended when the records were written. The own checks fail on utilization
 (55.7% against the floorplan's upper limit of 55.0%), group 0's skew
 (1.011 ns) and the scan subtrees' spread (0.982 ns). The record is
 [runs/r15_repaired_pass.rst](runs/r15_repaired_pass.rst); the target table
