@@ -54,6 +54,9 @@ ECO_REBUFFER_CHAIN  ?= 4
 # Rounds of routing again the nets that the extraction leaves open
 ECO_OPEN_ROUNDS     ?= 2
 ECO_PORT_BUFFER     ?= sg13g2_buf_2
+# Passes of repair and routing. Each pass after the first repairs the main
+# mode on the extraction of the routed result of the pass before.
+ECO_PASSES          ?= 2
 ECO_CORES          ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -72,7 +75,7 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
              ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN) \
-             ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS)
+             ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES)
 ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run
 

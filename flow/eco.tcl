@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] cts_clock_groups.tcl]
 
 set eco_script [file normalize [info script]]
 set results    $::env(RESULTS_DIR)
@@ -12,8 +13,12 @@ set modes      $::env(ECO_MODES)
 set main       [lindex $modes 0]
 set corners    $::env(CORNERS)
 set figures    $reports/5_4_eco_figures.tsv
-set cells      $results/5_4_eco_cells.tsv
 set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "run"}]
+# The extraction and the cell table against which a pass judges what it
+# changed: the routed design as received for the first pass, and the
+# extraction of the pass before for each later one.
+set reference  [expr {[info exists ::env(ECO_REFERENCE)] ? $::env(ECO_REFERENCE) : "5_4_eco_before"}]
+set cells      $results/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "5_4_eco_cells.tsv"}]
 file mkdir $results $reports
 
 # ============================================================================
@@ -432,6 +437,60 @@ proc split_clock_nets {limit near cell} {
   puts "eco: $split clock nets split"
 }
 
+# Delay chains on the extracted parasitics. The chains ahead of the clock
+# muxes were trimmed on the global routes, where the scan subtrees spread
+# 0.071 ns (run r12); after routing they spread 0.802 ns (r12) and 0.982 ns
+# after the repair (r15), and capture hold missed between groups by up to
+# 0.334 ns. The first main round of each pass trims them again
+# (balance_chains, flow/cts_clock_groups.tcl) with every untouched net on
+# its extraction. Between edits, the nets of the chains and the muxes'
+# inputs whose pins differ from the extraction are estimated from the
+# placement.
+proc chain_nets {} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match cfg_delay_* $name] || [string match scan_delay_* $name]} {
+      set pins {A X}
+    } elseif {[string match u_clock_mux_* $name]} {
+      set pins {A0 A1}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc chain_refresh {} {
+  if {![info exists ::extracted_pins]} {
+    set ::extracted_pins [dict create]
+    foreach row [read_table $::results/${::reference}_nets.tsv] {
+      dict set ::extracted_pins [lindex $row 0] [lrange $row 1 end]
+    }
+  }
+  set count 0
+  foreach net [chain_nets] {
+    set name [$net getName]
+    if {[dict exists $::extracted_pins $name] && [dict get $::extracted_pins $name] eq [net_pins $net]} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL"} {
+      error "eco: chain net $name not found in the timing network"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  puts "eco: $count chain nets estimated"
+}
+
 # Ports that switch reach a buffer first (sign-off's electrical check). On
 # run r12 ten scan inputs met a scan flop's SCD directly and twelve scan
 # outputs came from the test-mode AND gates. Input ports other than clocks
@@ -696,13 +755,38 @@ if {$step eq "run"} {
   set index 0
   foreach mode $rounds {
     set output $results/5_4_eco_[incr index].odb
-    session repair ECO_MODE $mode ECO_INPUT $input ECO_OUTPUT $output
+    session repair ECO_MODE $mode ECO_ROUND $index ECO_INPUT $input ECO_OUTPUT $output
     set input $output
   }
 
   session route ECO_INPUT $input
+
+  # Later passes: the routed nets read slower than the estimates that the
+  # rounds repaired on (run r15: setup +0.100 ns estimated, -0.347 ns
+  # extracted; capture hold +0.030 and -0.315 ns), and nets that a round
+  # buffered on estimates broke the slew limit once routed (pattern-cache
+  # macro 3's A_BIST_BM pins, 1.346 ns at sign-off). Each later pass runs
+  # the rounds again on the extraction of the pass before, which then covers
+  # every net, and routes what they changed. A test-mode round of a later
+  # pass repairs only where that extraction shows a miss.
+  for {set pass 2} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    set previous 5_4_eco_pass[expr {$pass - 1}]
+    extract $results/6_1_fill.odb $previous
+    session measure ECO_REFERENCE $previous ECO_STAGE pass[expr {$pass - 1}]
+    set table 5_4_eco_cells_pass$pass.tsv
+    session reopen ECO_CELLS $table ECO_OUTPUT $results/5_4_eco_pass${pass}_0.odb
+    set input $results/5_4_eco_pass${pass}_0.odb
+    set index 0
+    foreach mode $rounds {
+      set output $results/5_4_eco_pass${pass}_[incr index].odb
+      session repair ECO_MODE $mode ECO_ROUND $index ECO_REFERENCE $previous \
+        ECO_CELLS $table ECO_INPUT $input ECO_OUTPUT $output
+      set input $output
+    }
+    session route ECO_INPUT $input ECO_REFERENCE $previous ECO_CELLS $table
+  }
   extract $results/6_1_fill.odb 5_4_eco_after
-  session measure
+  session measure ECO_REFERENCE 5_4_eco_after ECO_STAGE after
 
   # Summary
   set rows [read_table $figures]
@@ -718,9 +802,14 @@ if {$step eq "run"} {
   puts ""
   puts [format "%-8s %-5s %-7s %9s %11s %9s %6s %6s %7s" \
     mode corner stage "WNS (ns)" "TNS (ns)" "hold (ns)" slew cap fanout]
+  set stages {before}
+  for {set pass 1} {$pass < $::env(ECO_PASSES)} {incr pass} {
+    lappend stages pass$pass
+  }
+  lappend stages after
   foreach mode $modes {
     foreach corner $corners {
-      foreach stage {before after} {
+      foreach stage $stages {
         if {![dict exists $timing $stage $mode $corner]} {
           error "eco: no $stage figures for mode $mode at the $corner corner"
         }
@@ -783,7 +872,7 @@ if {$step eq "repair"} {
   # The SPEF names pins that earlier rounds moved to other nets, and the
   # reader warns of each (STA-1651). Those nets are estimated afresh.
   suppress_message STA 1651
-  load $mode 5_4_eco_before [changed_cells {new moved}]
+  load $mode $reference [changed_cells {new moved}]
   report_mode $mode
 
   # Every net that the repair does not touch keeps its extracted
@@ -798,10 +887,18 @@ if {$step eq "repair"} {
   set round [file rootname [file tail $::env(ECO_OUTPUT)]]
   set guard $results/5_4_eco_guard.tsv
   set first_main [expr {$mode eq $main && ![file exists $guard]}]
-  if {$first_main || [needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
+  # The first main round of a pass starts on a fresh extraction.
+  set fresh [expr {$mode eq $main && $::env(ECO_ROUND) == 1}]
+  if {$fresh} {
     est::set_parasitics_src placement
     if {$first_main} {
       split_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_NEAR) $::env(ECO_CLOCK_BUFFER)
+    }
+    balance_chains 0.12 {} chain_refresh
+  }
+  if {$fresh || [needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
+    est::set_parasitics_src placement
+    if {$first_main} {
       buffer_ports $::env(ECO_PORT_BUFFER)
     }
     if {$mode ne $main} {
@@ -840,7 +937,7 @@ if {$step eq "route"} {
   # Wires of changed nets
   legalize
   set changed [changed_cells {new moved resized}]
-  set dirty [stale_nets 5_4_eco_before $changed]
+  set dirty [stale_nets $reference $changed]
   set removed [destroy_wires $dirty]
   puts "eco: [llength $changed] cells new, moved or resized,\
     [llength $dirty] nets changed, $removed wires removed"
@@ -960,9 +1057,30 @@ if {$step eq "opens"} {
 if {$step eq "measure"} {
   open_design $results/6_1_fill.odb
   foreach mode $modes {
-    load $mode 5_4_eco_after
-    figures after $mode
+    load $mode $reference
+    figures $::env(ECO_STAGE) $mode
   }
+  exit
+}
+
+# ============================================================================
+# Routed design of a pass, opened for the next one
+# ============================================================================
+# Fill comes out as in the first pass, and the cell table of the routed
+# design is the one against which the next pass judges its changes.
+if {$step eq "reopen"} {
+  open_design $results/6_1_fill.odb
+  remove_fillers
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
+  set channel [open $cells w]
+  puts $channel "# Generated by flow/eco.tcl from $results/6_1_fill.odb"
+  foreach inst [$block getInsts] {
+    puts $channel [join [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]] \t]
+  }
+  close $channel
+  write_db $::env(ECO_OUTPUT)
   exit
 }
 
