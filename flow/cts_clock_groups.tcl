@@ -267,10 +267,12 @@ proc refeed_srams {lead begin refresh} {
     if {![string match sram_clkbuf_* [$buffer getName]]} continue
     set input     [$buffer findITerm A]
     set feed      [$input getNet]
+    # Repair may have buffered the feed's output, so the macro's clock pin
+    # is found through buffers.
     set macro_pin NULL
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro_pin $iterm
+    foreach sink [clock_sinks [[$buffer findITerm X] getNet]] {
+      if {[lindex $sink 1] eq "sram"} {
+        set macro_pin [lindex $sink 0]
         break
       }
     }
@@ -287,7 +289,11 @@ proc refeed_srams {lead begin refresh} {
     lassign [$buffer getLocation] x y
     set target [expr {[late_arrival [net_driver $feed]] + $error}]
     set best   [nearest_feed [tree_root $feed] $x $y $target $feed]
-    if {$best eq "NULL" || $best eq $feed} continue
+    if {$best eq "NULL" || $best eq $feed} {
+      puts [format "sram_feed: %s leads by %.3f ns, and no other feed comes nearer" \
+        [$macro getName] [expr {$registers - $arrival}]]
+      continue
+    }
     lappend moves [list $input $best]
     puts [format "sram_feed: %s leads by %.3f ns, feed %s to %s" [$macro getName] \
       [expr {$registers - $arrival}] [$feed getName] [$best getName]]

@@ -46,9 +46,14 @@ ECO_CLOCK_SLEW     ?= 0.2
 ECO_CLOCK_NEAR     ?= 60
 ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
 
-# Longest wire (um) that the repair leaves unbuffered, and the cell that
-# buffers a port
-ECO_MAX_WIRE_LENGTH ?= 400
+# Longest wire (um) that the repair leaves unbuffered (none when empty;
+# flow/eco.tcl gives the reason), and the cell that buffers a port
+ECO_MAX_WIRE_LENGTH ?=
+# A group's free registers later than its gated ones by more than
+# ECO_FREE_LATE (ns) lose a delay buffer of the tree builder's chain for each
+# full ECO_DELAY_STEP (ns) of the difference (flow/eco.tcl).
+ECO_FREE_LATE       ?= 0.15
+ECO_DELAY_STEP      ?= 0.1
 # Shortest chain of rebuffer cells in series that a setup round removes
 ECO_REBUFFER_CHAIN  ?= 4
 # Rounds of routing again the nets that the extraction leaves open
@@ -75,7 +80,8 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
              ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN) \
-             ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES)
+             ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
+             ECO_FREE_LATE=$(ECO_FREE_LATE) ECO_DELAY_STEP=$(ECO_DELAY_STEP)
 ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run
 

@@ -476,8 +476,17 @@ proc chain_refresh {} {
       dict set ::extracted_pins [lindex $row 0] [lrange $row 1 end]
     }
   }
-  set count 0
+  set nets [dict create]
   foreach net [chain_nets] {
+    dict set nets [$net getName] $net
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  foreach net [dict values $nets] {
     set name [$net getName]
     if {[dict exists $::extracted_pins $name] && [dict get $::extracted_pins $name] eq [net_pins $net]} continue
     set sta_net [sta::find_net $name]
@@ -489,6 +498,115 @@ proc chain_refresh {} {
   }
   sta::delays_invalid
   puts "eco: $count chain nets estimated"
+}
+
+# Free against gated registers of one group. The tree builder balances a
+# group's free branch against its gated ones with a chain of delay buffers
+# (delaybuf_*) on the free branch. On run r16's routed database, group 0's
+# 450 free registers sat 0.661 ns after its 2,062 gated ones (means 4.158
+# and 3.497 ns at slow, on the extraction) behind eleven such buffers of
+# about 0.09 ns each, and the group's skew read 1.003 ns against 0.752. Where
+# a group's free registers lie more than ECO_FREE_LATE ns after its gated
+# ones, buffers come out of the head of a delay chain that feeds free
+# registers only, one for each full ECO_DELAY_STEP ns of the difference.
+proc kind_means {mux} {
+  set times [dict create free {} gated {}]
+  foreach sink [clock_sinks [[$mux findITerm X] getNet]] {
+    lassign $sink iterm kind
+    if {$kind in {free gated}} {
+      dict lappend times $kind [late_arrival $iterm]
+    }
+  }
+  return [lmap kind {free gated} {
+    expr {[llength [dict get $times $kind]] ? [mean [dict get $times $kind]] : "none"}
+  }]
+}
+
+proc single_load {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : "NULL"}]
+}
+
+# Chains of delay buffers below a net, each as its list of instances
+proc delay_chains {net} {
+  set chains {}
+  if {$net eq "NULL"} {
+    return $chains
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[string match delaybuf_* [$inst getName]]} {
+      set chain [list $inst]
+      while {1} {
+        set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+        if {$load eq "NULL" || ![string match delaybuf_* [[$load getInst] getName]]} break
+        lappend chain [$load getInst]
+      }
+      lappend chains $chain
+      lappend chains {*}[delay_chains [[[lindex $chain end] findITerm X] getNet]]
+    } elseif {![string match sram_clkbuf_* [$inst getName]]} {
+      lappend chains {*}[delay_chains [[$inst findITerm X] getNet]]
+    }
+  }
+  return $chains
+}
+
+proc remove_chain_head {chain} {
+  set buffer [lindex $chain 0]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set load   [single_load $output]
+  if {$load eq "NULL"} {
+    error "eco: delay buffer [$buffer getName] has no single load"
+  }
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc balance_free_gated {late step refresh} {
+  foreach mux [concat [group_muxes u_clock_mux_g*] [group_muxes u_clock_mux_cfg_*]] {
+    lassign [kind_means $mux] free gated
+    if {$free eq "none" || $gated eq "none"} continue
+    set before [expr {$free - $gated}]
+    if {$before <= $late} {
+      puts [format "eco: %s free registers %+.3f ns from gated, kept" [$mux getName] $before]
+      continue
+    }
+    set candidates {}
+    foreach chain [delay_chains [[$mux findITerm X] getNet]] {
+      set kinds [lsort -unique [lmap sink [clock_sinks [[[lindex $chain end] findITerm X] getNet]] {lindex $sink 1}]]
+      if {"gated" ni $kinds && "free" in $kinds} {
+        lappend candidates $chain
+      }
+    }
+    if {![llength $candidates]} {
+      puts [format "eco: %s free registers %+.3f ns from gated, and no delay chain feeds free registers only" \
+        [$mux getName] $before]
+      continue
+    }
+    # The longest such chain gives up its buffers
+    set chain [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $candidates] 0]
+    set count [expr {min([llength $chain], int($before / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      remove_chain_head [lrange $chain $i end]
+    }
+    {*}$refresh
+    lassign [kind_means $mux] free gated
+    puts [format "eco: %s free registers from %+.3f to %+.3f ns from gated, %d of %d delay buffers removed" \
+      [$mux getName] $before [expr {$free - $gated}] $count [llength $chain]]
+  }
 }
 
 # Ports that switch reach a buffer first (sign-off's electrical check). On
@@ -547,9 +665,19 @@ proc buffer_ports {cell} {
 # 700 um and more (extracted 509 fF, two thirds of it coupling, against some
 # 130 fF by the placement estimate), which the resizer judged by its own
 # estimate and left alone; the aggregate of all nets read only 10% over the
-# estimate. Nets longer than ECO_MAX_WIRE_LENGTH (um) are buffered.
+# estimate. Nets longer than ECO_MAX_WIRE_LENGTH (um), where it is given,
+# are buffered. Since those runs every net that a round leaves alone keeps
+# its extracted parasitics in the round, and the estimates of new nets take
+# the fitted figures of plan section 11.6. On run r16's first pass the
+# 400 um limit inserted 2,793 buffers in 2,009 nets in the first functional
+# round and 351 in the shift round, where the extraction read 8 slew and 7
+# capacitance violators; they cost some 0.6 points of utilization, and
+# the limit is now left unset.
 proc repair_design_long {} {
-  set args [list -verbose -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+  set args [list -verbose]
+  if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
+    lappend args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+  }
   append_env_var args CAP_MARGIN -cap_margin 1
   append_env_var args SLEW_MARGIN -slew_margin 1
   log_cmd repair_design {*}$args
@@ -894,7 +1022,9 @@ if {$step eq "repair"} {
     if {$first_main} {
       split_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_NEAR) $::env(ECO_CLOCK_BUFFER)
     }
+    balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
     balance_chains 0.12 {} chain_refresh
+    refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
   }
   if {$fresh || [needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
     est::set_parasitics_src placement
