@@ -961,6 +961,31 @@ between them. The SRAM window runs from 0.2 ns short of the 0.5 ns target,
 where a fifth of the 1.0 ns slow-corner hold need returns to delay cells, to
 0.3 ns beyond it, which the macro input paths absorb in setup.
 
+The routed tree is measured and edited again by the post-route repair stage
+(``flow/eco.tcl``), on the extraction of the routed database, in the first
+functional round of each pass and before any timing repair:
+
+* Free against gated registers. The tree builder balances a group's free
+  branch against its gated branches with a chain of delay buffers
+  (``delaybuf_*``) on the free branch. On run r16's routed database group
+  0's 450 free registers sat 0.661 ns after its 2,062 gated ones at the slow
+  corner, behind eleven such buffers, and the group's skew read 1.003 ns.
+  Where a group's free registers lie more than 0.15 ns after its gated ones,
+  buffers come out of the head of a delay chain that feeds free registers
+  only, one for each full 0.1 ns of the difference.
+* The ``clk_cfg`` and scan chains of this section are trimmed again
+  (``balance_chains``), with every untouched net on its extraction. On run
+  r16's routed database the global-route trim had left the scan subtrees
+  0.210 ns apart at the slow corner.
+* Each SRAM clock feed is picked again where its lead misses the 0.5 ns
+  target by more than 0.1 ns.
+
+The chains are balanced at the slow corner. At the fast corner the port
+nets, the chain buffers and the trees below the multiplexers scale
+differently, and on run r16's first pass (before the free-against-gated
+step) capture hold missed by 0.242 ns at the fast corner from a register of
+group 1 to one of group 0, whose clock reached it 0.539 ns later there.
+
 11.6 Parasitic estimates
 ------------------------
 
