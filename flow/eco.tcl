@@ -879,7 +879,8 @@ if {$step eq "run"} {
   if {[llength $modes] > 1} {
     lappend rounds $main
   }
-  set input $results/5_4_eco_0.odb
+  session clocks ECO_SPLIT 1 ECO_INPUT $results/5_4_eco_0.odb ECO_OUTPUT $results/5_4_eco_clocks.odb
+  set input $results/5_4_eco_clocks.odb
   set index 0
   foreach mode $rounds {
     set output $results/5_4_eco_[incr index].odb
@@ -903,7 +904,9 @@ if {$step eq "run"} {
     session measure ECO_REFERENCE $previous ECO_STAGE pass[expr {$pass - 1}]
     set table 5_4_eco_cells_pass$pass.tsv
     session reopen ECO_CELLS $table ECO_OUTPUT $results/5_4_eco_pass${pass}_0.odb
-    set input $results/5_4_eco_pass${pass}_0.odb
+    session clocks ECO_SPLIT 0 ECO_REFERENCE $previous ECO_CELLS $table \
+      ECO_INPUT $results/5_4_eco_pass${pass}_0.odb ECO_OUTPUT $results/5_4_eco_pass${pass}_clocks.odb
+    set input $results/5_4_eco_pass${pass}_clocks.odb
     set index 0
     foreach mode $rounds {
       set output $results/5_4_eco_pass${pass}_[incr index].odb
@@ -991,6 +994,29 @@ if {$step eq "prepare"} {
 }
 
 # ============================================================================
+# Clock edits on a fresh extraction
+# ============================================================================
+# Each pass edits the tree in a session of its own before its rounds: the
+# edits destroy nets, and on run r16's second pass repair_design stopped with
+# EST-0104 (inconsistent parasitics state) in the session where a chain trim
+# had destroyed a net that the session had estimated before.
+if {$step eq "clocks"} {
+  open_design $::env(ECO_INPUT)
+  suppress_message STA 1651
+  load $main $reference [changed_cells {new moved}]
+  est::set_parasitics_src placement
+  if {$::env(ECO_SPLIT)} {
+    split_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_NEAR) $::env(ECO_CLOCK_BUFFER)
+  }
+  balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
+  balance_chains 0.12 {} chain_refresh
+  refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
+  legalize
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# ============================================================================
 # Repair round in one mode
 # ============================================================================
 if {$step eq "repair"} {
@@ -1017,15 +1043,6 @@ if {$step eq "repair"} {
   set first_main [expr {$mode eq $main && ![file exists $guard]}]
   # The first main round of a pass starts on a fresh extraction.
   set fresh [expr {$mode eq $main && $::env(ECO_ROUND) == 1}]
-  if {$fresh} {
-    est::set_parasitics_src placement
-    if {$first_main} {
-      split_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_NEAR) $::env(ECO_CLOCK_BUFFER)
-    }
-    balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
-    balance_chains 0.12 {} chain_refresh
-    refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
-  }
   if {$fresh || [needs_repair $mode $reports/${round}_${mode}_electrical.rpt]} {
     est::set_parasitics_src placement
     if {$first_main} {
