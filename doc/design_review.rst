@@ -460,3 +460,31 @@ final database:
 * C-04 and C-05: the layout carries the fix, and the ``basics`` run, which
   holds both cases, passes on the synthesised and the final netlist
   (``gatesim``).
+
+
+9. Findings in the seventh full pass
+====================================
+
+Run r16 (RTL 7217674, commit 9f07543: the post-route repair stage with its
+clock edits on the extraction and a second pass) was judged on the same
+findings by one ``make signoff``, whose sign-off read SIGNOFF FAIL with 27
+checks passed (record of run r16):
+
+* DR-11: ``func`` hold is met at the slow and typical corners and misses by
+  0.035 ns at the fast corner (16 endpoints), from the die table's
+  ``clk_cfg`` registers to the sequencer. The ``clk_cfg`` registers sit
+  0.030 ns from the ``clk`` registers over the block and 0.063 ns before
+  them in group 3 on the extracted parasitics, within the 0.150 ns limit.
+  Open at the fast corner.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and both passes
+  of the repair stage routed to no violation. Closed, as in r11.
+* DR-16: hold buffers take 2.40% of the cell area, and every group's skew is
+  under 0.752 ns (0.308 to 0.464 ns); group 0's free registers had sat
+  0.661 ns after its gated ones behind the tree builder's delay buffers, and
+  the repair stage took six of them out. Five of the 14 SRAM clocks lead
+  their registers by 0.233 to 0.254 ns, under the 0.3 ns of the window.
+  Open for the SRAM leads.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold is met at the slow and typical corners and misses
+  by 0.014 ns at the fast corner (2 endpoints). The scan subtrees spread
+  0.068 ns at slow and 0.069 ns at fast. Open at the fast corner.

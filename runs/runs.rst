@@ -31,6 +31,7 @@ r12 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
 r13 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
 r14 7217674    routed -0.362   -4.05    -0.021    0           0   86,895 54.3%
 r15 7217674    eco    -0.275   -2.04    -0.334    0           0   90,704 55.7%
+r16 7217674    eco    +0.019   0.00     -0.035    0           0   87,501 54.5%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -45,3 +46,6 @@ its record holds the figures read while it ran; run r15 repeated its
 stages with the same figures (cells and utilization of r14's row are
 r15's), then built the post-route repair and signed off its database
 (row ``eco``: hold is the worst of every mode and corner, capture at fast).
+Run r16 (``r16_clock_edits_pass.rst``) repeated the flow's stages once more
+and signed off the repair stage of commit 9f07543, whose clock edits and
+second pass are the change; its row is the sign-off's (hold: func at fast).
