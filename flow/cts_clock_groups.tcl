@@ -224,18 +224,6 @@ proc tree_root {net} {
   }
 }
 
-proc wrapper_mean {prefix} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-      lappend arrivals [late_arrival $clock_pin]
-    }
-  }
-  return [mean $arrivals]
-}
-
 # Net of the tree below root whose arrival, with 0.2 ns a millimetre of wire
 # to (x, y), lies nearest target. Wire beyond 0.3 mm costs 2 ns a millimetre,
 # since a long branch also slows the net's other sinks.
@@ -257,9 +245,40 @@ proc nearest_feed {root x y target {keep NULL}} {
   return $best
 }
 
+# Mean late clock arrival at the registers that launch into a macro's inputs
+# other than its clocks, the registers against which the clock-tree check
+# (scripts/clock_tree_check.tcl) measures the lead. On run r16 the feeds were
+# picked against all registers of the macro's wrapper and kept at a lead of
+# about 0.5 ns, where the check read 0.233 to 0.254 ns against the launching
+# registers for five macros.
+proc launch_mean {macro} {
+  set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input && name !~ *CLK"]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![$start is_top_level_port] && [get_property $start is_register_clock]} {
+      lappend arrivals [get_property $start arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    return none
+  }
+  return [mean $arrivals]
+}
+
+# Latest clock arrival at a macro's clock pins
+proc macro_clock_arrival {macro} {
+  set arrivals {}
+  foreach iterm [$macro getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend arrivals [late_arrival $iterm]
+    }
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
 # Each SRAM's clock buffer moves to the tree net that brings the SRAM's clock
-# pins to lead the registers of its wrapper by lead ns, where it misses that
-# by more than 0.1 ns.
+# pins to lead the registers that launch into it by lead ns, where it misses
+# that by more than 0.1 ns.
 proc refeed_srams {lead begin refresh} {
   set block [ord::get_db_block]
   set moves {}
@@ -278,9 +297,11 @@ proc refeed_srams {lead begin refresh} {
     }
     if {$macro_pin eq "NULL"} continue
     set macro     [$macro_pin getInst]
-    set prefix    [string range [$macro getName] 0 end-[string length u_macro]]
-    set registers [wrapper_mean $prefix]
-    set arrival   [late_arrival $macro_pin]
+    set registers [launch_mean $macro]
+    if {$registers eq "none"} {
+      error "sram_feed: no register launches into [$macro getName]"
+    }
+    set arrival   [macro_clock_arrival $macro]
     set error     [expr {$registers - $arrival - $lead}]
     if {abs($error) < 0.1} {
       puts [format "sram_feed: %s leads by %.3f ns, kept" [$macro getName] [expr {$registers - $arrival}]]

@@ -26,7 +26,8 @@ ECO_SOURCE_DRC ?= $(WORK_HOME)/reports/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_BASE)/5_ro
 # ----------------------------------------------------------------------------
 # The first mode is the main one, where setup is repaired. Each mode's
 # constraints lie beside TREE_SDC_FILE. The corner factors (resistance,
-# coupling, ground capacitance) are those of the hand-off SPEF.
+# coupling, ground capacitance) are those of the hand-off SPEF
+# (flow/views.mk).
 ECO_MODES          ?= func shift capture
 ECO_RC_FACTORS     ?= slow $(slow_RC) fast $(fast_RC)
 ECO_ANTENNA_ROUNDS ?= 3
@@ -42,6 +43,11 @@ ECO_ANTENNA_ROUNDS ?= 3
 # 1.5 times the typical one (the kit's Liberty tables), so 0.15 ns at
 # typical reads about 0.23 ns at slow; the threshold keeps a margin below.
 ECO_GUARD_SETUP    ?= 0.75
+# Hold slack that the repair rounds keep (ns). Run r16's rounds kept 0.03 ns
+# and its last capture round ended at -0.005 ns on the extraction of its own
+# routed result, since the nets that a pass changes are repaired on
+# placement estimates.
+ECO_HOLD_MARGIN    ?= 0.05
 ECO_CLOCK_SLEW     ?= 0.2
 ECO_CLOCK_NEAR     ?= 60
 ECO_CLOCK_BUFFER   ?= sg13g2_buf_16
@@ -59,9 +65,19 @@ ECO_REBUFFER_CHAIN  ?= 4
 # Rounds of routing again the nets that the extraction leaves open
 ECO_OPEN_ROUNDS     ?= 2
 ECO_PORT_BUFFER     ?= sg13g2_buf_2
+# Macro pins. A macro input tied together with standard-cell loads gets a
+# tie cell of its own beside its pins, and a macro output whose load exceeds
+# ECO_MACRO_CAP (pF) at the slow corner, 90% of the SRAMs' 0.064 pF output
+# limit (max_capacitance in the kit's SRAM Liberty), gets a buffer beside
+# the pin (flow/eco.tcl gives the reasons).
+ECO_MACRO_CAP       ?= 0.0576
+ECO_MACRO_BUFFER    ?= sg13g2_buf_4
 # Passes of repair and routing. Each pass after the first repairs the main
-# mode on the extraction of the routed result of the pass before.
-ECO_PASSES          ?= 2
+# mode on the extraction of the routed result of the pass before. On run r16
+# the second pass left 4 slew and 3 capacitance pins and -0.005 ns of
+# capture hold on the extraction of its routed result; a third pass repairs
+# on that extraction.
+ECO_PASSES          ?= 3
 ECO_CORES          ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -81,7 +97,9 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
              ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN) \
              ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
-             ECO_FREE_LATE=$(ECO_FREE_LATE) ECO_DELAY_STEP=$(ECO_DELAY_STEP)
+             ECO_FREE_LATE=$(ECO_FREE_LATE) ECO_DELAY_STEP=$(ECO_DELAY_STEP) \
+             ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_CAP=$(ECO_MACRO_CAP) \
+             ECO_MACRO_BUFFER=$(ECO_MACRO_BUFFER)
 ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run
 

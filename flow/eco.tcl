@@ -609,6 +609,128 @@ proc balance_free_gated {late step refresh} {
   }
 }
 
+# A point 4 um outside the macro edge nearest to a pin, in database units
+proc beside_macro {iterm} {
+  lassign [pin_xy $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                 [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  switch $side {
+    0 { set x [expr {[$box xMin] - 4000}] }
+    1 { set x [expr {[$box xMax] + 4000}] }
+    2 { set y [expr {[$box yMin] - 4000}] }
+    3 { set y [expr {[$box yMax] + 4000}] }
+  }
+  return [list $x $y]
+}
+
+# Macro inputs tied with standard-cell loads. The flow's tie step
+# (flow/ties.tcl) merges single-load ties eight to a cell in order of the
+# load's name, so a macro's constant pins can share a tie with register
+# resets elsewhere in its wrapper. On run r16 pattern-cache macro 3's
+# A_BIST_BM[0] and [1] shared one tie-high cell with seven register resets
+# some 450 um away, and read 1.120 ns of slew at sign-off against the
+# macro's 0.595 ns; ties that drive macro pins alone met the limit over
+# nets of up to 1.2 mm. The macro pins of each such net get a tie of their
+# own beside their centre, one tie for the pins of each macro.
+set tie_index 0
+proc macro_ties {} {
+  set count 0
+  set pins 0
+  foreach tie [$::block getInsts] {
+    set master [$tie getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set output NULL
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set macros [dict create]
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        dict lappend macros [$inst getName] $iterm
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 || [dict size $macros] == 0} continue
+    dict for {macro_name iterms} $macros {
+      set xs {}
+      set ys {}
+      foreach iterm $iterms {
+        lassign [beside_macro $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      while {[$::block findInst eco_tie_$::tie_index] ne "NULL"} {
+        incr ::tie_index
+      }
+      set name eco_tie_$::tie_index
+      set new [odb::dbInst_create $::block $master $name]
+      $new setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+      $new setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $::block eco_tienet_$::tie_index]
+      [$new findITerm [[$output getMTerm] getName]] connect $new_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      incr count
+      incr pins [llength $iterms]
+      puts "eco: [llength $iterms] pins of $macro_name moved from [$net getName]\
+        ([[$tie getMaster] getName], $others other loads) to $name"
+    }
+  }
+  puts "eco: $count ties added for $pins macro pins"
+}
+
+# Macro outputs near their capacitance limit. repair_design leaves the nets
+# that a macro drives alone: on run r16 three macro data outputs stayed over
+# the 64 fF limit at the slow corner through both passes (sign-off read up
+# to 71.6 fF), and sign-off's extraction of r16's final database put eight
+# of them over 90% of it. A design limit of ECO_MACRO_CAP (pF), which the
+# timer takes where it is tighter than the Liberty pin's, finds them, and
+# each gets a buffer beside its pin that drives the net's loads.
+proc buffer_macro_outputs {limit cell} {
+  set_max_capacitance $limit [current_design]
+  set file $::reports/5_4_eco_macro_outputs_[file rootname [file tail $::env(ECO_OUTPUT)]].rpt
+  report_check_types -max_capacitance -violators -no_line_splits > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      error "eco: macro pin $name of $file not found as a connected output"
+    }
+    lappend pins $iterm
+  }
+  close $channel
+  set count 0
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [beside_macro $iterm] x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_macrobuf -net_name eco_macronet
+    puts "eco: macro output $name buffered with $cell"
+    incr count
+  }
+  puts "eco: $count macro outputs over $limit pF buffered"
+}
+
 # Ports that switch reach a buffer first (sign-off's electrical check). On
 # run r12 ten scan inputs met a scan flop's SCD directly and twelve scan
 # outputs came from the test-mode AND gates. Input ports other than clocks
@@ -994,12 +1116,13 @@ if {$step eq "prepare"} {
 }
 
 # ============================================================================
-# Clock edits on a fresh extraction
+# Clock and macro-pin edits on a fresh extraction
 # ============================================================================
 # Each pass edits the tree in a session of its own before its rounds: the
 # edits destroy nets, and on run r16's second pass repair_design stopped with
 # EST-0104 (inconsistent parasitics state) in the session where a chain trim
-# had destroyed a net that the session had estimated before.
+# had destroyed a net that the session had estimated before. The macro pins'
+# ties and output buffers are added in the same session.
 if {$step eq "clocks"} {
   open_design $::env(ECO_INPUT)
   suppress_message STA 1651
@@ -1011,6 +1134,8 @@ if {$step eq "clocks"} {
   balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
   balance_chains 0.12 {} chain_refresh
   refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
+  macro_ties
+  buffer_macro_outputs $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_BUFFER)
   legalize
   write_db $::env(ECO_OUTPUT)
   exit
@@ -1021,6 +1146,7 @@ if {$step eq "clocks"} {
 # ============================================================================
 if {$step eq "repair"} {
   set mode $::env(ECO_MODE)
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   open_design $::env(ECO_INPUT)
 
   # The SPEF names pins that earlier rounds moved to other nets, and the

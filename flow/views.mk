@@ -42,12 +42,19 @@ fast_LIBERTY = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # The kit's extraction rules describe nominal interconnect only. Its own max
 # and min rule sets lie on average 20% from nominal in resistance, 10% in
-# coupling and 14% in ground capacitance, so the slow and fast SPEF are
-# scaled by those factors (resistance, coupling, ground).
+# coupling and 14% in ground capacitance, so the slow SPEF is scaled by those
+# factors (resistance, coupling, ground). The fast SPEF, where hold is
+# judged, takes sign-off's minimum corner instead (nominal resistance,
+# capacitance x 0.88, the units of its fast SPEF): with the kit's minimum
+# (resistance x 0.8) the post-route repair read hold at +0.029 ns on run
+# r16's final database where sign-off read -0.035 ns, and with these factors
+# the same database reads -0.035 ns (runs/r17_fast_corner_pass.rst). A view
+# whose fast corner is faster than the block's sign-off would hide hold
+# misses at the top.
 VIEWS_RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 slow_RC        = 1.20 1.10 1.14
 typ_RC         = 1.00 1.00 1.00
-fast_RC        = 0.80 0.90 0.86
+fast_RC        = 1.00 0.88 0.88
 
 # An early view from an unrouted database gives VIEWS_PARASITICS=global_routing
 # or placement, and its SPEF and models then rest on the estimate.
