@@ -699,30 +699,40 @@ proc macro_ties {} {
 # timer takes where it is tighter than the Liberty pin's, finds them, and
 # each gets a buffer beside its pin that drives the net's loads.
 proc buffer_macro_outputs {limit cell} {
+  # Macro names as the timer gives them, without the database's escapes
+  set macros [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [string map {\\ {}} [$inst getName]] 1
+    }
+  }
   set_max_capacitance $limit [current_design]
   set file $::reports/5_4_eco_macro_outputs_[file rootname [file tail $::env(ECO_OUTPUT)]].rpt
   report_check_types -max_capacitance -violators -no_line_splits > $file
-  set pins {}
+  set pins [dict create]
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {![string match *VIOLATED* $line]} continue
+    # The report names pins as the timer does; the database escapes the
+    # brackets of instance names, so each pin is found through the timer.
     set name [lindex $line 0]
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      error "eco: macro pin $name of $file not found as a connected output"
+    if {![regexp {^(.*)/[^/]+$} $name -> inst_name] || ![dict exists $macros $inst_name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: pin $name of $file not found in the timing network"
     }
-    lappend pins $iterm
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      error "eco: macro pin $name of $file is not a connected output"
+    }
+    dict set pins $name [list $pin $iterm $name]
   }
   close $channel
   set count 0
-  foreach iterm $pins {
-    set net [$iterm getNet]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach entry [dict values $pins] {
+    lassign $entry pin iterm name
     lassign [beside_macro $iterm] x y
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_macrobuf -net_name eco_macronet
     puts "eco: macro output $name buffered with $cell"
