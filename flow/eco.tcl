@@ -1012,7 +1012,8 @@ if {$step eq "run"} {
     lappend rounds $main
   }
   session clocks ECO_SPLIT 1 ECO_INPUT $results/5_4_eco_0.odb ECO_OUTPUT $results/5_4_eco_clocks.odb
-  set input $results/5_4_eco_clocks.odb
+  session macros ECO_INPUT $results/5_4_eco_clocks.odb ECO_OUTPUT $results/5_4_eco_macros.odb
+  set input $results/5_4_eco_macros.odb
   set index 0
   foreach mode $rounds {
     set output $results/5_4_eco_[incr index].odb
@@ -1038,7 +1039,9 @@ if {$step eq "run"} {
     session reopen ECO_CELLS $table ECO_OUTPUT $results/5_4_eco_pass${pass}_0.odb
     session clocks ECO_SPLIT 0 ECO_REFERENCE $previous ECO_CELLS $table \
       ECO_INPUT $results/5_4_eco_pass${pass}_0.odb ECO_OUTPUT $results/5_4_eco_pass${pass}_clocks.odb
-    set input $results/5_4_eco_pass${pass}_clocks.odb
+    session macros ECO_REFERENCE $previous ECO_CELLS $table \
+      ECO_INPUT $results/5_4_eco_pass${pass}_clocks.odb ECO_OUTPUT $results/5_4_eco_pass${pass}_macros.odb
+    set input $results/5_4_eco_pass${pass}_macros.odb
     set index 0
     foreach mode $rounds {
       set output $results/5_4_eco_pass${pass}_[incr index].odb
@@ -1126,13 +1129,12 @@ if {$step eq "prepare"} {
 }
 
 # ============================================================================
-# Clock and macro-pin edits on a fresh extraction
+# Clock edits on a fresh extraction
 # ============================================================================
 # Each pass edits the tree in a session of its own before its rounds: the
 # edits destroy nets, and on run r16's second pass repair_design stopped with
 # EST-0104 (inconsistent parasitics state) in the session where a chain trim
-# had destroyed a net that the session had estimated before. The macro pins'
-# ties and output buffers are added in the same session.
+# had destroyed a net that the session had estimated before.
 if {$step eq "clocks"} {
   open_design $::env(ECO_INPUT)
   suppress_message STA 1651
@@ -1144,6 +1146,22 @@ if {$step eq "clocks"} {
   balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
   balance_chains 0.12 {} chain_refresh
   refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
+  legalize
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# ============================================================================
+# Macro-pin edits
+# ============================================================================
+# The macro pins' ties and output buffers follow the clock edits in a session
+# of their own: on run r17's second pass the capacitance report after a
+# chain trim that had removed two buffers stopped with EST-0104 in the
+# clock session.
+if {$step eq "macros"} {
+  open_design $::env(ECO_INPUT)
+  suppress_message STA 1651
+  load $main $reference [changed_cells {new moved}]
   macro_ties
   buffer_macro_outputs $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_BUFFER)
   legalize
