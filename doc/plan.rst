@@ -978,7 +978,26 @@ functional round of each pass and before any timing repair:
   r16's routed database the global-route trim had left the scan subtrees
   0.210 ns apart at the slow corner.
 * Each SRAM clock feed is picked again where its lead misses the 0.5 ns
-  target by more than 0.1 ns.
+  target by more than 0.1 ns. The lead is taken from the latest of the
+  macro's clock pins to the mean of the registers that launch into its
+  inputs, as the project's clock-tree check measures it. Run r16's stage
+  took the mean of all registers of the macro's wrapper, kept five feeds at
+  about 0.5 ns by that measure, and the check read 0.233 to 0.254 ns.
+
+A session of its own after the clock edits mends two kinds of macro pin that
+the timing repair leaves alone:
+
+* A macro input tied to a constant together with standard-cell loads gets a
+  tie cell of its own beside its pins. The flow's tie step merges
+  single-load ties eight to a cell in order of the load's name, and on run
+  r16 pattern-cache macro 3's ``A_BIST_BM[0]`` and ``[1]`` shared a tie with
+  seven register resets some 450 um away, at 1.120 ns of slew against the
+  macro's 0.595 ns. Ties that drive macro pins alone met the limit over nets
+  of up to 1.2 mm.
+* A macro output whose load at the slow corner exceeds 57.6 fF, 90% of the
+  SRAMs' 64 fF limit, gets a buffer beside its pin. ``repair_design`` leaves
+  nets that a macro drives alone: three data outputs stayed over the limit
+  through both passes of run r16.
 
 The chains are balanced at the slow corner. At the fast corner the port
 nets, the chain buffers and the trees below the multiplexers scale

@@ -1154,16 +1154,20 @@ if {$step eq "clocks"} {
 # ============================================================================
 # Macro-pin edits
 # ============================================================================
-# The macro pins' ties and output buffers follow the clock edits in a session
-# of their own: on run r17's second pass the capacitance report after a
-# chain trim that had removed two buffers stopped with EST-0104 in the
-# clock session.
+# The macro pins' output buffers and ties follow the clock edits in a session
+# of their own. A timing report after an edit of nets that carry extracted
+# parasitics stops with EST-0104 (inconsistent parasitics state): on run
+# r17 the capacitance report did so in the clock session of the second pass,
+# after a chain trim, and in this session after the tie edits. The report
+# therefore comes first, and the tie edits, which the timer does not follow,
+# last.
 if {$step eq "macros"} {
   open_design $::env(ECO_INPUT)
   suppress_message STA 1651
   load $main $reference [changed_cells {new moved}]
-  macro_ties
+  est::set_parasitics_src placement
   buffer_macro_outputs $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_BUFFER)
+  macro_ties
   legalize
   write_db $::env(ECO_OUTPUT)
   exit
