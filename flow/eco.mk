@@ -43,6 +43,9 @@ ECO_ANTENNA_ROUNDS ?= 3
 # 1.5 times the typical one (the kit's Liberty tables), so 0.15 ns at
 # typical reads about 0.23 ns at slow; the threshold keeps a margin below.
 ECO_GUARD_SETUP    ?= 0.75
+# The same for the test-mode rounds of the passes after the first, four
+# delay cells at slow (flow/eco.tcl gives the reason)
+ECO_GUARD_LATER    ?= 3.0
 # Hold slack that the repair rounds keep (ns). Run r16's rounds kept 0.03 ns
 # and its last capture round ended at -0.005 ns on the extraction of its own
 # routed result, since the nets that a pass changes are repaired on
@@ -93,7 +96,7 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_MODES="$(ECO_MODES)" ECO_RC_FACTORS="$(ECO_RC_FACTORS)" \
              ECO_SOURCE_ODB=$(ECO_SOURCE_ODB) ECO_SOURCE_SDC=$(ECO_SOURCE_SDC) \
              ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-             ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+             ECO_GUARD_SETUP=$(ECO_GUARD_SETUP) ECO_GUARD_LATER=$(ECO_GUARD_LATER) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
              ECO_CLOCK_NEAR=$(ECO_CLOCK_NEAR) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
              ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REBUFFER_CHAIN=$(ECO_REBUFFER_CHAIN) \
              ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES) \

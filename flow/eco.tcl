@@ -1030,7 +1030,13 @@ if {$step eq "run"} {
   # macro 3's A_BIST_BM pins, 1.346 ns at sign-off). Each later pass runs
   # the rounds again on the extraction of the pass before, which then covers
   # every net, and routes what they changed. A test-mode round of a later
-  # pass repairs only where that extraction shows a miss.
+  # pass repairs only where that extraction shows a miss. On run r17 the
+  # capture round of the second pass put four delay cells (0.59 to 0.75 ns
+  # each at slow) on one functional path whose nets all had over 2 ns of
+  # setup slack, and functional setup went from +0.117 to -0.855 ns (TNS
+  # -157.8 ns), which the last round brought back only to -0.375 ns. The
+  # test-mode rounds of later passes therefore hold every net with less
+  # than ECO_GUARD_LATER ns of functional setup slack.
   for {set pass 2} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     set previous 5_4_eco_pass[expr {$pass - 1}]
     extract $results/6_1_fill.odb $previous
@@ -1046,7 +1052,7 @@ if {$step eq "run"} {
     foreach mode $rounds {
       set output $results/5_4_eco_pass${pass}_[incr index].odb
       session repair ECO_MODE $mode ECO_ROUND $index ECO_REFERENCE $previous \
-        ECO_CELLS $table ECO_INPUT $input ECO_OUTPUT $output
+        ECO_CELLS $table ECO_INPUT $input ECO_OUTPUT $output ECO_GUARD $::env(ECO_GUARD_LATER)
       set input $output
     }
     session route ECO_INPUT $input ECO_REFERENCE $previous ECO_CELLS $table
@@ -1219,7 +1225,7 @@ if {$step eq "repair"} {
     repair_timing_helper -hold -skip_buffer_removal
     report_mode $mode
     if {$mode eq $main} {
-      write_guard $guard $::env(ECO_GUARD_SETUP)
+      write_guard $guard [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : $::env(ECO_GUARD_SETUP)}]
     } else {
       hold_guard $guard 0
     }
@@ -1345,7 +1351,18 @@ if {$step eq "opens"} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_opens.rpt
   set drc_report $reports/5_4_eco_opens_drc.rpt
   set violations [route $drc_report 5_4_eco_opens_route_$round]
-  set antennas [check_antennas]
+
+  # On run r17 the net routed again here broke the antenna rule once.
+  set antenna_args {}
+  append_env_var antenna_args ANTENNA_RATIO_MARGIN -ratio_margin 1
+  set antenna_round 0
+  while {[set antennas [check_antennas]] > 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr antenna_round
+    puts "eco: antenna round $antenna_round, $antennas nets"
+    repair_antennas {*}$antenna_args
+    check_legal
+    set violations [route $drc_report 5_4_eco_opens_route_$round]
+  }
   if {$violations > 0 || $antennas > 0} {
     write_db $results/5_4_eco_opens_failed.odb
     error "eco: routing the open nets again ends with $violations violations and\
