@@ -488,3 +488,30 @@ checks passed (record of run r16):
 * R-05: ``capture`` hold is met at the slow and typical corners and misses
   by 0.014 ns at the fast corner (2 endpoints). The scan subtrees spread
   0.068 ns at slow and 0.069 ns at fast. Open at the fast corner.
+
+
+10. Findings in the eighth full pass
+====================================
+
+Run r18 (RTL 7217674, commit 63102e3: the repair stage at sign-off's fast
+corner factors, with ties and buffers at the macro pins and a wider setup
+guard in its later passes) was judged on the same findings by its own
+sign-off on the repaired database (record of runs r17 and r18):
+
+* DR-11: ``func`` hold is met at every corner, +0.037 ns at fast, where run
+  r16 missed by 0.035 ns. The repair stage now extracts the fast corner as
+  sign-off does, and read the same -0.035 ns on r16's database. Closed.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and every pass of
+  the repair stage routed to no violation. Closed, as in r11.
+* DR-16: hold buffers take 2.77% of the cell area, and every group's skew is
+  under 0.752 ns (0.311 to 0.454 ns). Five of the 14 SRAM clocks lead their
+  launching registers by 0.252 to 0.262 ns, under the 0.3 ns of the window,
+  and the feed step found no nearer feed for them. Open for the SRAM leads.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold is met at the slow and typical corners and misses
+  by 0.017 ns at the fast corner, from a sequencer register of group 3 to
+  one of group 1 across the 0.25 ns of inter-clock hold uncertainty. The
+  repair stage's later passes hold every net with under 3.0 ns of
+  functional setup slack, and the capture miss of -0.028 ns that its
+  first pass left stayed in the second pass. The scan
+  subtrees spread 0.054 ns at slow. Open at the fast corner.

@@ -528,15 +528,16 @@ models then rest on the estimated parasitics, without metal antenna areas.
 The kit's extraction rules describe nominal interconnect only, so the slow
 parasitics are the nominal extraction scaled by the kit's own spread of its
 maximum rule set: 1.20, 1.10 and 1.14 on resistance, coupling and ground
-capacitance. The fast parasitics take the sign-off's minimum corner,
-nominal resistance and 0.88 on both capacitances (the units of its fast
-SPEF), in place of the kit's 0.80, 0.90 and 0.86: with the kit's factors the
-post-route repair read the worst ``func`` hold at the fast corner 0.064 ns
-better than sign-off did on run r16's final database, and a fast view that
-is faster than the block's sign-off would hide hold misses at the top. The
-views of run r17 are the first with these factors. Sign-off extracts its own
-parasitics and does not read these files. The SRAMs are characterised at -55 C only, and
-that view stands in at the fast corner's -40 C.
+capacitance. The fast parasitics take the sign-off's minimum corner, nominal
+resistance and 0.88 on both capacitances (the units of its fast SPEF), in
+place of the kit's 0.80, 0.90 and 0.86: with the kit's factors the
+post-route repair read the worst ``func`` hold at the fast corner 0.064 ns better
+than sign-off did on run r16's final database, and a fast view that is
+faster than the block's sign-off would hide hold misses at the top. The
+views of run r18 are the first with these factors, and those of release 1.0
+keep the kit's. Sign-off extracts its own parasitics and does not read these
+files. The SRAMs are characterised at -55 C only, and that view stands in at
+the fast corner's -40 C.
 
 11.1 Bad inputs
 ---------------

@@ -32,6 +32,8 @@ r13 41aeee1    routed -2.453   -27.07   -0.012    0           0   85,592 54.2%
 r14 7217674    routed -0.362   -4.05    -0.021    0           0   86,895 54.3%
 r15 7217674    eco    -0.275   -2.04    -0.334    0           0   90,704 55.7%
 r16 7217674    eco    +0.019   0.00     -0.035    0           0   87,501 54.5%
+r17 7217674    eco    -0.406   -51.78   +0.011    0           0   --     --
+r18 7217674    eco    +0.075   0.00     -0.017    0           0   87,890 54.7%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -49,3 +51,8 @@ r15's), then built the post-route repair and signed off its database
 Run r16 (``r16_clock_edits_pass.rst``) repeated the flow's stages once more
 and signed off the repair stage of commit 9f07543, whose clock edits and
 second pass are the change; its row is the sign-off's (hold: func at fast).
+Runs r17 and r18 (``r17_fast_corner_pass.rst``) rebuilt the repair stage
+on run r16's flow database with the fast corner at sign-off's parasitic
+factors and the macro-pin edits. Run r17 stopped in its last step without a
+final database, so its row gives the stage's own extraction (hold: capture
+at fast). Run r18's row is the sign-off's (hold: capture at fast).
