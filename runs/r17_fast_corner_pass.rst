@@ -8,8 +8,11 @@ r17 and r18: repair at sign-off's fast corner, macro pins
 
 Runs r17 and r18 rebuild the post-route repair stage on the flow's database
 of run r16, whose stages were copied with their dates into a work tree of
-each run's commit, so that ``make`` found them current. No file that the
-flow's stages read changed after run r16 (commit e767d17). Run r17 is the
+each run's commit, so that ``make`` found them current. Of the files that
+the flow's stages read, only ``flow/cts_clock_groups.tcl`` changed after run
+r16 (commit e767d17), in procedures that only the repair stage calls. The
+hand-off views' fast-corner factors changed too, and the views were built
+afresh. Run r17 is the
 repair stage at commit d13053f, which ended with an error in its last step,
 and run r18 the stage at commit 63102e3 with the sign-off of its database.
 All runs used twelve threads.
