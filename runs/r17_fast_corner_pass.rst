@@ -91,9 +91,8 @@ functional round opened at -0.855 ns (TNS -157.8 ns) where the round before
 had closed at +0.117 ns. The worst path of the second pass's extraction ran
 from a pass-one register of group 1 to one of group 0 through four
 ``sg13g2_dlygate4sd3_1`` cells of that capture round (``hold44465`` to
-``hold44468``, 0.59 to 0.75 ns each at slow). Their nets had over 2 ns of
-functional setup slack before the round, so the 0.75 ns guard held none of
-them. The last step routed one open clock net again and stopped on one
+``hold44468``, 0.59 to 0.75 ns each at slow). Without them the path had
+some 2.2 ns of setup slack, and the 0.75 ns guard held none of its nets. The last step routed one open clock net again and stopped on one
 antenna net, so the run has no final database and was not signed off.
 
 The SRAM feed step moved line-buffer macros 1 and 3 one tree level later in
