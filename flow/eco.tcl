@@ -1032,8 +1032,8 @@ if {$step eq "run"} {
   # every net, and routes what they changed. A test-mode round of a later
   # pass repairs only where that extraction shows a miss. On run r17 the
   # capture round of the second pass put four delay cells (0.59 to 0.75 ns
-  # each at slow) on one functional path whose nets all had over 2 ns of
-  # setup slack, and functional setup went from +0.117 to -0.855 ns (TNS
+  # each at slow) on one functional path that had some 2.2 ns of setup slack
+  # without them, and functional setup went from +0.117 to -0.855 ns (TNS
   # -157.8 ns), which the last round brought back only to -0.375 ns. The
   # test-mode rounds of later passes therefore hold every net with less
   # than ECO_GUARD_LATER ns of functional setup slack.
