@@ -75,6 +75,27 @@ ECO_PORT_BUFFER     ?= sg13g2_buf_2
 # the pin (flow/eco.tcl gives the reasons).
 ECO_MACRO_CAP       ?= 0.0576
 ECO_MACRO_BUFFER    ?= sg13g2_buf_4
+# Standard-cell outputs whose extracted load at the slow corner exceeds
+# ECO_CAP_FRACTION of their Liberty limit get an ECO_CAP_BUFFER beside the
+# pin where they have ECO_CAP_SLACK ns of functional setup slack: on run r18
+# sign-off read one register output at 302.1 fF against 300 where the
+# stage's extraction read 299.4 fF (flow/eco.tcl gives the reason).
+ECO_CAP_FRACTION    ?= 0.9
+ECO_CAP_BUFFER      ?= sg13g2_buf_4
+ECO_CAP_SLACK       ?= 0.3
+# SRAMs whose clock leads their launching registers by less than
+# SRAM_CLOCK_LEAD less ECO_FEED_TOLERANCE ns after the feed step get an
+# ECO_FEED_BUFFER of their own on a higher net of the tree, whose delay the
+# choice takes as ECO_FEED_DELAY ns (flow/eco.tcl)
+ECO_FEED_TOLERANCE  ?= 0.1
+ECO_FEED_BUFFER     ?= sg13g2_buf_16
+ECO_FEED_DELAY      ?= 0.1
+# Cells that a clk_cfg delay chain may take one more of, where that brings
+# its registers nearer the clk registers at both corners (flow/eco.tcl)
+ECO_CFG_CELLS       ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+# Delay cells, smallest first, that mend a hold endpoint that the resizer
+# leaves under the margin (flow/eco.tcl)
+ECO_MEND_CELLS      ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Passes of repair and routing. Each pass after the first repairs the main
 # mode on the extraction of the routed result of the pass before. On run r16
 # the second pass left 4 slew and 3 capacitance pins and -0.005 ns of
@@ -102,7 +123,11 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_OPEN_ROUNDS=$(ECO_OPEN_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
              ECO_FREE_LATE=$(ECO_FREE_LATE) ECO_DELAY_STEP=$(ECO_DELAY_STEP) \
              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_CAP=$(ECO_MACRO_CAP) \
-             ECO_MACRO_BUFFER=$(ECO_MACRO_BUFFER)
+             ECO_MACRO_BUFFER=$(ECO_MACRO_BUFFER) ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) \
+             ECO_CAP_BUFFER=$(ECO_CAP_BUFFER) ECO_CAP_SLACK=$(ECO_CAP_SLACK) \
+             ECO_MEND_CELLS="$(ECO_MEND_CELLS)" ECO_FEED_TOLERANCE=$(ECO_FEED_TOLERANCE) \
+             ECO_FEED_BUFFER=$(ECO_FEED_BUFFER) ECO_FEED_DELAY=$(ECO_FEED_DELAY) \
+             ECO_CFG_CELLS="$(ECO_CFG_CELLS)"
 ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run
 

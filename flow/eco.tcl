@@ -341,6 +341,237 @@ proc hold_guard {file value} {
   return $count
 }
 
+# Functional setup slack of each guarded net's driver, as the main round
+# wrote it. An endpoint's own functional setup slack is at least that of
+# the driver of its data net, and at least the guard where that net is not
+# listed.
+proc guard_slacks {file} {
+  set slacks [dict create]
+  foreach row [read_table $file] {
+    dict set slacks [lindex $row 0] [lindex $row 1]
+  }
+  return $slacks
+}
+
+proc pin_slack {pin path_delay scene} {
+  set ends [find_timing_paths -path_delay $path_delay -to $pin -scenes $scene]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc worst_pin_slack {pin path_delay} {
+  set slacks {}
+  foreach corner $::corners {
+    set slack [pin_slack $pin $path_delay $corner]
+    if {$slack ne ""} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Hold endpoints that repair_timing leaves under the margin. The resizer
+# mends a hold miss at the driver of the failing net and gives up
+# (RSZ-0064) where it finds no room there: on run r18 the capture round of
+# every pass ended at -0.015 to -0.028 ns at u_sequencer.s4_sv[1]'s data
+# pin (capture hold, 0.25 ns of inter-clock hold uncertainty), whose own
+# functional setup slack sign-off read as 5.4 ns, and sign-off read
+# -0.017 ns there. Each endpoint still under the margin gets a delay cell
+# of its own at its data pin, the smallest of ECO_MEND_CELLS that brings
+# it to the margin. A cell is kept only while the delay that it adds at
+# the slow corner, measured as the loss of the endpoint's slow setup slack
+# in the loaded mode, stays below the endpoint's functional setup slack
+# less the setup margin: in the main mode that slack is read directly, in
+# the others it is the guard's lower bound (guard_slacks).
+proc mend_hold {mode margin setup_margin cells guard slacks} {
+  # Path ends do not outlive an edit, so the endpoints are named first. A
+  # delay cell takes a load off its net, whose other loads then read faster
+  # on the estimate, so the search runs again twice.
+  set mended 0
+  for {set search 0} {$search < 3} {incr search} {
+    set names {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin \
+                   -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      set name [get_full_name [get_property $end endpoint]]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    set before_count $mended
+    set left [mend_endpoints $mode $names $margin $setup_margin $cells $guard $slacks mended]
+    puts "eco: hold mend in mode $mode, search [expr {$search + 1}], [llength $names] endpoints\
+      under $margin ns, [expr {$mended - $before_count}] delay cells, [llength $left] left:\
+      [lrange $left 0 9]"
+    if {$mended == $before_count} break
+  }
+}
+
+proc mend_endpoints {mode names margin setup_margin cells guard slacks count_var} {
+  upvar 1 $count_var mended
+  set db [ord::get_db]
+  set left {}
+  foreach name $names {
+    set pin  [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      if {[llength [get_ports -quiet $name]] == 1} {
+        lappend left "$name (port)"
+        continue
+      }
+      error "eco: hold endpoint $name not found in the timing network"
+    }
+    set hold [worst_pin_slack $pin min]
+    if {$hold eq "" || $hold >= $margin} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      lappend left [format "%s %.3f (not a register input)" $name $hold]
+      continue
+    }
+    set net [$iterm getNet]
+    if {$mode eq $::main} {
+      set bound [get_property $pin slack_max]
+    } elseif {[dict exists $slacks [$net getName]]} {
+      set bound [dict get $slacks [$net getName]]
+    } else {
+      set bound $guard
+    }
+    set budget [expr {$bound - $setup_margin}]
+    set before [pin_slack $pin max slow]
+    if {$before eq "" || ![string is double -strict $bound] || $budget <= 0} {
+      lappend left [format "%s %.3f (functional setup slack %s)" $name $hold $bound]
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -load_pins [list $pin] -buffer_cell [lindex $cells 0] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name hold_mend -net_name hold_mend_net
+    $net setDoNotTouch $touch
+    set cell [net_driver [$iterm getNet]]
+    if {$cell eq "NULL" || [$cell getInst] eq $inst} {
+      error "eco: no delay cell found at $name after insert_buffer"
+    }
+    set cell [$cell getInst]
+    set kept ""
+    set kept_hold $hold
+    foreach master $cells {
+      if {[[$cell getMaster] getName] ne $master} {
+        $cell swapMaster [$db findMaster $master]
+      }
+      set added [expr {$before - [pin_slack $pin max slow]}]
+      set now   [worst_pin_slack $pin min]
+      if {$added > $budget} break
+      set kept $master
+      set kept_hold $now
+      if {$now >= $margin} break
+    }
+    if {$kept eq ""} {
+      # Even the smallest cell costs more setup than the endpoint has
+      set out_net [$iterm getNet]
+      odb::dbInst_destroy $cell
+      $iterm connect $net
+      odb::dbNet_destroy $out_net
+      lappend left [format "%s %.3f (%s costs more than %.3f ns of setup)" \
+        $name $hold [lindex $cells 0] $budget]
+      continue
+    }
+    if {[[$cell getMaster] getName] ne $kept} {
+      $cell swapMaster [$db findMaster $kept]
+    }
+    incr mended
+    puts [format "eco: hold mend %s %.3f -> %.3f ns with %s %s (setup budget %.3f ns)" \
+      $name $hold $kept_hold $kept [$cell getName] $budget]
+    if {$kept_hold < $margin} {
+      lappend left [format "%s %.3f (setup budget %.3f ns)" $name $kept_hold $budget]
+    }
+  }
+  return $left
+}
+
+# Driver pins near their capacitance limit on the extraction. repair_design
+# judges a net by its own estimate from the placement: on run r18 the
+# wrapper register rdata[51] of pattern-cache macro 1 drove 287 fF of
+# extracted wire (sg13g2_sdfrbpq_1, limit 300 fF), which the stage read at
+# 299 fF and sign-off at 302.1 fF, and the 20% margin of repair_design did
+# not take it. Each standard-cell output whose extracted load at the slow
+# corner exceeds fraction of its Liberty limit gets a buffer beside it that
+# drives the net's loads, where the pin has the given setup slack.
+proc liberty_cap_limits {} {
+  set limits [dict create]
+  set default ""
+  foreach lib $::env(LIB_FILES) {
+    if {![string match *stdcell* [file tail $lib]]} continue
+    set channel [open $lib]
+    set cell ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+        set cell $name
+      } elseif {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell $value
+      }
+    }
+    close $channel
+    break
+  }
+  if {$default eq "" || [dict size $limits] == 0} {
+    error "eco: no capacitance limits read from the standard-cell Liberty in LIB_FILES"
+  }
+  return [list $default $limits]
+}
+
+proc near_limit_outputs {fraction min_slack} {
+  lassign [liberty_cap_limits] default limits
+  set lowest [tcl::mathfunc::min $default {*}[dict values $limits]]
+  set_max_capacitance [expr {$fraction * $lowest}] [current_design]
+  set file $::reports/5_4_eco_near_limit_[file rootname [file tail $::env(ECO_OUTPUT)]].rpt
+  report_check_types -max_capacitance -violators -no_line_splits -digits 5 -scenes slow > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    lassign $line name limit load
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set own [expr {[dict exists $limits [$master getName]] ? [dict get $limits [$master getName]] : $default}]
+    if {$load <= $fraction * $own} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < $min_slack} {
+      puts [format "eco: %s at %.1f fF of %.0f left, setup slack %s" $name [expr {$load * 1000}] [expr {$own * 1000}] $slack]
+      continue
+    }
+    lappend pins [list $pin $iterm $name $load $own]
+  }
+  close $channel
+  return $pins
+}
+
+# The report comes before any edit of the session (EST-0104, see the macro
+# session), so the pins are found first and buffered after.
+proc buffer_near_limit {pins fraction cell} {
+  foreach entry $pins {
+    lassign $entry pin iterm name load own
+    lassign [pin_xy $iterm] x y
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_capbuf -net_name eco_capnet
+    puts [format "eco: %s at %.1f fF of %.0f buffered with %s" $name [expr {$load * 1000}] [expr {$own * 1000}] $cell]
+  }
+  puts "eco: [llength $pins] outputs over [expr {$fraction * 100}]% of their capacitance limit buffered"
+}
+
 # Clock nets whose slew at a register's clock pin exceeds the limit at the
 # slow corner get a clock buffer near their far sinks (run r12: a branch of the functional
 # tree, 283 x 192 um, read 658 ps at the typical corner and 869 ps at the
@@ -498,6 +729,256 @@ proc chain_refresh {} {
   }
   sta::delays_invalid
   puts "eco: $count chain nets estimated"
+}
+
+# A name for a new cell that neither the design nor the table of cells as
+# received holds: the legalizer moves only cells that the table lacks, so
+# a new cell that took the name of one removed in the same session would
+# stay where it was put (DPL-0033).
+proc fresh_name {prefix} {
+  if {![info exists ::received_names]} {
+    set ::received_names [read_cells]
+  }
+  set index 0
+  while {[$::block findInst ${prefix}_$index] ne "NULL" || [dict exists $::received_names ${prefix}_$index]} {
+    incr index
+  }
+  return $index
+}
+
+# clk_cfg against clk at both corners. The chain step (balance_chains)
+# sets each clk_cfg mux's chain of delay buffers so that its registers meet
+# the mean of all clk registers at the slow corner. The buffers' delays
+# shrink more from slow to fast than the tree's wires do: on run r18 group
+# 3's clk_cfg registers sat 0.069 ns before its clk registers at slow (limit
+# 0.150 ns, 2% of the period) and 0.123 ns before them at fast (limit
+# 0.075 ns, halved there as the clock-tree check does). Each clk_cfg chain
+# then takes one more buffer, or one buffer less, of the given cells where
+# that lowers the worst of the four balances (its group's clk registers and
+# all clk registers, at the slow and the fast corner) measured against
+# their limits, until no edit lowers it.
+proc mux_arrival {muxes early} {
+  set arrivals {}
+  foreach mux $muxes {
+    foreach sink [clock_sinks [[$mux findITerm X] getNet]] {
+      lassign $sink iterm kind
+      if {$kind eq "sram"} continue
+      lappend arrivals [expr {$early ? [early_arrival $iterm] : [late_arrival $iterm]}]
+    }
+  }
+  return [mean $arrivals]
+}
+
+proc cfg_balance_score {mux references limit} {
+  set slow [mux_arrival [list $mux] 0]
+  set fast [mux_arrival [list $mux] 1]
+  set worst 0.0
+  set text {}
+  foreach {name slow_ref fast_ref} $references {
+    set worst [expr {max($worst, abs($slow - $slow_ref) / $limit, abs($fast - $fast_ref) / (0.5 * $limit))}]
+    lappend text [format "%s %+.3f slow %+.3f fast" $name [expr {$slow - $slow_ref}] [expr {$fast - $fast_ref}]]
+  }
+  return [list $worst [join $text ", "]]
+}
+
+proc cfg_chain_add {mux master} {
+  set input [$mux findITerm A0]
+  set prefix "cfg_delay_[mux_name $mux]"
+  set index [fresh_name $prefix]
+  lassign [$mux getLocation] x y
+  set source [$input getNet]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${prefix}_net_$index]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc cfg_chain_remove {mux} {
+  set input  [$mux findITerm A0]
+  set net    [$input getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![string match "cfg_delay_[mux_name $mux]_*" [$buffer getName]]} {
+    return 0
+  }
+  set source [[$buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+proc balance_cfg_corners {cells refresh} {
+  set period [get_property [get_clocks clk] period]
+  set limit  [expr {0.02 * $period}]
+  set all    [group_muxes u_clock_mux_g*]
+  foreach mux [group_muxes u_clock_mux_cfg_*] {
+    set group [$::block findInst [string map {_cfg {}} [$mux getName]]]
+    set references [list all [mux_arrival $all 0] [mux_arrival $all 1]]
+    if {$group ne "NULL"} {
+      lappend references [$group getName] [mux_arrival [list $group] 0] [mux_arrival [list $group] 1]
+    }
+    lassign [cfg_balance_score $mux $references $limit] score text
+    puts [format "chains: %s clk_cfg balance %.2f of its limits (%s)" [$mux getName] $score $text]
+    for {set round 0} {$round < 3} {incr round} {
+      set best ""
+      set best_score $score
+      foreach edit [concat $cells remove] {
+        if {$edit eq "remove"} {
+          # The trial bypasses the buffer next to the mux and then joins it
+          # again, so that the buffer keeps its name and its legal place.
+          set input  [$mux findITerm A0]
+          set net    [$input getNet]
+          set driver [net_driver $net]
+          if {$driver eq "NULL" || [llength [$net getITerms]] != 2
+              || ![string match "cfg_delay_[mux_name $mux]_*" [[$driver getInst] getName]]} continue
+          $input disconnect
+          $input connect [[[$driver getInst] findITerm A] getNet]
+          {*}$refresh
+          lassign [cfg_balance_score $mux $references $limit] trial
+          $input disconnect
+          $input connect $net
+        } else {
+          set buffer [cfg_chain_add $mux $edit]
+          {*}$refresh
+          lassign [cfg_balance_score $mux $references $limit] trial
+          cfg_chain_remove $mux
+        }
+        {*}$refresh
+        puts [format "chains: %s with %s: %.2f" [$mux getName] $edit $trial]
+        if {$trial < $best_score - 0.02} {
+          set best $edit
+          set best_score $trial
+        }
+      }
+      if {$best eq ""} break
+      if {$best eq "remove"} {
+        cfg_chain_remove $mux
+      } else {
+        cfg_chain_add $mux $best
+      }
+      {*}$refresh
+      lassign [cfg_balance_score $mux $references $limit] score text
+      puts [format "chains: %s takes %s, balance %.2f of its limits (%s)" [$mux getName] $best $score $text]
+    }
+  }
+}
+
+# SRAM feeds from a higher tree level. The feed step (refeed_srams) moves
+# an SRAM's clock buffer to another net of its group's tree that lies
+# within some 0.3 mm. On run r18 five macros kept leads of 0.252 to 0.262
+# ns at slow (window 0.30 to 0.80) and 0.101 to 0.111 ns at fast (0.15 to
+# 0.40), since the nets early enough lay 0.5 to 0.7 mm away: line-buffer
+# macros 5 and 7 at (1213, 325 to 367) um hung on a net at 3.438 ns whose
+# ancestors at 3.168 and 2.911 ns sat 0.52 and 0.63 mm away. An SRAM whose
+# clock still leads by less than the target less tolerance gets a clock
+# buffer of its own beside the driver of the ancestor net whose arrival,
+# with est_delay ns for that buffer and 0.2 ns a millimetre of wire to the
+# SRAM's clock buffer, comes nearest the arrival that the target asks for.
+# The buffer drives only the long wire, so the other sinks of the ancestor
+# net keep their arrival. The result is measured on the placement estimate
+# and undone where it does not come nearer.
+proc own_feeds {lead tolerance cell est_delay} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no master $cell for the SRAM feeds"
+  }
+  set count 0
+  foreach buffer [$::block getInsts] {
+    if {![string match sram_clkbuf_* [$buffer getName]]} continue
+    set input [$buffer findITerm A]
+    set feed  [$input getNet]
+    set macro_pin NULL
+    foreach sink [clock_sinks [[$buffer findITerm X] getNet]] {
+      if {[lindex $sink 1] eq "sram"} {
+        set macro_pin [lindex $sink 0]
+        break
+      }
+    }
+    if {$macro_pin eq "NULL"} continue
+    set macro     [$macro_pin getInst]
+    set registers [launch_mean $macro]
+    if {$registers eq "none"} {
+      error "sram_feed: no register launches into [$macro getName]"
+    }
+    set before [expr {$registers - [macro_clock_arrival $macro]}]
+    set error  [expr {$before - $lead}]
+    if {$error > -$tolerance} continue
+    set target [expr {[late_arrival $input] + $error}]
+    lassign [$buffer getLocation] x y
+
+    # Ancestor nets of the feed, up to the group's clock mux
+    set best NULL
+    set best_cost [expr {abs($error)}]
+    set net $feed
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      set up [net_driver $net]
+      if {$up eq "NULL" || [llength [$net getITerms]] > 8} continue
+      lassign [[$up getInst] getLocation] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1.0e6}]
+      set estimate [expr {[late_arrival $up] + $est_delay + 0.2 * $distance}]
+      set cost [expr {abs($estimate - $target)}]
+      if {$cost < $best_cost - 0.05} {
+        set best_cost $cost
+        set best [list $net $up $estimate $distance]
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "sram_feed: %s leads by %.3f ns, and no higher net comes nearer" \
+        [$macro getName] $before]
+      continue
+    }
+    lassign $best source up estimate distance
+
+    set index [fresh_name sram_feed]
+    set new [odb::dbInst_create $::block $master sram_feed_$index]
+    lassign [[$up getInst] getLocation] ux uy
+    $new setLocation $ux $uy
+    $new setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $::block sram_feed_net_$index]
+    $new_net setSigType CLOCK
+    [$new findITerm A] connect $source
+    [$new findITerm X] connect $new_net
+    $input disconnect
+    $input connect $new_net
+    chain_refresh
+    set after [expr {$registers - [macro_clock_arrival $macro]}]
+    if {abs($after - $lead) >= abs($error)} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $new
+      odb::dbNet_destroy $new_net
+      chain_refresh
+      puts [format "sram_feed: %s leads by %.3f ns, by %.3f ns from %s with a buffer of its own; undone" \
+        [$macro getName] $before $after [$source getName]]
+      continue
+    }
+    # A buffer of an earlier pass that now drives nothing goes
+    set old [net_driver $feed]
+    if {$old ne "NULL" && [string match sram_feed_* [[$old getInst] getName]]
+        && [llength [$feed getITerms]] == 1} {
+      odb::dbInst_destroy [$old getInst]
+      odb::dbNet_destroy $feed
+      chain_refresh
+    }
+    incr count
+    puts [format "sram_feed: %s leads by %.3f ns, now %.3f ns from %s (%.3f mm away, estimate %.3f ns at the clock buffer) through sram_feed_%d" \
+      [$macro getName] $before $after [$source getName] $distance $estimate $index]
+  }
+  puts "sram_feed: $count SRAM clocks fed from a higher tree level"
 }
 
 # Free against gated registers of one group. The tree builder balances a
@@ -1151,7 +1632,9 @@ if {$step eq "clocks"} {
   }
   balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
   balance_chains 0.12 {} chain_refresh
+  balance_cfg_corners $::env(ECO_CFG_CELLS) chain_refresh
   refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
+  own_feeds $::env(SRAM_CLOCK_LEAD) $::env(ECO_FEED_TOLERANCE) $::env(ECO_FEED_BUFFER) $::env(ECO_FEED_DELAY)
   legalize
   write_db $::env(ECO_OUTPUT)
   exit
@@ -1172,7 +1655,9 @@ if {$step eq "macros"} {
   suppress_message STA 1651
   load $main $reference [changed_cells {new moved}]
   est::set_parasitics_src placement
+  set near [near_limit_outputs $::env(ECO_CAP_FRACTION) $::env(ECO_CAP_SLACK)]
   buffer_macro_outputs $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_BUFFER)
+  buffer_near_limit $near $::env(ECO_CAP_FRACTION) $::env(ECO_CAP_BUFFER)
   macro_ties
   legalize
   write_db $::env(ECO_OUTPUT)
@@ -1223,11 +1708,17 @@ if {$step eq "repair"} {
       }
     }
     repair_timing_helper -hold -skip_buffer_removal
-    report_mode $mode
+    set guard_value [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : $::env(ECO_GUARD_SETUP)}]
     if {$mode eq $main} {
-      write_guard $guard [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : $::env(ECO_GUARD_SETUP)}]
+      mend_hold $mode $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ECO_MEND_CELLS) \
+        $guard_value {}
+      report_mode $mode
+      write_guard $guard $guard_value
     } else {
       hold_guard $guard 0
+      mend_hold $mode $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ECO_MEND_CELLS) \
+        $guard_value [guard_slacks $guard]
+      report_mode $mode
     }
 
     # Each round leaves a legal placement, so that the next one times the
