@@ -977,12 +977,34 @@ functional round of each pass and before any timing repair:
   (``balance_chains``), with every untouched net on its extraction. On run
   r16's routed database the global-route trim had left the scan subtrees
   0.210 ns apart at the slow corner.
+* Each ``clk_cfg`` chain then takes one more buffer (``sg13g2_buf_1``,
+  ``_2`` or ``_4``), or one less, where that lowers the worst of its four
+  balances, against its group's ``clk`` registers and against all of them,
+  at the slow and at the fast corner, each taken as a share of its limit.
+  The chain's buffers lose more delay from slow to fast than the trees'
+  wires do: on run r18 group 3's ``clk_cfg`` registers sat 0.069 ns before
+  its ``clk`` registers at slow and 0.123 ns before them at fast (limit
+  0.075 ns). A trial of the clock session on r18's repaired database put
+  one ``sg13g2_buf_1`` on the chain and took the worst balance from 1.26 to
+  0.83 of its limits on the placement estimate (group 3 +0.005 ns at slow,
+  -0.062 ns at fast; the block +0.103 and +0.007 ns).
 * Each SRAM clock feed is picked again where its lead misses the 0.5 ns
   target by more than 0.1 ns. The lead is taken from the latest of the
   macro's clock pins to the mean of the registers that launch into its
   inputs, as the project's clock-tree check measures it. Run r16's stage
   took the mean of all registers of the macro's wrapper, kept five feeds at
   about 0.5 ns by that measure, and the check read 0.233 to 0.254 ns.
+* The feed step moves a macro's clock buffer only to tree nets within some
+  0.3 mm, and on run r18 five macros kept leads of 0.252 to 0.262 ns at slow
+  (window 0.30 to 0.80 ns) and 0.101 to 0.111 ns at fast, since the nets
+  early enough lay 0.5 to 0.7 mm away. An SRAM whose lead stays more than
+  0.1 ns short of the target then gets a ``sg13g2_buf_16`` of its own beside
+  the driver of the ancestor net whose arrival, with 0.1 ns for that buffer
+  and 0.2 ns a millimetre of wire, comes nearest what the target asks. The
+  buffer drives only the long wire, so the ancestor net's other sinks keep
+  their arrival; an edit that does not bring the lead nearer is undone. The
+  trial on r18's repaired database fed six macros so, at leads of 0.385 to
+  0.582 ns at slow on the placement estimate.
 
 A session of its own after the clock edits mends two kinds of macro pin that
 the timing repair leaves alone:
@@ -998,6 +1020,31 @@ the timing repair leaves alone:
   SRAMs' 64 fF limit, gets a buffer beside its pin. ``repair_design`` leaves
   nets that a macro drives alone: three data outputs stayed over the limit
   through both passes of run r16.
+* A standard-cell output whose extracted load at the slow corner exceeds
+  90% of its Liberty limit gets an ``sg13g2_buf_4`` beside it that drives
+  the net's loads, where the pin has 0.3 ns of functional setup slack.
+  ``repair_design`` judges a net by its own placement estimate: on run r18
+  a read-data register of pattern-cache macro 1 drove 287 fF of extracted
+  wire, which the stage read at 299.4 fF and sign-off at 302.1 fF against
+  300, and the repair's 20% margin did not take it. The trial on r18's
+  repaired database buffered eight outputs at 273 to 299 fF.
+
+Each repair round ends with a hold mend. Where ``repair_timing`` leaves a
+hold endpoint under the 0.05 ns margin (RSZ-0064), the endpoint's data pin
+gets a delay cell of its own, the smallest of ``sg13g2_buf_1`` and
+``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that brings it to the margin. A cell
+stays only while the delay that it adds at the slow corner, measured as the
+endpoint's loss of slow setup slack in the loaded mode, is below the
+endpoint's functional setup slack less 0.1 ns; in the test modes that slack
+is bounded from below by the functional slack of the data net's driver,
+which the main round writes. On run r18 the resizer stopped at
+``u_sequencer.s4_sv[1]`` in the capture rounds of the later passes, since
+the net that feeds it was held for functional setup (its driver, which has
+other loads, has 0.87 ns of functional setup slack, under the 3.0 ns guard
+of those passes), although the endpoint itself has 5.4 ns (sign-off);
+sign-off read -0.017 ns of capture hold there. The trial on r18's repaired database took capture hold
+at fast from -0.013 to +0.051 ns on the stage's extraction with eleven
+cells.
 
 The chains are balanced at the slow corner. At the fast corner the port
 nets, the chain buffers and the trees below the multiplexers scale
