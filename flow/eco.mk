@@ -86,10 +86,18 @@ ECO_CAP_SLACK       ?= 0.3
 # SRAMs whose clock leads their launching registers by less than
 # SRAM_CLOCK_LEAD less ECO_FEED_TOLERANCE ns after the feed step get an
 # ECO_FEED_BUFFER of their own on a higher net of the tree, whose delay the
-# choice takes as ECO_FEED_DELAY ns (flow/eco.tcl)
+# choice takes as ECO_FEED_DELAY ns (flow/eco.tcl). A trial on run r19's
+# second pass hung six such buffers on one net of group 3's tree, so the
+# buffer is an sg13g2_buf_8, whose input loads that net less than a
+# sg13g2_buf_16's.
 ECO_FEED_TOLERANCE  ?= 0.1
-ECO_FEED_BUFFER     ?= sg13g2_buf_16
+ECO_FEED_BUFFER     ?= sg13g2_buf_8
 ECO_FEED_DELAY      ?= 0.1
+# On run r19's first pass the placement estimate read the leads of the new
+# feeds 0.055 to 0.124 ns (0.083 ns on average) longer than the extraction
+# of the routed pass did; the feed edit aims ECO_FEED_MARGIN ns beyond the
+# target.
+ECO_FEED_MARGIN     ?= 0.08
 # Cells that a clk_cfg delay chain may take one more of, where that brings
 # its registers nearer the clk registers at both corners (flow/eco.tcl)
 ECO_CFG_CELLS       ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
@@ -127,6 +135,7 @@ ECO_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
              ECO_CAP_BUFFER=$(ECO_CAP_BUFFER) ECO_CAP_SLACK=$(ECO_CAP_SLACK) \
              ECO_MEND_CELLS="$(ECO_MEND_CELLS)" ECO_FEED_TOLERANCE=$(ECO_FEED_TOLERANCE) \
              ECO_FEED_BUFFER=$(ECO_FEED_BUFFER) ECO_FEED_DELAY=$(ECO_FEED_DELAY) \
+             ECO_FEED_MARGIN=$(ECO_FEED_MARGIN) \
              ECO_CFG_CELLS="$(ECO_CFG_CELLS)"
 ECO_REPAIR = $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 ECO_OPENS  = $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_opens ECO_STEP=opens_run

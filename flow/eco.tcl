@@ -888,7 +888,7 @@ proc balance_cfg_corners {cells refresh} {
 # The buffer drives only the long wire, so the other sinks of the ancestor
 # net keep their arrival. The result is measured on the placement estimate
 # and undone where it does not come nearer.
-proc own_feeds {lead tolerance cell est_delay} {
+proc own_feeds {lead tolerance cell est_delay margin} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     error "eco: no master $cell for the SRAM feeds"
@@ -912,8 +912,11 @@ proc own_feeds {lead tolerance cell est_delay} {
       error "sram_feed: no register launches into [$macro getName]"
     }
     set before [expr {$registers - [macro_clock_arrival $macro]}]
-    set error  [expr {$before - $lead}]
-    if {$error > -$tolerance} continue
+    if {$before - $lead > -$tolerance} continue
+    # The placement estimate of the new feed reads the lead margin ns
+    # longer than the routed extraction will, so the edit aims that much
+    # beyond the target.
+    set error  [expr {$before - $lead - $margin}]
     set target [expr {[late_arrival $input] + $error}]
     lassign [$buffer getLocation] x y
 
@@ -956,7 +959,7 @@ proc own_feeds {lead tolerance cell est_delay} {
     $input connect $new_net
     chain_refresh
     set after [expr {$registers - [macro_clock_arrival $macro]}]
-    if {abs($after - $lead) >= abs($error)} {
+    if {abs($after - $lead - $margin) >= abs($error)} {
       $input disconnect
       $input connect $feed
       odb::dbInst_destroy $new
@@ -979,6 +982,25 @@ proc own_feeds {lead tolerance cell est_delay} {
       [$macro getName] $before $after [$source getName] $distance $estimate $index]
   }
   puts "sram_feed: $count SRAM clocks fed from a higher tree level"
+}
+
+# Feed buffers of earlier passes that drive nothing. An output pin on a net
+# without loads gets no route guide, and detailed routing stops on it
+# (DRT-0222, run r19's second pass, after the feed step had moved five
+# SRAM clock buffers off the feeds of the first pass).
+proc remove_idle_feeds {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![string match sram_feed_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr count
+  }
+  puts "sram_feed: $count idle feed buffers removed"
 }
 
 # Free against gated registers of one group. The tree builder balances a
@@ -1633,8 +1655,17 @@ if {$step eq "clocks"} {
   balance_free_gated $::env(ECO_FREE_LATE) $::env(ECO_DELAY_STEP) chain_refresh
   balance_chains 0.12 {} chain_refresh
   balance_cfg_corners $::env(ECO_CFG_CELLS) chain_refresh
-  refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
-  own_feeds $::env(SRAM_CLOCK_LEAD) $::env(ECO_FEED_TOLERANCE) $::env(ECO_FEED_BUFFER) $::env(ECO_FEED_DELAY)
+  # The feed step of the first pass picks among nearby tree nets. On run
+  # r19's second pass it moved five SRAM clock buffers off the feeds of
+  # their own that the first pass had given them, at leads of 0.33 to 0.38
+  # ns, to nets that left three of them at 0.19 ns; the later passes
+  # therefore only feed short leads from higher nets.
+  if {$::env(ECO_SPLIT)} {
+    refeed_srams $::env(SRAM_CLOCK_LEAD) {} chain_refresh
+  }
+  own_feeds $::env(SRAM_CLOCK_LEAD) $::env(ECO_FEED_TOLERANCE) $::env(ECO_FEED_BUFFER) \
+    $::env(ECO_FEED_DELAY) $::env(ECO_FEED_MARGIN)
+  remove_idle_feeds
   legalize
   write_db $::env(ECO_OUTPUT)
   exit
