@@ -515,3 +515,28 @@ sign-off on the repaired database (record of runs r17 and r18):
   functional setup slack, and the capture miss of -0.028 ns that its
   first pass left stayed in the second pass. The scan
   subtrees spread 0.054 ns at slow. Open at the fast corner.
+
+
+11. Findings in the ninth full pass
+===================================
+
+Run r20 (RTL 7217674, commit 2551a20: the repair stage's hold mend,
+capacitance buffers at outputs near their limit, SRAM feeds of their own
+from higher tree nets and the two-corner ``clk_cfg`` pick) was judged on
+the same findings by one ``make signoff`` in a clean clone (record of runs
+r19 and r20):
+
+* DR-11: ``func`` hold is met at every corner, +0.036 ns at fast. Closed,
+  as in r18. Setup in ``func`` at slow misses by 0.425 ns in the
+  ``clk_cfg`` path group, at the die table's clock-gate enables, after the
+  repair stage's last pass moved the ``clk_cfg`` chain again; run r18 met
+  it by 0.075 ns. Open for setup.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and every pass of
+  the repair stage routed to no violation. Closed, as in r11.
+* DR-16: hold buffers take 2.64% of the cell area, every group's skew is
+  under 0.752 ns (0.337 to 0.473 ns), and all 14 SRAM clocks lead their
+  launching registers within the window at both corners (0.369 to 0.711 ns
+  at slow, 0.161 to 0.324 ns at fast). Closed.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold is met at every corner, +0.051 ns at fast. The
+  scan subtrees spread 0.101 ns at slow and 0.074 ns at fast. Closed.

@@ -1042,9 +1042,21 @@ which the main round writes. On run r18 the resizer stopped at
 the net that feeds it was held for functional setup (its driver, which has
 other loads, has 0.87 ns of functional setup slack, under the 3.0 ns guard
 of those passes), although the endpoint itself has 5.4 ns (sign-off);
-sign-off read -0.017 ns of capture hold there. The trial on r18's repaired database took capture hold
-at fast from -0.013 to +0.051 ns on the stage's extraction with eleven
-cells.
+sign-off read -0.017 ns of capture hold there. The trial on r18's
+repaired database took capture hold at fast from -0.013 to +0.051 ns on the
+stage's extraction with eleven cells.
+
+Run r20 ran the stage with these steps from a clean clone (record of runs
+r19 and r20). Sign-off read hold met in every mode at every corner, no pin
+over an electrical limit, and the project's check read all 14 SRAM leads in
+their windows at both corners; group 3's ``clk_cfg`` balance at fast came
+to -0.083 ns against 0.075. Setup in ``func`` missed by 0.425 ns at the die
+table's clock-gate enables: the last pass's clock session moved the
+``clk_cfg`` chain (the slow-corner trim took the buffer out, and the
+two-corner pick put one back) and fed one SRAM anew, and the paths that its
+rounds then repaired on placement estimates read 0.6 ns slower once
+routed. The clock edits belong in the passes before the last, so that the
+last pass repairs timing on a tree that no longer moves.
 
 The chains are balanced at the slow corner. At the fast corner the port
 nets, the chain buffers and the trees below the multiplexers scale

@@ -34,6 +34,8 @@ r15 7217674    eco    -0.275   -2.04    -0.334    0           0   90,704 55.7%
 r16 7217674    eco    +0.019   0.00     -0.035    0           0   87,501 54.5%
 r17 7217674    eco    -0.406   -51.78   +0.011    0           0   --     --
 r18 7217674    eco    +0.075   0.00     -0.017    0           0   87,890 54.7%
+r19 7217674    eco    -0.119   -0.30    -0.043    0           --  --     --
+r20 7217674    eco    -0.425   -3.42    +0.036    0           0   87,853 54.6%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -56,3 +58,11 @@ on run r16's flow database with the fast corner at sign-off's parasitic
 factors and the macro-pin edits. Run r17 stopped in its last step without a
 final database, so its row gives the stage's own extraction (hold: capture
 at fast). Run r18's row is the sign-off's (hold: capture at fast).
+Runs r19 and r20 (``r19_hold_mend_feeds.rst``) ran ``make signoff`` as one
+command in a clean clone whose flow stages were built at commit 2fbd116
+(final netlist and DEF equal to run r16's), with the repair stage's hold
+mend, capacitance buffers, SRAM feeds of their own and two-corner
+``clk_cfg`` pick. Run r19 stopped in the stage's second pass, so its row
+gives the stage's extraction after the first pass (hold: capture at fast).
+Run r20's row is the sign-off's (setup: ``func`` at slow, in the
+``clk_cfg`` path group; hold: ``func`` at fast).
