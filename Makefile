@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/limestone.toml
 FLOW           := $(MAKE) --no-print-directory -f flow/Makefile
 RESULTS        := build/flow/results/ihp-sg13g2/limestone/base
-FINAL_VARIANT  ?= eco
+FINAL_VARIANT  ?= teco
 FINAL          := build/flow/results/ihp-sg13g2/limestone/$(FINAL_VARIANT)
 export FINAL_VARIANT
 
@@ -92,19 +92,26 @@ final_checks: views
 # the end if any of them failed.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 
-.PHONY: signoff views eco final
+.PHONY: signoff views eco teco final
 views: final
 	$(FLOW) views
 
-# Post-route repair of the routed database as a flow variant (ECO_VARIANT).
-# With FINAL_VARIANT=eco the repaired database is the final one.
+# Post-route repair of the routed database as a flow variant (ECO_VARIANT),
+# and the timing ECO on its result (TECO_VARIANT, flow/teco.mk). Each runs
+# again only when the content of its inputs has changed. FINAL_VARIANT names
+# the final database: base, eco or teco.
 eco: finish
-	$(FLOW) eco
+	$(FLOW) eco_stamped
+
+teco: eco
+	$(FLOW) teco_stamped
 
 ifeq ($(FINAL_VARIANT),base)
 final: finish
-else
+else ifeq ($(FINAL_VARIANT),eco)
 final: eco
+else
+final: teco
 endif
 
 signoff:

@@ -111,7 +111,7 @@ CASES    = $(PROJECT_ROOT)/tests/cases
 CASE_DIR = $(WORK_HOME)/cases
 
 .PHONY: check_cases check_floorplan_case check_clocks_case check_scan_case
-check_cases: check_floorplan_case check_clocks_case check_scan_case
+check_cases: check_floorplan_case check_clocks_case check_scan_case stamp_case
 	CHECK_SDC="$(FLOW_SDC) $(CASES)/sdc_unconstrained.sdc" CHECK_MODE_SDC= $(CHECK_PLACED) \
 	  | grep "^FAIL  unconstrained endpoint pix_tvalid"
 	CHECK_SDC="$(FLOW_SDC)" CHECK_MODE_SDC="$(CASES)/sdc_missing_port.sdc" $(CHECK_PLACED) \
@@ -165,6 +165,7 @@ image:
 
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/eco.mk
+include $(PROJECT_ROOT)/flow/teco.mk
 
 # ----------------------------------------------------------------------------
 # Layer density for chip-level fill

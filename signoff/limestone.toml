@@ -22,7 +22,8 @@ related_clocks = [["clk", "clk_cfg"], ["clk_scan0", "clk_scan1", "clk_scan2", "c
 # (make signoff runs both).
 #
 # The final database is the flow's own (variant base) or that of the
-# post-route repair, chosen with -D final=eco (make signoff FINAL_VARIANT=eco).
+# post-route repair (-D final=eco) or of the timing ECO on its result
+# (-D final=teco, which make signoff passes by default).
 [vars]
 final   = "base"
 ir      = "func"

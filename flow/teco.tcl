@@ -1,0 +1,224 @@
+# ============================================================================
+# teco.tcl  Timing ECO: rounds of repair and routing on the repaired database
+# ============================================================================
+# The post-route repair stage (flow/eco.tcl) ends with a routed database
+# whose own extraction can read worse than the estimates that its last pass
+# repaired on. On run r20 its third pass repaired functional setup to
+# +0.009 ns on the extraction of the second pass and placement estimates of
+# the nets that it changed; the extraction of its routed result read
+# -0.515 ns, and sign-off -0.425 ns. The cause was the routing of the
+# changed nets in the die table's crowded decode logic: net33411, a buffer's
+# single load 368 um away, was routed in 368 um with 22 vias before the pass
+# resized its load, and in 1,017 um with 186 vias after it (0.090 pF became
+# 0.186 pF). Five nets there doubled their capacitance.
+#
+# This stage takes that database as it is and runs rounds of the repair
+# stage's own sessions without clock or macro-pin edits: each round extracts
+# the routed database, measures every mode at both corners, and stops when
+# the extraction meets timing and the electrical limits; otherwise it
+# repairs (the main mode, the test modes where they miss, the main mode
+# again) on that extraction, and routes what it changed. Resized drivers keep
+# the extraction of their routed nets, so a detour that a round finds is
+# repaired on its extracted load. At most TECO_ROUNDS rounds run, and the
+# best routed database (fewest electrical violators, then the largest worst
+# slack over setup and hold of every mode and corner) becomes 6_1_fill.odb.
+# A round whose routing stops is reported and set aside, and the best
+# database before it stands.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set teco_script [file normalize [info script]]
+set eco_script  [file join [file dirname $teco_script] eco.tcl]
+set guides_py   [file join [file dirname $teco_script] teco_guides.py]
+set results     $::env(RESULTS_DIR)
+set reports     $::env(REPORTS_DIR)
+set modes       $::env(ECO_MODES)
+set main        [lindex $modes 0]
+set corners     $::env(CORNERS)
+set figures     $reports/5_4_eco_figures.tsv
+file mkdir $results $reports
+
+proc eco_session {step args} {
+  set ::env(ECO_STEP) $step
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  puts "teco: session $step $args"
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_script >@ stdout 2>@ stderr
+}
+
+proc guides {action input output table} {
+  puts "teco: guides $action $input"
+  exec $::env(OPENROAD_EXE) -exit -no_splash -python $::guides_py $action $input $output $table \
+    >@ stdout 2>@ stderr
+  if {![file exists $output]} {
+    error "teco: guides $action wrote no $output"
+  }
+}
+
+proc extract {odb stem} {
+  set ::env(ECO_EXTRACT_ODB)  $odb
+  set ::env(ECO_EXTRACT_STEM) $::results/$stem
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname $::eco_script] eco_extract.tcl] >@ stdout 2>@ stderr
+  foreach suffix [concat nets.tsv [lmap corner $::corners {format %s.spef $corner}]] {
+    if {![file exists $::results/${stem}_$suffix]} {
+      error "teco: extraction wrote no $::results/${stem}_$suffix"
+    }
+  }
+}
+
+# Figures of one measured stage: mode corner -> {wns tns hold slew cap fanout}
+proc stage_figures {stage} {
+  if {![file exists $::figures]} {
+    error "teco: no $::figures"
+  }
+  set found [dict create]
+  set channel [open $::figures]
+  while {[gets $channel line] >= 0} {
+    set row [split $line \t]
+    if {[lindex $row 0] ne "timing" || [lindex $row 1] ne $stage} continue
+    dict set found [lindex $row 2] [lindex $row 3] [lrange $row 4 end]
+  }
+  close $channel
+  foreach mode $::modes {
+    foreach corner $::corners {
+      if {![dict exists $found $mode $corner]} {
+        error "teco: no figures of stage $stage for mode $mode at the $corner corner"
+      }
+      foreach value [dict get $found $mode $corner] {
+        if {![string is double -strict $value]} {
+          error "teco: stage $stage, mode $mode, $corner: unparsed figure '$value'"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Electrical violators, and the worst slack over setup and hold less their
+# targets
+proc stage_score {found} {
+  set electrical 0
+  set worst 1e9
+  dict for {mode by_corner} $found {
+    dict for {corner row} $by_corner {
+      lassign $row wns tns hold slew cap fanout
+      incr electrical [expr {$slew + $cap + $fanout}]
+      set worst [expr {min($worst, $wns - $::env(TECO_SETUP_TARGET),
+                           $hold - $::env(TECO_HOLD_TARGET))}]
+    }
+  }
+  return [list $electrical $worst]
+}
+
+proc better {score than} {
+  if {$than eq ""} {
+    return 1
+  }
+  lassign $score electrical worst
+  lassign $than best_electrical best_worst
+  return [expr {$electrical < $best_electrical
+                || ($electrical == $best_electrical && $worst > $best_worst)}]
+}
+
+# ============================================================================
+# Rounds
+# ============================================================================
+foreach name {TECO_SOURCE_ODB TECO_SOURCE_SDC TECO_SOURCE_GUARD} {
+  if {![file exists $::env($name)]} {
+    error "teco: no $::env($name) ($name)"
+  }
+}
+foreach mode $modes {
+  if {![file exists [file dirname $::env(TREE_SDC_FILE)]/$mode.sdc]} {
+    error "teco: no constraints for mode $mode"
+  }
+}
+file copy -force $::env(TECO_SOURCE_ODB) $results/6_1_fill.odb
+file copy -force $::env(TECO_SOURCE_SDC) $results/6_1_fill.sdc
+# The guard of the repair stage's last main round: the first main round here
+# then does not buffer the ports again.
+file copy -force $::env(TECO_SOURCE_GUARD) $results/5_4_eco_guard.tsv
+file delete $figures
+
+set rounds $modes
+if {[llength $modes] > 1} {
+  lappend rounds $main
+}
+set best ""
+set best_round -1
+set scores {}
+set last $::env(TECO_ROUNDS)
+for {set round 0} {$round <= $last} {incr round} {
+  set stem 5_6_teco_$round
+  extract $results/6_1_fill.odb $stem
+  eco_session measure ECO_REFERENCE $stem ECO_STAGE teco$round
+  set score [stage_score [stage_figures teco$round]]
+  lappend scores $round $score
+  file copy -force $results/6_1_fill.odb $results/$stem.odb
+  puts "teco: round $round, [lindex $score 0] electrical violators,\
+    worst slack against the targets [format %.3f [lindex $score 1]] ns"
+  if {[better $score $best]} {
+    set best $score
+    set best_round $round
+  }
+  if {[lindex $score 0] == 0 && [lindex $score 1] >= 0} {
+    puts "teco: round $round meets the targets"
+    break
+  }
+  if {$round == $last} break
+
+  set next [expr {$round + 1}]
+  set table 5_6_teco_cells_$next.tsv
+  eco_session reopen ECO_CELLS $table ECO_OUTPUT $results/5_6_teco_${next}_0.odb
+  guides aside $results/5_6_teco_${next}_0.odb $results/5_6_teco_${next}_aside.odb \
+    $results/5_6_teco_guides_$next.tsv
+  set input $results/5_6_teco_${next}_aside.odb
+  set index 0
+  foreach mode $rounds {
+    set output $results/5_6_teco_${next}_[incr index].odb
+    eco_session repair ECO_MODE $mode ECO_ROUND $index ECO_REFERENCE $stem \
+      ECO_CELLS $table ECO_INPUT $input ECO_OUTPUT $output ECO_GUARD $::env(ECO_GUARD_LATER)
+    set input $output
+  }
+  guides restore $input $results/5_6_teco_${next}_routable.odb $results/5_6_teco_guides_$next.tsv
+  if {[catch {eco_session route ECO_INPUT $results/5_6_teco_${next}_routable.odb \
+                ECO_REFERENCE $stem ECO_CELLS $table} message]} {
+    puts "teco: the routing of round $next stopped ($message); its result is set aside"
+    break
+  }
+}
+
+if {$best_round < 0} {
+  error "teco: no round was measured"
+}
+file copy -force $results/5_6_teco_$best_round.odb $results/6_1_fill.odb
+file copy -force $::env(TECO_SOURCE_SDC) $results/6_1_fill.sdc
+# Nets that the extraction leaves open are routed again, as in the repair
+# stage.
+eco_session opens_run
+
+puts ""
+puts [format "%-6s %-8s %-5s %9s %11s %9s %6s %6s %7s" \
+  round mode corner "WNS (ns)" "TNS (ns)" "hold (ns)" slew cap fanout]
+foreach {round score} $scores {
+  set found [stage_figures teco$round]
+  foreach mode $modes {
+    foreach corner $corners {
+      puts [format "%-6s %-8s %-5s %9.3f %11.3f %9.3f %6d %6d %7d" \
+        $round $mode $corner {*}[dict get $found $mode $corner]]
+    }
+  }
+}
+puts ""
+puts "teco: round $best_round is the result, [lindex $best 0] electrical violators,\
+  worst slack against the targets [format %.3f [lindex $best 1]] ns"
+set channel [open $reports/5_6_teco_result.txt w]
+puts $channel "# Generated by flow/teco.tcl"
+puts $channel "round\t$best_round"
+puts $channel "electrical\t[lindex $best 0]"
+puts $channel "worst_slack_against_targets\t[format %.3f [lindex $best 1]]"
+close $channel
+exit
