@@ -54,7 +54,7 @@ ECO_STAMP_TEXT  = $(TOOL_VERSION) | $(ECO_REPAIR) | $(ECO_OPENS)
 
 TECO_RESULTS     = $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(TECO_VARIANT)
 TECO_STAMP       = $(TECO_RESULTS)/teco.stamp
-TECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,teco.tcl teco_guides.py teco.mk eco.tcl \
+TECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,teco.tcl teco_routes.tcl teco.mk eco.tcl \
                    eco_extract.tcl) $(STAGE_CONFIG) \
                    $(TECO_SOURCE)/6_1_fill.odb $(TECO_SOURCE)/6_1_fill.sdc $(TECO_SOURCE)/5_4_eco_guard.tsv
 TECO_STAMP_TEXT  = $(TOOL_VERSION) | $(TECO_RUN)

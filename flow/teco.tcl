@@ -23,13 +23,15 @@
 # best routed database (fewest electrical violators, then the largest worst
 # slack over setup and hold of every mode and corner) becomes 6_1_fill.odb.
 # A round whose routing stops is reported and set aside, and the best
-# database before it stands.
+# database before it stands. The repair rounds' sessions load the route
+# guides into the global router first (flow/teco_routes.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set teco_script [file normalize [info script]]
 set eco_script  [file join [file dirname $teco_script] eco.tcl]
-set guides_py   [file join [file dirname $teco_script] teco_guides.py]
+# The repair rounds' sessions take the hook that loads the route guides
+set ::env(PRE_GLOBAL_ROUTE_TCL) [file join [file dirname $teco_script] teco_routes.tcl]
 set results     $::env(RESULTS_DIR)
 set reports     $::env(REPORTS_DIR)
 set modes       $::env(ECO_MODES)
@@ -46,15 +48,6 @@ proc eco_session {step args} {
   puts "teco: session $step $args"
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::eco_script >@ stdout 2>@ stderr
-}
-
-proc guides {action input output table} {
-  puts "teco: guides $action $input"
-  exec $::env(OPENROAD_EXE) -exit -no_splash -python $::guides_py $action $input $output $table \
-    >@ stdout 2>@ stderr
-  if {![file exists $output]} {
-    error "teco: guides $action wrote no $output"
-  }
 }
 
 proc extract {odb stem} {
@@ -173,9 +166,7 @@ for {set round 0} {$round <= $last} {incr round} {
   set next [expr {$round + 1}]
   set table 5_6_teco_cells_$next.tsv
   eco_session reopen ECO_CELLS $table ECO_OUTPUT $results/5_6_teco_${next}_0.odb
-  guides aside $results/5_6_teco_${next}_0.odb $results/5_6_teco_${next}_aside.odb \
-    $results/5_6_teco_guides_$next.tsv
-  set input $results/5_6_teco_${next}_aside.odb
+  set input $results/5_6_teco_${next}_0.odb
   set index 0
   foreach mode $rounds {
     set output $results/5_6_teco_${next}_[incr index].odb
@@ -183,8 +174,7 @@ for {set round 0} {$round <= $last} {incr round} {
       ECO_CELLS $table ECO_INPUT $input ECO_OUTPUT $output ECO_GUARD $::env(ECO_GUARD_LATER)
     set input $output
   }
-  guides restore $input $results/5_6_teco_${next}_routable.odb $results/5_6_teco_guides_$next.tsv
-  if {[catch {eco_session route ECO_INPUT $results/5_6_teco_${next}_routable.odb \
+  if {[catch {eco_session route ECO_INPUT $input \
                 ECO_REFERENCE $stem ECO_CELLS $table} message]} {
     puts "teco: the routing of round $next stopped ($message); its result is set aside"
     break
