@@ -16,6 +16,10 @@ TECO_VARIANT      ?= teco
 TECO_ROUNDS       ?= 3
 TECO_SETUP_TARGET ?= 0.0
 TECO_HOLD_TARGET  ?= 0.02
+# Before the first round, a clock group whose clk_cfg registers miss the
+# clock-tree check's balance against its clk registers at either corner
+# gets one delay-chain buffer more or less (flow/teco.tcl); 0 turns it off.
+TECO_CFG_BALANCE  ?= 1
 TECO_SOURCE       ?= $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
 
 TECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -31,7 +35,8 @@ TECO_RUN  = $(TECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/teco.tcl RUN_LOG_NA
             ECO_MEND_CELLS="$(ECO_MEND_CELLS)" ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
             TECO_SOURCE_ODB=$(TECO_SOURCE)/6_1_fill.odb TECO_SOURCE_SDC=$(TECO_SOURCE)/6_1_fill.sdc \
             TECO_SOURCE_GUARD=$(TECO_SOURCE)/5_4_eco_guard.tsv TECO_ROUNDS=$(TECO_ROUNDS) \
-            TECO_SETUP_TARGET=$(TECO_SETUP_TARGET) TECO_HOLD_TARGET=$(TECO_HOLD_TARGET)
+            TECO_SETUP_TARGET=$(TECO_SETUP_TARGET) TECO_HOLD_TARGET=$(TECO_HOLD_TARGET) \
+            TECO_CFG_BALANCE=$(TECO_CFG_BALANCE)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -54,8 +59,9 @@ ECO_STAMP_TEXT  = $(TOOL_VERSION) | $(ECO_REPAIR) | $(ECO_OPENS)
 
 TECO_RESULTS     = $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(TECO_VARIANT)
 TECO_STAMP       = $(TECO_RESULTS)/teco.stamp
-TECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,teco.tcl teco_routes.tcl teco.mk eco.tcl \
-                   eco_extract.tcl) $(STAGE_CONFIG) \
+TECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,teco.tcl teco_routes.tcl teco_cfg.tcl \
+                   teco_cfg_edit.tcl teco.mk eco.tcl eco_extract.tcl) \
+                   $(PROJECT_ROOT)/scripts/clock_tree_check.tcl $(STAGE_CONFIG) \
                    $(TECO_SOURCE)/6_1_fill.odb $(TECO_SOURCE)/6_1_fill.sdc $(TECO_SOURCE)/5_4_eco_guard.tsv
 TECO_STAMP_TEXT  = $(TOOL_VERSION) | $(TECO_RUN)
 

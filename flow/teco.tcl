@@ -116,6 +116,118 @@ proc better {score than} {
                 || ($electrical == $best_electrical && $worst > $best_worst)}]
 }
 
+# ----------------------------------------------------------------------------
+# clk_cfg against clk at both corners
+# ----------------------------------------------------------------------------
+# The clock-tree check (scripts/clock_tree_check.tcl) holds each group's
+# clk_cfg registers within 2% of the period of its clk registers, mean to
+# mean, at the slow corner and within half that at the fast one. The delay
+# chain ahead of each clk_cfg mux shrinks more from slow to fast than the
+# tree's wires do: on run r20 group 3 read +0.039 ns at slow (limit 0.150)
+# and -0.083 ns at fast (limit 0.075). Before the first round, the check
+# runs at each corner on the round's extraction, one corner loaded, and a
+# group that misses at either corner gets one buffer more (of the cell that
+# ends its chain) or one less, whichever leaves the larger margin at the
+# worse corner by the chain's last stage delay at each corner
+# (flow/teco_cfg.tcl); none where neither brings both corners within their
+# limits. The repair rounds then time the edit.
+proc corner_libraries {corner} {
+  return [dict get [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+}
+
+proc check_balance {corner spef} {
+  set check [file join [file dirname $::teco_script] .. scripts clock_tree_check.tcl]
+  set env [list CLOCK_ODB=$::results/6_1_fill.odb CLOCK_CORNER=$corner CLOCK_MODE=func \
+    CLOCK_LIBERTY=[corner_libraries $corner] CLOCK_SPEF=$spef]
+  catch {exec env {*}$env $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 $check} output
+  set log $::reports/5_6_teco_clock_check_$corner.log
+  set channel [open $log w]
+  puts $channel $output
+  close $channel
+  set found [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^(PASS|FAIL)  group ([0-9]+) mean insertion clk ([-0-9.]+) ns, clk_cfg ([-0-9.]+) ns, ([-+0-9.]+) apart \(limit ([0-9.]+)\)} \
+           $line -> verdict group core config apart limit]} {
+      dict set found $group [list $apart $limit]
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "teco: the clock-tree check at $corner gave no group balance, see $log"
+  }
+  return $found
+}
+
+proc last_stages {corner spef} {
+  set out $::results/5_6_teco_cfg_stages_$corner.tsv
+  file delete $out
+  exec env TECO_CFG_CORNER=$corner TECO_CFG_ODB=$::results/6_1_fill.odb TECO_CFG_SPEF=$spef \
+    TECO_CFG_OUT=$out $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
+    [file join [file dirname $::teco_script] teco_cfg.tcl] >@ stdout 2>@ stderr
+  set found [dict create]
+  foreach row [read_table $out] {
+    lassign $row group mux stage master delay
+    dict set found $group [list $mux $master $delay]
+  }
+  return $found
+}
+
+proc read_table {file} {
+  if {![file exists $file]} {
+    error "teco: no $file"
+  }
+  set rows {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line]} continue
+    lappend rows [split $line \t]
+  }
+  close $channel
+  return $rows
+}
+
+proc cfg_edits {stem} {
+  foreach corner {slow fast} {
+    set spef $::results/${stem}_$corner.spef
+    set balance($corner) [check_balance $corner $spef]
+    set stages($corner) [last_stages $corner $spef]
+  }
+  set edits {}
+  dict for {group row} $balance(slow) {
+    if {![dict exists $balance(fast) $group] || ![dict exists $stages(slow) $group]
+        || ![dict exists $stages(fast) $group]} {
+      error "teco: group $group lacks a balance or a chain at one corner"
+    }
+    lassign $row slow slow_limit
+    lassign [dict get $balance(fast) $group] fast fast_limit
+    set margin [expr {min($slow_limit - abs($slow), $fast_limit - abs($fast))}]
+    puts [format "teco: group %s clk_cfg against clk %+.3f ns slow (limit %.3f), %+.3f ns fast (limit %.3f), margin %+.3f" \
+      $group $slow $slow_limit $fast $fast_limit $margin]
+    if {$margin >= 0} continue
+    lassign [dict get $stages(slow) $group] mux master slow_stage
+    lassign [dict get $stages(fast) $group] mux master fast_stage
+    set best ""
+    set best_margin $margin
+    foreach {edit sign} [list $master 1 remove -1] {
+      set new_slow [expr {$slow + $sign * $slow_stage}]
+      set new_fast [expr {$fast + $sign * $fast_stage}]
+      set trial [expr {min($slow_limit - abs($new_slow), $fast_limit - abs($new_fast))}]
+      puts [format "teco: group %s with %s: %+.3f ns slow, %+.3f ns fast, margin %+.3f" \
+        $group $edit $new_slow $new_fast $trial]
+      if {$trial > $best_margin} {
+        set best $edit
+        set best_margin $trial
+      }
+    }
+    if {$best ne "" && $best_margin > 0} {
+      lappend edits $mux $best
+      puts "teco: group $group takes the edit $best at $mux"
+    } else {
+      puts "teco: group $group: no one-buffer edit brings both corners within their limits"
+    }
+  }
+  return $edits
+}
+
 # ============================================================================
 # Rounds
 # ============================================================================
@@ -167,6 +279,19 @@ for {set round 0} {$round <= $last} {incr round} {
   set table 5_6_teco_cells_$next.tsv
   eco_session reopen ECO_CELLS $table ECO_OUTPUT $results/5_6_teco_${next}_0.odb
   set input $results/5_6_teco_${next}_0.odb
+  if {$round == 0 && $::env(TECO_CFG_BALANCE)} {
+    set edits [cfg_edits $stem]
+    if {[llength $edits]} {
+      set ::env(TECO_CFG_INPUT)  $input
+      set ::env(TECO_CFG_OUTPUT) $results/5_6_teco_${next}_cfg.odb
+      set ::env(TECO_CFG_EDITS)  $edits
+      set ::env(ECO_CELLS)       $table
+      puts "teco: session cfg_edit $edits"
+      exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join [file dirname $teco_script] teco_cfg_edit.tcl] >@ stdout 2>@ stderr
+      set input $results/5_6_teco_${next}_cfg.odb
+    }
+  }
   set index 0
   foreach mode $rounds {
     set output $results/5_6_teco_${next}_[incr index].odb
