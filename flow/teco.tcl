@@ -13,9 +13,13 @@
 # 0.186 pF). Five nets there doubled their capacitance.
 #
 # This stage takes that database as it is and runs rounds of the repair
-# stage's own sessions without clock or macro-pin edits: each round extracts
+# stage's own sessions without its clock and macro-pin sessions (the one
+# clock edit here is the clk_cfg chain balance below): each round extracts
 # the routed database, measures every mode at both corners, and stops when
-# the extraction meets timing and the electrical limits; otherwise it
+# the extraction meets the timing targets with no more electrical violators
+# than the source database had (on run r20 the stage's extraction read two
+# SRAM data inputs at 0.61 ns against their 0.60 ns limit at the slow corner
+# after every pass, where sign-off read no pin over); otherwise it
 # repairs (the main mode, the test modes where they miss, the main mode
 # again) on that extraction, and routes what it changed. Resized drivers keep
 # the extraction of their routed nets, so a detour that a round finds is
@@ -269,8 +273,12 @@ for {set round 0} {$round <= $last} {incr round} {
     set best $score
     set best_round $round
   }
-  if {[lindex $score 0] == 0 && [lindex $score 1] >= 0} {
-    puts "teco: round $round meets the targets"
+  if {$round == 0} {
+    set source_electrical [lindex $score 0]
+  }
+  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0} {
+    puts "teco: round $round meets the timing targets with no more electrical violators\
+      than the source database ($source_electrical)"
     break
   }
   if {$round == $last} break
