@@ -54,11 +54,25 @@ proc eco_session {step args} {
     $::eco_script >@ stdout 2>@ stderr
 }
 
+# Each corner is extracted in a session of its own. The repair stage's
+# extraction writes both corners in one session, and there its fast SPEF
+# came out about 10% under the hand-off view's in every net's capacitance
+# (run r20's repaired database: net42888 0.3131 pF against 0.3481 pF,
+# which is the typical 0.3956 pF x 0.88), since the second extraction of
+# the session does not start from the nominal values; one corner a session,
+# the same script gives the view's 0.3481 pF.
 proc extract {odb stem} {
   set ::env(ECO_EXTRACT_ODB)  $odb
   set ::env(ECO_EXTRACT_STEM) $::results/$stem
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [file join [file dirname $::eco_script] eco_extract.tcl] >@ stdout 2>@ stderr
+  try {
+    foreach corner $::corners {
+      set ::env(CORNERS) $corner
+      exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join [file dirname $::eco_script] eco_extract.tcl] >@ stdout 2>@ stderr
+    }
+  } finally {
+    set ::env(CORNERS) $::corners
+  }
   foreach suffix [concat nets.tsv [lmap corner $::corners {format %s.spef $corner}]] {
     if {![file exists $::results/${stem}_$suffix]} {
       error "teco: extraction wrote no $::results/${stem}_$suffix"
