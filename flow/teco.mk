@@ -16,10 +16,13 @@ TECO_VARIANT      ?= teco
 TECO_ROUNDS       ?= 3
 TECO_SETUP_TARGET ?= 0.0
 TECO_HOLD_TARGET  ?= 0.02
-# Before the first round, a clock group whose clk_cfg registers miss the
-# clock-tree check's balance against its clk registers at either corner
-# gets one delay-chain buffer more or less (flow/teco.tcl); 0 turns it off.
+# Before the first round, each clk_cfg delay chain takes the trial edit
+# (last stage swapped, one buffer more or less) that best improves the
+# clock-tree check's balances of clk_cfg against clk, of its group and of
+# the block, at both corners (flow/teco.tcl); 0 turns it off.
 TECO_CFG_BALANCE  ?= 1
+# Cells to which a chain's last stage is swapped in the trials
+TECO_CFG_CELLS    ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 TECO_SOURCE       ?= $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
 
 TECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -36,7 +39,7 @@ TECO_RUN  = $(TECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/teco.tcl RUN_LOG_NA
             TECO_SOURCE_ODB=$(TECO_SOURCE)/6_1_fill.odb TECO_SOURCE_SDC=$(TECO_SOURCE)/6_1_fill.sdc \
             TECO_SOURCE_GUARD=$(TECO_SOURCE)/5_4_eco_guard.tsv TECO_ROUNDS=$(TECO_ROUNDS) \
             TECO_SETUP_TARGET=$(TECO_SETUP_TARGET) TECO_HOLD_TARGET=$(TECO_HOLD_TARGET) \
-            TECO_CFG_BALANCE=$(TECO_CFG_BALANCE)
+            TECO_CFG_BALANCE=$(TECO_CFG_BALANCE) TECO_CFG_CELLS="$(TECO_CFG_CELLS)"
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -137,22 +137,27 @@ proc better {score than} {
 # ----------------------------------------------------------------------------
 # clk_cfg against clk at both corners
 # ----------------------------------------------------------------------------
-# The clock-tree check (scripts/clock_tree_check.tcl) holds each group's
-# clk_cfg registers within 2% of the period of its clk registers, mean to
-# mean, at the slow corner and within half that at the fast one. The delay
+# The clock-tree check (scripts/clock_tree_check.tcl) holds the mean clock
+# insertion of each group's clk_cfg registers, and of all of them, within
+# 2% of the period of the mean of the group's clk registers, and of all of
+# them, at the slow corner, and within half that at the fast one. The delay
 # chain ahead of each clk_cfg mux shrinks more from slow to fast than the
 # tree's wires do: on run r20 group 3 read +0.039 ns at slow (limit 0.150)
-# and -0.083 ns at fast (limit 0.075). Before the first round, the check
-# runs at each corner on the round's extraction, one corner loaded, and a
-# group that misses at either corner gets one buffer more (of the cell that
-# ends its chain) or one less, whichever leaves the larger margin at the
-# worse corner by the chain's last stage delay at each corner
-# (flow/teco_cfg.tcl); none where neither brings both corners within their
-# limits. The repair rounds then time the edit.
+# and -0.083 ns at fast (limit 0.075), and all groups +0.110 and -0.020 ns.
+# Before the first round the check runs at each corner on the round's
+# extraction, one corner loaded, and each chain's trial edits are timed at
+# each corner (flow/teco_cfg.tcl): its last stage swapped to another cell,
+# one more buffer, one less. The edit that leaves the largest worst margin
+# over the four balances is made where it improves on the chain as it is;
+# run r25 took one more sg13g2_buf_1 by the group's balances alone, which
+# met them (+0.147 ns slow, -0.038 ns fast) and took all groups at slow to
+# +0.214 ns. The repair rounds then time the edit.
 proc corner_libraries {corner} {
   return [dict get [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 }
 
+# Balances of the check: group (or 'all') -> {apart limit}, and the number
+# of clk_cfg registers of each group under 'count'
 proc check_balance {corner spef} {
   set check [file join [file dirname $::teco_script] .. scripts clock_tree_check.tcl]
   set env [list CLOCK_ODB=$::results/6_1_fill.odb CLOCK_CORNER=$corner CLOCK_MODE=func \
@@ -162,29 +167,37 @@ proc check_balance {corner spef} {
   set channel [open $log w]
   puts $channel $output
   close $channel
-  set found [dict create]
+  set found [dict create count [dict create]]
   foreach line [split $output \n] {
-    if {[regexp {^(PASS|FAIL)  group ([0-9]+) mean insertion clk ([-0-9.]+) ns, clk_cfg ([-0-9.]+) ns, ([-+0-9.]+) apart \(limit ([0-9.]+)\)} \
-           $line -> verdict group core config apart limit]} {
+    if {[regexp {^(PASS|FAIL)  group ([0-9]+) mean insertion clk [-0-9.]+ ns, clk_cfg [-0-9.]+ ns, ([-+0-9.]+) apart \(limit ([0-9.]+)\)} \
+           $line -> verdict group apart limit]} {
       dict set found $group [list $apart $limit]
+    } elseif {[regexp {^(PASS|FAIL)  all groups mean insertion clk [-0-9.]+ ns, clk_cfg [-0-9.]+ ns, ([-+0-9.]+) apart \(limit ([0-9.]+)\)} \
+           $line -> verdict apart limit]} {
+      dict set found all [list $apart $limit]
+    } elseif {[regexp {^INFO  group ([0-9]+) clk_cfg: ([0-9]+) registers,} $line -> group count]} {
+      dict set found count $group $count
     }
   }
-  if {[dict size $found] == 0} {
-    error "teco: the clock-tree check at $corner gave no group balance, see $log"
+  if {![dict exists $found all] || [dict size [dict get $found count]] == 0 || [dict size $found] < 3} {
+    error "teco: the clock-tree check at $corner gave no clk_cfg balance, see $log"
   }
   return $found
 }
 
-proc last_stages {corner spef} {
-  set out $::results/5_6_teco_cfg_stages_$corner.tsv
+# Trial edits of each chain: group -> {mux {edit delta ...}}
+proc chain_trials {corner spef} {
+  set out $::results/5_6_teco_cfg_trials_$corner.tsv
   file delete $out
   exec env TECO_CFG_CORNER=$corner TECO_CFG_ODB=$::results/6_1_fill.odb TECO_CFG_SPEF=$spef \
-    TECO_CFG_OUT=$out $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
+    TECO_CFG_OUT=$out TECO_CFG_CELLS=$::env(TECO_CFG_CELLS) \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
     [file join [file dirname $::teco_script] teco_cfg.tcl] >@ stdout 2>@ stderr
   set found [dict create]
   foreach row [read_table $out] {
-    lassign $row group mux stage master delay
-    dict set found $group [list $mux $master $delay]
+    lassign $row group mux edit delta
+    dict set found $group mux $mux
+    dict set found $group edits $edit $delta
   }
   return $found
 }
@@ -203,44 +216,60 @@ proc read_table {file} {
   return $rows
 }
 
+proc balance_margin {balance group shift} {
+  # The worst margin of the group's and the block's balances at both
+  # corners, with the group's clk_cfg registers moved by shift (corner ->
+  # ns); the block's mean moves by the group's share of its registers.
+  set worst 1e9
+  set text {}
+  foreach corner {slow fast} {
+    set found [dict get $balance $corner]
+    set counts [dict get $found count]
+    set share [expr {double([dict get $counts $group]) / [tcl::mathop::+ {*}[dict values $counts]]}]
+    set delta [dict get $shift $corner]
+    foreach {key moved} [list $group $delta all [expr {$delta * $share}]] {
+      lassign [dict get $found $key] apart limit
+      set apart [expr {$apart + $moved}]
+      set worst [expr {min($worst, $limit - abs($apart))}]
+      lappend text [format "%s %s %+.3f (limit %.3f)" $key $corner $apart $limit]
+    }
+  }
+  return [list $worst [join $text ", "]]
+}
+
 proc cfg_edits {stem} {
   foreach corner {slow fast} {
     set spef $::results/${stem}_$corner.spef
-    set balance($corner) [check_balance $corner $spef]
-    set stages($corner) [last_stages $corner $spef]
+    dict set balance $corner [check_balance $corner $spef]
+    dict set trials $corner [chain_trials $corner $spef]
   }
   set edits {}
-  dict for {group row} $balance(slow) {
-    if {![dict exists $balance(fast) $group] || ![dict exists $stages(slow) $group]
-        || ![dict exists $stages(fast) $group]} {
-      error "teco: group $group lacks a balance or a chain at one corner"
+  dict for {group chain} [dict get $trials slow] {
+    foreach corner {slow fast} {
+      if {![dict exists $balance $corner $group] || ![dict exists $trials $corner $group]} {
+        error "teco: group $group lacks a balance or a chain trial at the $corner corner"
+      }
     }
-    lassign $row slow slow_limit
-    lassign [dict get $balance(fast) $group] fast fast_limit
-    set margin [expr {min($slow_limit - abs($slow), $fast_limit - abs($fast))}]
-    puts [format "teco: group %s clk_cfg against clk %+.3f ns slow (limit %.3f), %+.3f ns fast (limit %.3f), margin %+.3f" \
-      $group $slow $slow_limit $fast $fast_limit $margin]
-    if {$margin >= 0} continue
-    lassign [dict get $stages(slow) $group] mux master slow_stage
-    lassign [dict get $stages(fast) $group] mux master fast_stage
+    set mux [dict get $chain mux]
+    lassign [balance_margin $balance $group {slow 0.0 fast 0.0}] margin text
+    puts [format "teco: group %s as it is: %s; margin %+.3f" $group $text $margin]
     set best ""
     set best_margin $margin
-    foreach {edit sign} [list $master 1 remove -1] {
-      set new_slow [expr {$slow + $sign * $slow_stage}]
-      set new_fast [expr {$fast + $sign * $fast_stage}]
-      set trial [expr {min($slow_limit - abs($new_slow), $fast_limit - abs($new_fast))}]
-      puts [format "teco: group %s with %s: %+.3f ns slow, %+.3f ns fast, margin %+.3f" \
-        $group $edit $new_slow $new_fast $trial]
-      if {$trial > $best_margin} {
+    dict for {edit slow_delta} [dict get $chain edits] {
+      set fast_delta [dict get $trials fast $group edits $edit]
+      lassign [balance_margin $balance $group [list slow $slow_delta fast $fast_delta]] trial text
+      puts [format "teco: group %s with %s (%+.3f ns slow, %+.3f ns fast): %s; margin %+.3f" \
+        $group $edit $slow_delta $fast_delta $text $trial]
+      if {$trial > $best_margin + 0.001} {
         set best $edit
         set best_margin $trial
       }
     }
-    if {$best ne "" && $best_margin > 0} {
+    if {$best ne ""} {
       lappend edits $mux $best
-      puts "teco: group $group takes the edit $best at $mux"
+      puts [format "teco: group %s takes %s at %s, margin %+.3f" $group $best $mux $best_margin]
     } else {
-      puts "teco: group $group: no one-buffer edit brings both corners within their limits"
+      puts "teco: group $group keeps its chain, no trial edit improves its margin"
     }
   }
   return $edits

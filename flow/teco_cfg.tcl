@@ -1,11 +1,18 @@
 # ============================================================================
 # teco_cfg.tcl  Last stage of each clk_cfg delay chain, at one corner
 # ============================================================================
-# Writes, for each clk_cfg mux of the clock groups, the buffer that drives
-# its functional input (the chain's last stage), that buffer's cell and its
-# delay on the rising clock edge (ns) at the corner TECO_CFG_CORNER, on the
-# parasitics TECO_CFG_SPEF. One corner is loaded, as sign-off loads them.
-foreach name {TECO_CFG_CORNER TECO_CFG_ODB TECO_CFG_SPEF TECO_CFG_OUT} {
+# For each clk_cfg mux of the clock groups, each trial edit of its delay
+# chain is made, timed and undone, and the change that it brings to the
+# rising clock arrival at the mux's functional input (ns) is written, at the
+# corner TECO_CFG_CORNER on the parasitics TECO_CFG_SPEF (one corner loaded,
+# as sign-off loads them). Every clk_cfg register of the group lies behind
+# that input, so its arrival moves by the same amount. The trials: the
+# chain's last stage (the buffer that drives the input) swapped to each of
+# TECO_CFG_CELLS ('swap:CELL'), one more buffer of the last stage's cell
+# next to the mux (the cell's name), and the last stage taken out
+# ('remove'). A new net has no parasitics in the trial: the chain's buffers
+# stand next to their mux.
+foreach name {TECO_CFG_CORNER TECO_CFG_ODB TECO_CFG_SPEF TECO_CFG_OUT TECO_CFG_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "teco_cfg: $name not given"
   }
@@ -22,12 +29,25 @@ read_sdc [file join [file dirname $::env(TREE_SDC_FILE)] func.sdc]
 set_propagated_clock [all_clocks]
 read_spef $::env(TECO_CFG_SPEF)
 
+# Delays are computed afresh at each reading: after connection edits the
+# timer's incremental update left arrivals of the trial before (as
+# eco.tcl's chain_refresh also found).
 proc arrival {pin_name} {
+  sta::delays_invalid
   set value [get_property [get_pins $pin_name] arrival_max_rise]
   if {![string is double -strict $value]} {
     error "teco_cfg: no rising arrival at $pin_name"
   }
   return $value
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 set channel [open $::env(TECO_CFG_OUT) w]
@@ -36,21 +56,67 @@ set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^u_clock_mux_cfg_g([0-9]+)\.u_mux$} $name -> group]} continue
-  set net [[$inst findITerm A0] getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL" || ![string match cfg_delay_* [$driver getName]]} {
+  set input [$inst findITerm A0]
+  set net [$input getNet]
+  set stage [driver_inst $net]
+  if {$stage eq "NULL" || ![string match cfg_delay_* [$stage getName]]} {
     error "teco_cfg: $name/A0 is not driven by a delay chain buffer"
   }
-  set stage [$driver getName]
-  set delay [expr {[arrival $stage/X] - [arrival $stage/A]}]
-  puts $channel [join [list $group $name $stage [[$driver getMaster] getName] [format %.4f $delay]] \t]
-  puts [format "teco_cfg: group %s %s last stage %s (%s) %.4f ns at %s" \
-    $group $name $stage [[$driver getMaster] getName] $delay $corner]
+  set master [$stage getMaster]
+  set base [arrival $name/A0]
+  set trials {}
+  # Swaps of the last stage
+  foreach cell $::env(TECO_CFG_CELLS) {
+    if {$cell eq [$master getName]} continue
+    set other [[ord::get_db] findMaster $cell]
+    if {$other eq "NULL"} {
+      error "teco_cfg: no cell $cell"
+    }
+    $stage swapMaster $other
+    lappend trials swap:$cell [expr {[arrival $name/A0] - $base}]
+    $stage swapMaster $master
+  }
+  # A pin moved to or from a net drops that net's extracted parasitics (1.5
+  # to 4.9 ps of wire on the last two nets of run r20's chain), so the
+  # trials that move pins count from the arrival with both nets reconnected
+  # once.
+  set source [[$stage findITerm A] getNet]
+  $input disconnect
+  $input connect $net
+  [$stage findITerm A] disconnect
+  [$stage findITerm A] connect $source
+  set base [arrival $name/A0]
+  # One more buffer next to the mux
+  set buffer [odb::dbInst_create $block $master teco_cfg_trial]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set trial_net [odb::dbNet_create $block teco_cfg_trial_net]
+  $input disconnect
+  $input connect $trial_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $trial_net
+  lappend trials [$master getName] [expr {[arrival $name/A0] - $base}]
+  $input disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $trial_net
+  $input connect $net
+  # The last stage taken out
+  $input disconnect
+  $input connect $source
+  lappend trials remove [expr {[arrival $name/A0] - $base}]
+  $input disconnect
+  $input connect $net
+  set check [expr {[arrival $name/A0] - $base}]
+  if {abs($check) > 0.0005} {
+    error "teco_cfg: $name/A0 arrives $check ns off its first arrival after the trials"
+  }
+  foreach {edit delta} $trials {
+    puts $channel [join [list $group $name $edit [format %.4f $delta]] \t]
+    puts [format "teco_cfg: group %s %s %s %+.4f ns at %s" $group $name $edit $delta $corner]
+  }
   incr count
 }
 close $channel

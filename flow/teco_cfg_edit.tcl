@@ -2,8 +2,8 @@
 # teco_cfg_edit.tcl  One buffer more or less in clk_cfg delay chains
 # ============================================================================
 # TECO_CFG_EDITS lists pairs of a clk_cfg mux and an edit: a cell name
-# (one more buffer of that cell next to the mux) or 'remove' (the buffer
-# next to the mux taken out). The chain procedures are the repair stage's
+# (one more buffer of that cell next to the mux), 'swap:CELL' (the buffer
+# next to the mux swapped to CELL) or 'remove' (that buffer taken out). The chain procedures are the repair stage's
 # (flow/eco.tcl), which this session sources without running a step of it.
 set ::env(ECO_STEP) library
 if {[catch {source [file join [file dirname [file normalize [info script]]] eco.tcl]} message]
@@ -21,7 +21,20 @@ foreach {mux_name edit} $::env(TECO_CFG_EDITS) {
   if {$mux eq "NULL"} {
     error "teco_cfg_edit: no mux $mux_name"
   }
-  if {$edit eq "remove"} {
+  if {[string match swap:* $edit]} {
+    set cell [string range $edit 5 end]
+    set driver [net_driver [[$mux findITerm A0] getNet]]
+    if {$driver eq "NULL" || ![string match cfg_delay_* [[$driver getInst] getName]]} {
+      error "teco_cfg_edit: $mux_name has no chain buffer next to it"
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "teco_cfg_edit: no cell $cell"
+    }
+    set stage [$driver getInst]
+    puts "teco_cfg_edit: $mux_name: [$stage getName] from [[$stage getMaster] getName] to $cell"
+    $stage swapMaster $master
+  } elseif {$edit eq "remove"} {
     if {![cfg_chain_remove $mux]} {
       error "teco_cfg_edit: $mux_name has no chain buffer to remove"
     }
