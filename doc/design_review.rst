@@ -540,3 +540,28 @@ r19 and r20):
 * R-04: sign-off ``crossings`` passed.
 * R-05: ``capture`` hold is met at every corner, +0.051 ns at fast. The
   scan subtrees spread 0.101 ns at slow and 0.074 ns at fast. Closed.
+
+
+12. Findings in the tenth full pass
+===================================
+
+Run r26 (RTL 7217674, commit 03f0e4a: the timing ECO on the repair stage's
+result of run r20) was judged on the same findings by its own ``make
+signoff`` (record of runs r21 to r26), whose functional configuration read
+``SIGNOFF PASS limestone-func``:
+
+* DR-11: setup in ``func`` is met at every corner, +0.015 ns at slow, where
+  run r20 missed by 0.425 ns; the timing ECO resized three decode buffers
+  whose nets the repair stage's last pass had routed with detours. ``func``
+  hold is met at every corner, +0.051 ns at fast. Closed.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and the ECO's
+  round routed to no violation. Closed, as in r11.
+* DR-16: hold buffers take 2.64% of the cell area, every group's skew is
+  under 0.752 ns, all 14 SRAM clocks lead their launching registers within
+  the window at both corners, and the ``clk_cfg`` balances now pass at both
+  corners (group 3 +0.079 and -0.066 ns, the block +0.146 and -0.005 ns),
+  after the chain's last stage became an ``sg13g2_buf_4``. Closed.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold is met at every corner, +0.051 ns at fast. The
+  scan subtrees spread 0.100 ns at slow and 0.074 ns at fast (limit
+  0.075). Closed.

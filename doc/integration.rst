@@ -14,20 +14,21 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 2,714.40 x 1,946.70 um (specification, section 12). Signals use Metal1 to
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
-Figures of the routed design come from the final database of run r12. Run
-r13, release 1.0 (commit 3a74e07), rebuilt that database from a clean
-checkout with a byte-identical DEF, and its views, read-backs and own checks
-gave the same figures. The views of release 1.0 are those that ``make
-views`` builds from commit 3a74e07. The chains of the RTL after the
-register cleanup hold 12 fewer flip-flops, and no layout carries that RTL
-yet. Where a table of the views folder is not transcribed here, the text
-says so.
+Figures of the routed design come from the final database of run r26, the
+timing ECO's result on the layout of the RTL frozen at 7217674 (commit
+03f0e4a; record ``runs/r21_r26_timing_eco.rst``), whose views ``make
+signoff`` built and read back. Release 1.0 (commit 3a74e07, run r13) is
+the layout of run r12, whose views ``make views`` builds from that commit;
+its figures were given in these notes until run r26 and stand in the
+records of runs r12 and r13. Where a table of the views folder is not
+transcribed here, the text says so.
 
 The pins stand on the edges that the data flow gives them, as listed below.
-Pin positions are those of run r12, whose pins are placed at the floorplan.
+Pins are placed at the floorplan; the edges and counts below are those of
+run r26's pin table.
 
 ================================ ======= =========================================
-Interface                        Edge    Pins (run r12)
+Interface                        Edge    Pins (run r26)
 ================================ ======= =========================================
 Through bus in (``xbus_i``)      west    128 on Metal3
 Through bus out (``xbus_o``)     east    128 on Metal3
@@ -78,7 +79,7 @@ to its registers, and the port budgets of section 7 count from its mean. The
 readback writes the arrival at each budget's reference register, the
 register nearest that mean, for every mode and corner
 (``readback/flat/MODE_CORNER.tsv``, rows ``reference``). The arrivals on the
-final database of run r12 are in its views folder and are not transcribed
+final database of run r26 are in its views folder and are not transcribed
 here.
 
 3. Resets
@@ -148,21 +149,21 @@ inside the 0.2 ns of section 2.
 ----------
 
 The chains below are traced from each ``scan_out`` back to its ``scan_in``
-in the final database of run r12 (``SCAN GROUPS PASS``). The scan groups
-are equalized by clock assignment in the RTL. The flow removes 106 unread
-flip-flops at the floorplan (specification, section 12), so the chains of
-run r12 hold 629 or 630 (10,070 in all, 2,516 to 2,520 a group). A load
-takes as many shift cycles as the longest chain, 630.
+in the final database of run r26 (``SCAN GROUPS PASS``). The scan groups
+are equalized by clock assignment in the RTL. The RTL frozen at 7217674
+declares no unread register (specification, section 12), and the chains of
+run r26 hold 628 or 629 (10,058 in all, 2,512 to 2,516 a group). A load
+takes as many shift cycles as the longest chain, 629.
 
 ========= ==================== =============== ============ ========
 Chains    Ports                Group, clock    Flops        Lockups
 ========= ==================== =============== ============ ========
-0 to 3    ``scan_in[3:0]``,    0,              630 each     0
+0 to 3    ``scan_in[3:0]``,    0,              628 each     0
           ``scan_out[3:0]``    ``clk_scan0``
-4 to 7    ``scan_in[7:4]``,    1,              630, 629,    0
-          ``scan_out[7:4]``    ``clk_scan1``   629, 629
-8 to 11   ``scan_in[11:8]``,   2,              630, 629,    0
-          ``scan_out[11:8]``   ``clk_scan2``   629, 629
+4 to 7    ``scan_in[7:4]``,    1,              629, 629,    0
+          ``scan_out[7:4]``    ``clk_scan1``   629, 628
+8 to 11   ``scan_in[11:8]``,   2,              629, 629,    0
+          ``scan_out[11:8]``   ``clk_scan2``   629, 628
 12 to 15  ``scan_in[15:12]``,  3,              629 each     1, in
           ``scan_out[15:12]``  ``clk_scan3``                chain 13
 ========= ==================== =============== ============ ========
@@ -323,7 +324,7 @@ capture  fast    +0.058 ns                 -0.059 ns                 994     pas
 Each ``scan_out`` is driven by its chain's gate at the chain's last flip-flop
 across the block, and its net's allowance reached 0.102 ns. The estimate
 scales no resistance by corner, so these allowances are equal at every
-corner. On the final views of run r12 every model read back within this margin:
+corner. On the final views of run r26 every model read back within this margin:
 926 checks in ``func`` and 994 in ``shift`` and ``capture`` at each of the
 slow, typical and fast corners (``make -f flow/Makefile views_readback``).
 
@@ -341,7 +342,7 @@ delay of the port net's resistance into its own load (column ``allowed``
 less 5 ps, at 20 fF), and for hold at an output it adds the output spread
 (column ``output_spread``), because the model holds only the latest arrival.
 Both columns are in ``readback/MODE_CORNER.tsv``. On the final views of run
-r12 all nine read-backs passed. The reset bound of
+r26 all nine read-backs passed. The reset bound of
 section 3 is set at the chip.
 
 9. Power
@@ -354,8 +355,8 @@ Each rail is fed from five taps on the outermost TopMetal2 strap at the north
 edge and five at the south edge. Each tap is a pin of the abstract, 10 um long
 and as wide as the strap, and the chip's grid must land on all twenty. The
 abstract leaves each tap a cut-out of the TopMetal2 spacing in its
-obstruction. The tap centres of run r12 are listed below in um from the
-block's lower left corner.
+obstruction. The tap centres of run r26 (the same as run r12's) are listed
+below in um from the block's lower left corner.
 
 ====== ====== ========== =======================================================
 Rail   Edge   y          x of the five taps
@@ -397,7 +398,7 @@ block, the diffusion area that of its driver and of any antenna diode on the
 net, and the partial metal area the block's own wiring of that net on each
 layer. The chip checks the wire that it joins to a pin against these areas.
 ``limestone_antenna.tsv`` lists every pin. The metal areas of the final
-database of run r12 are in ``limestone_antenna.tsv`` and are not transcribed
+database of run r26 are in ``limestone_antenna.tsv`` and are not transcribed
 here. The gate and
 diffusion areas of the clock-tree database of run r11 (um2) are given below.
 
@@ -449,7 +450,7 @@ Activ 32.0%, GatPoly 21.7%, Metal1 25.1%, Metal2 16.2%, Metal3 20.8%, Metal4
 14.4%, Metal5 9.5%, TopMetal1 10.3% and TopMetal2 15.1%. Metal2 to Metal5 lay
 under the deck's window minimum in 17 to 24 of its 24 windows, and the
 emptiest Metal4 window held 1.5%, so the chip's fill must reach into the
-block's channels and over its macros. The routed block of run r12 gives the
+block's channels and over its macros. The routed block of run r26 gives the
 figures below (``limestone_density.tsv``, windows of 800 um at 400 um steps;
 ``limestone_density_windows.tsv`` lists every window).
 
@@ -457,13 +458,13 @@ figures below (``limestone_density.tsv``, windows of 800 um at 400 um steps;
 Layer       Die       Emptiest     Fullest      Windows under the
             density   window       window       deck's minimum
 =========== ========= ============ ============ ======================
-Activ       32.1%     29.3%        36.8%        0
-GatPoly     21.7%     17.3%        28.5%        --
-Metal1      25.3%     19.7%        30.0%        6
-Metal2      16.3%     6.1%         23.2%        24
-Metal3      20.9%     9.0%         29.4%        17
-Metal4      14.2%     1.2%         24.0%        24
-Metal5      9.3%      3.9%         15.1%        24
+Activ       32.1%     29.3%        36.7%        0
+GatPoly     21.6%     17.4%        27.7%        --
+Metal1      25.4%     20.4%        29.7%        6
+Metal2      16.5%     7.0%         23.4%        24
+Metal3      21.5%     9.8%         30.6%        17
+Metal4      14.3%     1.2%         24.0%        24
+Metal5      9.5%      4.2%         15.6%        24
 TopMetal1   10.3%     10.2%        10.8%        --
 TopMetal2   15.1%     14.6%        16.1%        --
 =========== ========= ============ ============ ======================

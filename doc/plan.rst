@@ -1094,6 +1094,85 @@ timed at the slow corner, reads -0.37 ns with the platform's figures and
 the layer use stays alike. A later layout can be fitted again with the same
 scripts.
 
+11.7 Timing ECO
+---------------
+
+The repair stage's last pass repairs on the extraction of the pass before
+and on placement estimates of the nets that it changes, and routes those
+nets again. On run r20 that pass read functional setup at +0.009 ns on its
+estimate, and the extraction of its routed result read -0.515 ns (sign-off
+-0.425 ns). The cause lay in the routing, not the estimate: the pass had
+resized the load of ``net33411``, a size-1 buffer's single 368 um net in the
+die table's decode logic, and the net, routed again among finished wires,
+took 1,017 um with 186 vias (0.090 pF became 0.186 pF); five nets there
+doubled their capacitance. Global routing of the changed nets saw the
+finished wires as blockages and reported no overflow, so the detour was the
+detailed router's in a crowded region.
+
+The timing ECO (``flow/teco.tcl``, variant ``teco``) takes the repair
+stage's routed database as it is and runs rounds of that stage's own
+repair, route and measure sessions, without its clock and macro-pin
+sessions:
+
+* Each round extracts the routed database, each corner in a session of its
+  own, and measures every mode at both corners. The stage ends at the first
+  round that meets setup (0 ns) and hold (0.02 ns) in every mode and corner
+  with no more electrical violators than the repair stage left; at most
+  three rounds repair and route, and the best routed database is the
+  result.
+* A round repairs the main mode, then the test modes where they miss, then
+  the main mode again, on that extraction. A resized cell keeps the
+  extraction of its nets, so a detour that the extraction shows is
+  repaired on its extracted load: on run r25 the first round resized three
+  size-1 buffers of the decode logic to ``sg13g2_buf_2`` (``place33412``,
+  ``place37452``, ``place32281``), routed eight nets again, and its
+  extraction read +0.110 ns of functional setup at slow where the estimate
+  had read +0.110 ns; ``net33411`` came back at 428 um.
+* Before the repair, the database's route guides are loaded into the
+  global router (``grt::have_routes``, in the rounds' routing hook
+  ``flow/teco_routes.tcl``). On a freshly reopened routed database, where
+  every net is routed, ``repair_timing`` stopped with signal 11 in the
+  global router's callback at its first resize (runs r21 and r22, and a
+  trial on the repair stage's second pass); with the guides loaded it ran.
+* Before the first round, each ``clk_cfg`` delay chain takes the trial edit
+  that best improves the clock-tree check's four balances of ``clk_cfg``
+  against ``clk`` (its group's and the block's, at slow and at fast), on
+  the check's own figures at each corner and on the timed trials: its last
+  stage swapped to ``sg13g2_buf_1``, ``_2`` or ``_4``, one buffer more, one
+  less (``flow/teco_cfg.tcl``). On run r20's database the group read
+  +0.039 ns at slow and -0.083 ns at fast (limits 0.150 and 0.075), and the
+  block +0.110 and -0.020 ns. One more ``sg13g2_buf_1`` adds 0.090 ns at
+  slow and 0.039 ns at fast, which meets the group's balance and takes the
+  block's to +0.200 ns at slow (run r25 read +0.214 ns); the last stage
+  swapped to ``sg13g2_buf_4`` adds 0.035 and 0.014 ns, which leaves every
+  balance within its limit by 0.005 ns on the trial. The chain's buffers
+  lose more delay from slow to fast (0.42 of it) than the trees' wires, so
+  that no edit leaves more margin than that.
+
+The repair stage's own extraction writes both corners in one session, and
+there its fast SPEF came out about 10% under the hand-off view's in every
+net's capacitance (run r20's database: ``net42888`` 0.3131 pF against the
+view's 0.3481 pF, which is the typical 0.3956 pF times 0.88); one corner a
+session, the same script gives the view's figure. The repair stage's
+fast-corner repair and figures therefore rest on capacitance 10% low; its
+hold at fast read 0.051 ns where sign-off read 0.036 ns on run r20. The
+timing ECO extracts one corner a session, and its round 0 read run r20's
+database at 0.036 ns, as sign-off did. The repair stage keeps its
+extraction so that its result, and the stamp of its inputs, stand; its
+next change should extract one corner a session too.
+
+On run r26 (record of runs r21 to r26) the ECO made that swap, resized
+the same three buffers, added one hold cell and routed ten nets again, and
+sign-off read ``SIGNOFF PASS limestone-func``: setup +0.015 ns in ``func``
+at slow (the port ``pix_tready`` to the output row), hold +0.051 ns at
+fast. The clock-tree check read group 3's ``clk_cfg`` at +0.079 and
+-0.066 ns and the block's at +0.146 and -0.005 ns, within their limits.
+
+Both stages run again only when the content of their inputs changes
+(``scripts/stage_stamp.py``: the scripts that they run and source, the
+configuration, the constraints, the database that they start from, their
+make variables and the tool's version).
+
 12. RTL freeze
 ==============
 

@@ -36,6 +36,8 @@ r17 7217674    eco    -0.406   -51.78   +0.011    0           0   --     --
 r18 7217674    eco    +0.075   0.00     -0.017    0           0   87,890 54.7%
 r19 7217674    eco    -0.119   -0.30    -0.043    0           --  --     --
 r20 7217674    eco    -0.425   -3.42    +0.036    0           0   87,853 54.6%
+r25 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
+r26 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -66,3 +68,13 @@ mend, capacitance buffers, SRAM feeds of their own and two-corner
 gives the stage's extraction after the first pass (hold: capture at fast).
 Run r20's row is the sign-off's (setup: ``func`` at slow, in the
 ``clk_cfg`` path group; hold: ``func`` at fast).
+Runs r21 to r26 (``r21_r26_timing_eco.rst``) ran ``make signoff`` in the
+same clone with the timing ECO after the repair stage, whose run r20 result
+they took as it was (the stage's stamp written over its unchanged inputs).
+Runs r21 and r22 stopped in the ECO's first round, and runs r23 and r24
+were stopped by hand for changes to the ``clk_cfg`` chain edit and the
+extraction, so none of them has a row. Run r25's row is its sign-off's
+timing reports, from a sign-off stopped before ``drc`` and ``lvs``; its
+DRC column is the router's. Run r26's row is its sign-off's (setup:
+``func`` at slow, ``clk`` group, from the port ``pix_tready``; hold:
+``func`` at fast).

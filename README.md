@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r20](runs/r20_eco_routed.png)
+![Routed layout of run r26](runs/r26_teco_routed.png)
 
-*Routed layout of run r20 after the post-route repair (commit 2551a20, RTL 7217674): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east.*
+*Routed layout of run r26 after the post-route repair and the timing ECO (commit 03f0e4a, RTL 7217674): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -41,30 +41,38 @@ figure and the attempts made, the release run's record is
 [runs/r13_release.rst](runs/r13_release.rst), and the figures of the
 layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
-**Latest run, r20 (commit 2551a20, RTL 7217674), not signed off.** A
-clean clone built the flow's stages (`make finish` at commit 2fbd116, whose
-final netlist and DEF equal run r16's), and `make signoff` then ran as one
-command at commit 2551a20, whose changes lie in the post-route repair stage
-only. The stage now gives each hold endpoint that the resizer leaves a
-delay cell of its own within the endpoint's functional setup slack,
-buffers standard-cell outputs over 90% of their capacitance limit on the
-extraction, feeds SRAMs whose clock leads too little from a higher tree net
-through a buffer of their own, and picks the `clk_cfg` chain's last buffer
-against both corners. Verdict: `SIGNOFF FAIL limestone-func (not signed off): 28 passed;
-failed: electrical; open: slack; not applicable: frozen, rebuilt, levels,
-faults`, with DRC, LVS and `record` among the passes. Hold is met in every
-mode at every corner (`func` at fast +0.036 ns, `capture` +0.051 ns, where
-run r18 missed by 0.017 ns), no pin is over a slew, capacitance or fanout
-limit, and all 14 SRAM clock leads lie in their windows at both corners.
-Setup misses in `func` at slow by 0.425 ns (43 endpoints, all in the `clk_cfg`
-path group, the worst at the die table's clock-gate enables), where run r18 met it by
-0.075 ns: the stage's last pass moved the `clk_cfg` chain and one SRAM feed
-again, repaired these paths on placement estimates, and its routed result
-read them 0.6 ns slower. `electrical` fails only because its pending row
-no longer had a miss under it; the row is removed. Group 3's `clk_cfg`
-balance at fast (-0.083 ns against 0.075) is the one own check that fails.
-The record is [runs/r19_hold_mend_feeds.rst](runs/r19_hold_mend_feeds.rst),
-and the target table below is r20's.
+**Latest run, r26 (commit 03f0e4a, RTL 7217674): `SIGNOFF PASS
+limestone-func`.** `make signoff` ran as one command in the clone of runs
+r19 and r20, whose flow stages were built there at commit 2fbd116 and whose
+post-route repair ran there at commit 2551a20 (run r20); the repair stage's
+inputs were unchanged, its stamp was written over run r20's result before
+the run, and `make signoff` skipped it and began at the new timing ECO
+(`flow/teco.tcl`). Verdict of the functional configuration:
+
+    SIGNOFF PASS limestone-func: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
+
+with DRC, LVS, `slack`, `electrical`, `clocks` and `record` among the
+passes. Setup is met in every mode at every corner (worst +0.015 ns in
+`func` at slow, where run r20 missed by 0.425 ns at the die table's
+clock-gate enables) and hold by +0.051 ns at fast. Every own check on the
+final database passes, the clock-tree check's `clk_cfg` balances among them
+(run r20's one own miss). The timing ECO took the repair stage's routed
+database as it was, resized three decode buffers whose nets that stage's
+last pass had routed again with detours, made the `clk_cfg` chain's last
+stage an `sg13g2_buf_4` on timed trials at both corners, added one hold
+cell, and routed ten nets again. The shift workload's IR variant, run as
+`make signoff` runs it (`--only power,ir`), passed both items (54.03 mW,
+0.24%) and reads `SIGNOFF PARTIAL` since only those ran; a full run of the
+shift configuration is in the record. No run has yet gone from an empty
+build folder through `make signoff` with the timing ECO. The record is
+[runs/r21_r26_timing_eco.rst](runs/r21_r26_timing_eco.rst), and the target
+table below is r26's.
+
+**Run r20 (commit 2551a20), not signed off**: `SIGNOFF FAIL
+limestone-func`, setup in `func` at slow -0.425 ns and group 3's `clk_cfg`
+balance at fast -0.083 ns (record
+[runs/r19_hold_mend_feeds.rst](runs/r19_hold_mend_feeds.rst)).
 
 The post-route repair stage (`make eco`, or `make signoff
 FINAL_VARIANT=eco` to sign off the repaired database) repairs every mode on
@@ -91,45 +99,46 @@ no hardened sub-block whose views a top would time.
 
 **RTL freeze.** Release 1.0 lays out the RTL of commit 41aeee1, the fix of
 review finding C-04. The RTL now stands frozen at commit 7217674, the
-register cleanup, which runs r14 to r20 lay out (the specification, section
+register cleanup, which runs r14 to r26 lay out (the specification, section
 12). The outline is the core of 2,683.68 x 1,916.46 um and die of 2,714.40 x
 1,946.70 um (5.284 mm2) derived in [doc/plan.rst](doc/plan.rst), section 12.
 
-The table gives each target against its measured figure from run r20's
-`make signoff` (commit 2551a20, RTL 7217674, on the flow's stages built in
-the same clone at commit 2fbd116; records in [runs/](runs/)).
+The table gives each target against its measured figure from run r26's
+`make signoff` (commit 03f0e4a, RTL 7217674, on the flow's stages built in
+the same clone at commit 2fbd116 and the repair stage run there at commit
+2551a20; records in [runs/](runs/)).
 Figures of the flow and of the own checks come from that run, and those of
 the bench from the RTL named. Release 1.0's figures are in its record,
 [runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow -0.425 ns, TNS -3.424 ns (43 of 22,006 endpoints, all in the `clk_cfg` path group, the worst at the die table's clock-gate enables; the `clk` group +0.015 ns); met in `shift` and `capture` and at typical and fast (miss) | r20, 2551a20 |
-| Hold, `func` | 50 ps uncertainty, slow and fast | +0.168 ns slow, +0.095 ns typical, +0.036 ns fast | r20, 2551a20 |
-| Hold, `shift` and `capture` | at every corner | met at every corner: +0.051 ns in each at fast | r20, 2551a20 |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r20, 2551a20 |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.980, 2.223 and 1.989 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r20, 2551a20 |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r20, 2551a20 |
-| Scan groups | each under 30% of scan flops | 25.0% each: 2,512, 2,515, 2,515 and 2,516 of 10,058 | r20, 2551a20 |
-| Chains | balanced, none crosses a group | 16 chains of 628 or 629 flops, none crosses; shift simulation through all 16 on the final netlist passes | r20, 2551a20 |
-| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.6% routed (limit +2 points) | r20, 2551a20 |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.473, 0.381, 0.473, 0.337 ns (clk_cfg 0.451); clk_cfg +0.110 ns over the block and +0.039 ns in group 3 at slow, -0.020 ns and -0.083 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.369 to 0.711 ns at slow and 0.161 to 0.324 ns at fast; scan subtrees spread 0.101 ns (0.074 ns at fast); sign-off `clocks` 36 of 36 (miss on group 3 at fast) | r20, 2551a20 |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` 6 of 6 | r20, 2551a20 |
-| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r20, 2551a20 |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r20, 2551a20 |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r20, 2551a20 |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 172.36 mW, worst 0.76% (9.08 mV), sign-off `ir` passes; shift workload: 54.03 mW, worst 0.24% (2.88 mV), passes | r20, 2551a20 |
-| Hold buffers | under 10% of cell area | 2.64% (2,386 cells, 38,899 of 1,474,534 um2) | r20, 2551a20 |
-| Electrical | Liberty and SDC limits, a buffer at every port | no pin over its slew, capacitance or fanout limit; every port buffered; sign-off `electrical` failed only on its pending row, which had no miss under it and is removed | r20, 2551a20 |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.015 ns (the port `pix_tready` to `u_output_row.out_entry[3][3]`; the die table's clock-gate enables +0.272 ns), +1.598 ns at typical, +2.262 ns at fast; met in `shift` and `capture` at every corner | r26, 03f0e4a |
+| Hold, `func` | 50 ps uncertainty, slow and fast | +0.168 ns slow, +0.095 ns typical, +0.051 ns fast | r26, 03f0e4a |
+| Hold, `shift` and `capture` | at every corner | met at every corner: +0.051 ns in each at fast | r26, 03f0e4a |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r26, 03f0e4a |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.980, 2.223 and 1.989 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r26, 03f0e4a |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r26, 03f0e4a |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,512, 2,515, 2,515 and 2,516 of 10,058 | r26, 03f0e4a |
+| Chains | balanced, none crosses a group | 16 chains of 628 or 629 flops, none crosses; shift simulation through all 16 on the final netlist passes | r26, 03f0e4a |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.6% routed (limit +2 points) | r26, 03f0e4a |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.473, 0.381, 0.473, 0.337 ns (clk_cfg 0.454); clk_cfg +0.146 ns over the block and +0.079 ns in group 3 at slow, -0.005 ns and -0.066 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.375 to 0.708 ns at slow and 0.165 to 0.324 ns at fast; scan subtrees spread 0.100 ns (0.074 ns at fast); sign-off `clocks` 36 of 36 | r26, 03f0e4a |
+| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` 6 of 6 | r26, 03f0e4a |
+| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r26, 03f0e4a |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r26, 03f0e4a |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r26, 03f0e4a |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 172.36 mW, worst 0.76% (9.08 mV), sign-off `ir` passes; shift workload: 54.03 mW, worst 0.24% (2.88 mV), passes | r26, 03f0e4a |
+| Hold buffers | under 10% of cell area | 2.64% (2,387 cells, 38,915 of 1,474,563 um2) | r26, 03f0e4a |
+| Electrical | Liberty and SDC limits, a buffer at every port | no pin over its slew, capacitance or fanout limit; every port buffered; sign-off `electrical` 28 of 28 | r26, 03f0e4a |
 | Throughput | `row_overhead_cycles` <= 0 | 0 on the workload; the edges frame 39 cycles over at row 2, and random frames up to 222 over at stacked seams (miss) | bench, 41aeee1 |
-| Size | about 32,000 placed cells | 87,853 instances routed (miss; the plan's size is corrected to the measured 77,253 synthesized cells); sign-off `size` passes | r20, 2551a20 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r20, 2551a20 |
-| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones (18 of 18) | r20, 2551a20 |
-| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r20, 2551a20 |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | r20, 2551a20 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | SIGNOFF FAIL: 28 checks pass, DRC, LVS and record among them; slack open (setup in `func` at slow); electrical failed only on its pending row, which had no miss under it and is removed | r20, 2551a20 |
+| Size | about 32,000 placed cells | 87,854 instances routed (miss; the plan's size is corrected to the measured 77,253 synthesized cells); sign-off `size` passes | r26, 03f0e4a |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r26, 03f0e4a |
+| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones (18 of 18) | r26, 03f0e4a |
+| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r26, 03f0e4a |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | r26, 03f0e4a |
+| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`: 30 checks pass, DRC, LVS, slack, electrical, clocks and record among them; the shift workload's `power` and `ir` pass (`SIGNOFF PARTIAL`, those two items run) | r26, 03f0e4a |
 
-The misses stand in [signoff/pending](signoff/pending). Run records are in
+The misses that remain, throughput and size, stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
 [doc/verification.rst](doc/verification.rst).
 
@@ -152,12 +161,13 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again on the shift workload's static IR; fails at the end if any of them failed. The post-route repair runs after the flow, and the views, own checks and sign-off read its database (`FINAL_VARIANT=base` keeps the flow's own) |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again on the shift workload's static IR; fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
 | `make views` | the hand-off views (GDS, layer densities, LEF with antenna areas, netlists, pins, chains, SDC per mode, SPEF per corner and Liberty per mode and corner) into `build/flow/views/` |
 | `make eco` | the post-route repair stage on the routed database (variant `eco`): clock nets over the slew limit split, clock edits on the extraction (free against gated registers, `clk_cfg` and scan chains with the `clk_cfg` chain's last buffer picked against both corners, SRAM feeds against their launching registers, from a higher tree net through a buffer of their own where no nearby net serves), a tie of its own for macro pins that shared one with register resets and a buffer at macro outputs and at standard-cell outputs near their capacitance limit, port buffers, every mode repaired on extracted parasitics (the fast corner as sign-off extracts it) with functional setup guarded in the test modes and a delay cell of its own at each hold endpoint that the resizer leaves, incremental routing of the changed nets with antenna rounds, two more passes of the same on the extraction of the pass before (`ECO_PASSES`), and the variant's final database and GDS |
+| `make teco` | the timing ECO (`flow/teco.tcl`, variant `teco`) on the repair stage's routed database: each round extracts it one corner a session and measures every mode at both corners, and ends at the first round that meets setup and hold with no more electrical violators than it received; before the first round the `clk_cfg` delay chain takes the timed trial edit that best improves the clock-tree check's balances at both corners; each round repairs on the extraction with the repair stage's own sessions and routes what changed (at most three, `TECO_ROUNDS`); the best round's database, final report and GDS |
 | `make final_checks` | the own checks on the routed design: floorplan and utilization, placed checks, scan groups and chains, scan shift simulation on the final netlist, clock trees at both corners, layer density, read-back of the views against the flat block, and every bad input |
 | `make ci` | what CI runs (`.ci/run`, which turns timing-driven global placement off to keep CI near 20 minutes): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
 | `make -f flow/Makefile check_cases` | runs the flow checks on inputs that each must fail (needs the clock-tree database) |
