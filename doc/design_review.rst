@@ -565,3 +565,10 @@ signoff`` (record of runs r21 to r26), whose functional configuration read
 * R-05: ``capture`` hold is met at every corner, +0.051 ns at fast. The
   scan subtrees spread 0.100 ns at slow and 0.074 ns at fast (limit
   0.075). Closed.
+
+Section 10 says that the repair stage extracts the fast corner as sign-off
+does. That holds for its corner factors only: the stage extracts both
+corners in one session, and its fast SPEF came out about 10% low in
+capacitance (record of runs r21 to r26; the specification, section 11.7).
+The timing ECO extracts one corner a session, and its figures at fast
+matched sign-off's on run r20's database (``func`` hold 0.036 ns).
