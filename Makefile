@@ -87,9 +87,11 @@ final_checks: views
 # Sign-off
 # ----------------------------------------------------------------------------
 # The second static IR workload is the random-data shift of the scan run, a
-# variant of the same configuration that only judges power and drop. Both
-# runs and every own check go ahead after a failure, and the target fails at
-# the end if any of them failed.
+# variant of the same configuration (limestone-shift) that differs in power
+# and drop only. It is judged in full, so that it has a verdict of its own:
+# run with --only power,ir (to run r26) its verdict was SIGNOFF PARTIAL by
+# construction. Both runs and every own check go ahead after a failure, and
+# the target fails at the end if any of them failed.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 
 .PHONY: signoff views eco teco final
@@ -118,7 +120,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k final x_reset x_reset_case views final_checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) --only power,ir $(SHIFT_IR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

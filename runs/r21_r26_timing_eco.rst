@@ -170,7 +170,7 @@ passes. Setup is met in every mode at every corner, the worst +0.015 ns in
 VDD). The shift workload's configuration, run as ``make signoff`` runs it
 (``--only power,ir``), read 54.03 mW and 0.24% (2.88 mV), both items
 passing, and its verdict is ``SIGNOFF PARTIAL`` since only those two items
-ran. A full run of the shift configuration on the same database followed
+ran. Full runs of the shift configuration on the same database followed
 (section 5).
 
 The project's checks on the final database all passed (``make signoff``
@@ -196,7 +196,20 @@ The layout picture is ``r26_teco_routed.png``.
 5. Shift configuration in full
 ==============================
 
-(from the run)
+The shift workload's configuration (``-D ir=shift -D ir_run=test=scan -D
+ir_from=shift_from_ns -D ir_to=shift_to_ns``, verdict name
+``limestone-shift``) then ran in full on run r26's database, with an
+``--out`` of its own. The first run read 29 passed and ``record`` failed:
+``runs/signoff.csv`` had no row for ``limestone-shift``. A record run of that
+configuration (``--record`` with the figures' items) wrote its rows, and the
+full run again read:
+
+    SIGNOFF PASS limestone-shift: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
+
+(``drc`` 3 of 3 in 2,496 s, ``lvs`` 11 of 11; power 54.03 mW, worst static
+drop 0.24% (2.88 mV) on VDD and 0.23% on VSS). ``make signoff`` now runs
+this configuration in full after the functional one.
 
 6. Weaknesses found
 ===================

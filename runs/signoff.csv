@@ -17,3 +17,21 @@ limestone-func,setup_slack_ns,0.015177
 limestone-func,synth_cells,145668
 limestone-func,timed_endpoints,63396
 limestone-func,wire_length_um,6.01053e+06
+limestone-shift,bench_frame_from_ns,8811
+limestone-shift,bench_frame_to_ns,159118
+limestone-shift,bench_row_overhead_cycles,0
+limestone-shift,bench_shift_from_ns,32085
+limestone-shift,bench_shift_to_ns,44085
+limestone-shift,cell_area_um2,1.47456e+06
+limestone-shift,core_area_um2,5.14317e+06
+limestone-shift,die_area_um2,5.28412e+06
+limestone-shift,excepted_endpoints,12450
+limestone-shift,exceptions,12
+limestone-shift,hold_slack_ns,0.050844
+limestone-shift,max_delays_ns,37.518
+limestone-shift,period_ns,7.518
+limestone-shift,power_mw,54.0328
+limestone-shift,setup_slack_ns,0.015177
+limestone-shift,synth_cells,145668
+limestone-shift,timed_endpoints,63396
+limestone-shift,wire_length_um,6.01053e+06

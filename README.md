@@ -18,8 +18,9 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-**Release 1.0 is commit 3a74e07.** The design is **not signed off**: no
-SIGNOFF PASS exists. Run r13 built commit 3a74e07 by `make signoff` in a
+**Release 1.0 is commit 3a74e07**, which is **not signed off**: its
+release run read SIGNOFF FAIL. The signed-off layout is run r26's (below),
+which is not a release. Run r13 built commit 3a74e07 by `make signoff` in a
 fresh clone with an empty build folder, through every stage in one pass
 (2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
 byte for byte that of run r12. The release run, `signoff run
@@ -42,7 +43,7 @@ figure and the attempts made, the release run's record is
 layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
 **Latest run, r26 (commit 03f0e4a, RTL 7217674): `SIGNOFF PASS
-limestone-func`.** `make signoff` ran as one command in the clone of runs
+limestone-func` and `SIGNOFF PASS limestone-shift`.** `make signoff` ran as one command in the clone of runs
 r19 and r20, whose flow stages were built there at commit 2fbd116 and whose
 post-route repair ran there at commit 2551a20 (run r20); the repair stage's
 inputs were unchanged, its stamp was written over run r20's result before
@@ -61,10 +62,13 @@ final database passes, the clock-tree check's `clk_cfg` balances among them
 database as it was, resized three decode buffers whose nets that stage's
 last pass had routed again with detours, made the `clk_cfg` chain's last
 stage an `sg13g2_buf_4` on timed trials at both corners, added one hold
-cell, and routed ten nets again. The shift workload's IR variant, run as
-`make signoff` runs it (`--only power,ir`), passed both items (54.03 mW,
-0.24%) and reads `SIGNOFF PARTIAL` since only those ran; a full run of the
-shift configuration is in the record. No run has yet gone from an empty
+cell, and routed ten nets again. The shift workload's configuration, run as
+`make signoff` then ran it (`--only power,ir`), passed both items (54.03 mW,
+0.24%) with a `SIGNOFF PARTIAL` verdict, since only those ran; run in full
+on the same database afterwards, it read `SIGNOFF PASS limestone-shift: 30
+passed` (its first full run failed `record` only, for want of its rows in
+`runs/signoff.csv`, which a record run then wrote). `make signoff` now runs
+it in full. No run has yet gone from an empty
 build folder through `make signoff` with the timing ECO. The record is
 [runs/r21_r26_timing_eco.rst](runs/r21_r26_timing_eco.rst), and the target
 table below is r26's.
@@ -136,7 +140,7 @@ the bench from the RTL named. Release 1.0's figures are in its record,
 | Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones (18 of 18) | r26, 03f0e4a |
 | RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r26, 03f0e4a |
 | Four-state reset | no control output unknown after reset | `X RESET PASS` | r26, 03f0e4a |
-| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`: 30 checks pass, DRC, LVS, slack, electrical, clocks and record among them; the shift workload's `power` and `ir` pass (`SIGNOFF PARTIAL`, those two items run) | r26, 03f0e4a |
+| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`: 30 checks pass, DRC, LVS, slack, electrical, clocks and record among them; `SIGNOFF PASS limestone-shift`: 30 checks pass, run in full after `make signoff` | r26, 03f0e4a |
 
 The misses that remain, throughput and size, stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
@@ -161,7 +165,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again on the shift workload's static IR; fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again, in full, on the shift workload (`limestone-shift`, whose power and static IR differ); fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
