@@ -548,7 +548,8 @@ r19 and r20):
 Run r26 (RTL 7217674, commit 03f0e4a: the timing ECO on the repair stage's
 result of run r20) was judged on the same findings by its own ``make
 signoff`` (record of runs r21 to r26), whose functional configuration read
-``SIGNOFF PASS limestone-func``:
+``SIGNOFF PASS limestone-func``; the shift workload's configuration, run in
+full on the same database afterwards, read ``SIGNOFF PASS limestone-shift``:
 
 * DR-11: setup in ``func`` is met at every corner, +0.015 ns at slow, where
   run r20 missed by 0.425 ns; the timing ECO resized three decode buffers
