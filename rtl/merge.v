@@ -53,16 +53,30 @@ module merge (
     wire        not_empty   = (count != 4'd0);
 
     // ------------------------------------------------------------------------
-    // Pop and buffer selection
+    // Row age
     // ------------------------------------------------------------------------
+    // The end marker waits until HOLD cycles after the row's first word
+    // reached the head, free buffer or not, so the stream starts every row of
+    // up to 252 pass-two words at a fixed distance from its pass-two start.
+    // HOLD is the most that still frees the buffer before the row after next
+    // arrives, 512 cycles on at the fastest pass-one pace.
+    localparam [7:0] HOLD = 8'd250;
+
     reg         holding;
     reg         held_buffer;
     reg         marker_busy;
+    reg  [7:0]  row_age;
+    reg         row_settled;
 
+    wire        row_open = holding | (not_empty & ~head_marker);
+
+    // ------------------------------------------------------------------------
+    // Pop and buffer selection
+    // ------------------------------------------------------------------------
     wire        any_free      = buffer_free[0] | buffer_free[1];
     wire        chosen_buffer = ~buffer_free[0];
     wire        pop_word      = not_empty & ~head_marker & (holding | any_free);
-    wire        pop_marker    = not_empty & head_marker & ~marker_busy & row_space;
+    wire        pop_marker    = not_empty & head_marker & ~marker_busy & row_space & (~holding | row_settled);
     wire        pop           = pop_word | pop_marker;
     wire        target_buffer = holding ? held_buffer : chosen_buffer;
 
@@ -104,6 +118,18 @@ module merge (
     always @(posedge clk) begin
         if (in_valid) begin
             queue[write_pointer] <= {in_marker, in_addr, in_mask, in_data};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || frame_start || pop_marker) begin
+            row_age     <= 8'd0;
+            row_settled <= 1'b0;
+        end else if (row_open & ~row_settled) begin
+            row_age <= row_age + 8'd1;
+            if (row_age == HOLD - 8'd1) begin
+                row_settled <= 1'b1;
+            end
         end
     end
 
