@@ -371,13 +371,29 @@ still in flight (the last word of one segment and the first of the next share
 a word when a seam falls inside it) is forwarded from the newest write, so
 back-to-back writes to one word never stall.
 
+A row with an owned window takes a free output buffer with its first word.
+The merge hands the row to the stream with its end marker (``row_push``),
+which it holds until 250 cycles (``HOLD``) after the row's first word reached
+the head of its input queue. The count runs whether or not a buffer was free
+then. The stream therefore starts every row whose pass-two words fit in the
+hold at a fixed distance from the start of its pass-two row (section 6.2).
+A row without an owned window has no words, and its marker passes at once.
+While the marker waits, words of the next row wait behind it, and pass two
+stops once its 12 credits for the merge queue are spent.
+
 5.4 Output rows
 ---------------
 
-Each output buffer is streamed in ascending word order and cleared behind the
-reader. Both buffers are cleared after every core reset and every BIST run
-before the first merge. ``pix_tuser`` is set on the first beat of a frame and
-``pix_tlast`` on the last beat of every row.
+Rows with an owned window take the two output buffers in turn. The stream
+takes rows from a queue of four in order, and it starts a row as soon as the
+row before it has been read, so rows that are waiting in the queue follow
+each other without a gap. Each output buffer is streamed in ascending word
+order, one word a cycle, and cleared one cycle behind the reader. The buffer
+is free again 258 cycles after the stream took its row. A row without an
+owned window streams as zeros without a buffer. Both buffers are cleared
+after every core reset and every BIST run before the first merge.
+``pix_tuser`` is set on the first beat of a frame and ``pix_tlast`` on the
+last beat of every row.
 
 5.5 Memories
 ------------
@@ -421,11 +437,12 @@ The goal is ``N <= 0``.
 -----------------
 
 The pixel stream takes 256 cycles a row. Pass two and pass three spend one
-cycle on every owned word and margin word, and no setup cycle between
-segments. A row with ``n`` segments therefore costs at most ``256 + 3n``
-cycles there: the owned words tile the row, a seam inside a word adds one
-word, and two margin words go with each segment. A row without an owned
-window streams zeros and waits for neither pass.
+cycle on every owned word and margin word of a row (``M`` words), and no
+setup cycle between segments. A row with ``n`` segments has at most
+``M = 255 + 3n``, because the owned words tile the row, each of the ``n-1``
+seams adds a word where it falls inside one, and two margin words go with
+each segment. A row without an owned window streams zeros and waits for
+neither pass.
 
 A row with an owned window also waits for pass one and ingest. Pass two
 starts output row ``y`` once pass one has written ring row ``y+3``, and pass
@@ -437,9 +454,8 @@ they allow before row ``y`` is::
 
     pace(y) = P(y+3) + max(0, I(y+2) - P(y+2))
 
-A row with an owned window follows the row before it within
-``max(256 + 8n, pace(y))`` cycles, as long as passes two and three finish
-each row before the stream needs it (see the end of this section).
+Pass two starts each row within ``pace(y)`` cycles of the one before, as long
+as it finishes the row before in that time.
 
 Pass one spends 256 cycles on the words of a ring row, one cycle at its
 start while the first segment moves into place, and one for each word that a
@@ -471,9 +487,47 @@ its cache reads (``1 + (W-1) >> 1`` for each segment)::
     I(r) = 9 + B + F + min(B, R/2 + s)    no word resampled twice
     I(r) = 9 + B + F + Q                  otherwise
 
+The stream starts a row with an owned window at a fixed distance ``L`` from
+the start of its pass-two row, unless the row holds more words than fit in
+that distance. The row's first word reaches the merge 13 cycles after pass
+two starts the row, at cycle ``a(y)``. With the hold of section 5.3 the
+stream takes the row at::
+
+    S(y) = a(y) + max(L, M(y) + 2)        L = 254
+
+The cycles of a row, counted from ``a(y)``, are these.
+
+============================================ ===========================
+Event                                        Cycle
+============================================ ===========================
+First word at the head of the merge queue    0
+End marker leaves the merge queue            ``max(M - 2, 250)``
+Row pushed to the stream queue               ``max(M + 1, 253)``
+Stream takes the row                         ``max(M + 2, 254)``
+Buffer free again                            ``max(M + 2, 254) + 258``
+============================================ ===========================
+
+``L`` is the largest distance at which no row waits for a buffer. Rows with
+an owned window take the two buffers in turn, so the second such row after
+row ``y`` takes the buffer of row ``y`` with its first word. While pass one
+sets the pace, that word arrives at least 512 cycles after ``a(y)``, because
+pass one writes the 256 words of a ring row one a cycle. The buffer of row
+``y`` must therefore be free by then, which gives ``L + 258 <= 512``.
+
+While pass one sets the pace, the first words of two rows reach the merge as
+far apart as pass two starts them, at most ``pace(y)``, and a row with
+``M <= 252`` follows the row before it by exactly that interval, whatever
+the two rows hold. A row with more words starts ``M - 252`` cycles later, at
+most ``3n + 3``, so the requirement's bound holds for it while
+``pace(y) <= 253 + 5n``. Where pass two takes longer than pass one, each row
+starts ``max(256, M + 2)`` cycles after the row before, at most ``257 + 3n``.
+A row without an owned window starts as soon as the row before it has been
+read. The hold delays the first row of a frame that has an owned window by
+at most 250 cycles, once a frame.
+
 The reference model computes ``pace(y)`` for every row of every case. The
 requirement's ``256 + 8n`` cycles hold wherever ``pace(y)`` stays within
-them. Two kinds of valid table exceed them:
+them. Three kinds of valid table exceed them:
 
 * Side-by-side overlaps that the schedule of section 5.2 puts on one
   datapath, above or below rows of fewer segments. Such rows exceed the
@@ -490,10 +544,15 @@ them. Two kinds of valid table exceed them:
   each die row. With two dies as wide as the pattern row,
   ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
   ``PAT_BEATS`` 84. The schedule plays no part.
+* Rows that no die owns but whose ring rows hold segments, where owned
+  windows are trimmed by ``OT`` or ``OB``. Such rows stream in 256 cycles
+  while pass one spends at least 257 on each of their ring rows, so the next
+  row with an owned window starts one cycle later for each of them. At a
+  pace of 257, a row of one segment exceeds the bound after eight of them.
 
-The table below gives the testbench's cases of both kinds. The testbench
-holds their rows to ``max(256 + 8n, pace(y))`` and every other frame of the
-``basics`` run but the edges case to ``256 + 8n``.
+In the first two cases a row with ``M > 252`` starts ``M - 252`` cycles after
+its pace. The table below gives the testbench's cases of the first two kinds.
+The testbench holds their rows to ``max(256 + 8n, pace(y))``.
 
 ================  ================================  =====  =====  ========
 Case              Dies                              Pace   Bound  Measured
@@ -514,22 +573,6 @@ workload, where ``F`` is 4 and side-by-side overlaps meet, it gives up to 409
 cycles, and the frame measures no row over ``256 + 8n``. The workload's worst
 ring row has ``D`` = 12 (272 cycles) and is read by output rows of four
 segments.
-
-The derivation holds while passes two and three finish each row before the
-stream needs it. Where they take less time per row than pass one, pass one
-sets the pace instead. Pass two then starts each output row once pass one
-has written the last ring row it reads, and the stream starts the row once
-the merge has finished it. The interval to a row is thus one pass-one row
-plus the growth in pass-two time over the previous row, and a row whose owned
-and margin words grow by more than eight per added segment exceeds the bound
-by the difference.
-
-The edges case shows this at row 2, where a 60-word die starts to own. Pass
-two finishes row 1 86 cycles after its last ring row is written and row 2
-148 cycles after, so row 2 starts 319 cycles after row 1, 39 over its bound.
-The same die starting to own at row 6 instead gives the same 39 cycles at row
-6, so the miss is not an effect of the frame start. The testbench reports the
-edges case as a miss.
 
 7. Configuration and status
 ===========================
@@ -1287,6 +1330,11 @@ repair. The synthesized standard-cell area fell from 1,122,964 to
 core below, under one point, so the outline stands. Any later RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
+
+The merge's hold of section 5.3 is such a change, for finding C-09 of the
+design review: row 2 of the edges case ran 39 cycles over the throughput
+bound, because the stream waited for its longer pass-two row. The hold adds
+nine flip-flops to the merge in scan group 2, and the next layout carries it.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill
