@@ -525,9 +525,14 @@ A row without an owned window starts as soon as the row before it has been
 read. The hold delays the first row of a frame that has an owned window by
 at most 250 cycles, once a frame.
 
-The reference model computes ``pace(y)`` for every row of every case. The
-requirement's ``256 + 8n`` cycles hold wherever ``pace(y)`` stays within
-them. Three kinds of valid table exceed them:
+The reference model computes, for every row of every case, the longest
+interval that this schedule gives the row while pass one sets the pace::
+
+    pace(y) + max(0, M(y) - 252)
+
+The testbench reads it as the row's pace. The requirement's ``256 + 8n``
+cycles hold wherever it stays within them. Three kinds of valid table exceed
+them:
 
 * Side-by-side overlaps that the schedule of section 5.2 puts on one
   datapath, above or below rows of fewer segments. Such rows exceed the
@@ -550,9 +555,9 @@ them. Three kinds of valid table exceed them:
   row with an owned window starts one cycle later for each of them. At a
   pace of 257, a row of one segment exceeds the bound after eight of them.
 
-In the first two cases a row with ``M > 252`` starts ``M - 252`` cycles after
-its pace. The table below gives the testbench's cases of the first two kinds.
-The testbench holds their rows to ``max(256 + 8n, pace(y))``.
+The model leaves out the third kind. The table below gives the testbench's
+cases of the first two kinds, whose rows the testbench holds to the larger of
+``256 + 8n`` and the model's interval.
 
 ================  ================================  =====  =====  ========
 Case              Dies                              Pace   Bound  Measured

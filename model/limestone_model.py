@@ -283,13 +283,30 @@ def ring_row_cycles(dies, r, pat_beats):
     return pass_one, INGEST_START + beats + fresh - 1 + lost + INGEST_END
 
 
+# Pass-two words of a row that the merge's hold covers
+STREAM_WORDS = 252
+
+
+def pass_two_words(dies, y):
+    """Owned words of output row y, and two margin words for each segment."""
+    words = 0
+    for die in dies:
+        if die.owns_row(y):
+            first = die.x0 + die.ol // 8
+            last = die.x0 + die.w - 1 - die.orr // 8
+            words += last - first + 3
+    return words
+
+
 def row_pace(dies, y, pat_beats):
     """Largest interval from the first beat of output row y-1 to that of
     row y that pass one and ingest allow. Row y waits for ring row y+3, which
-    starts once ingest has filled its row set during ring row y+2."""
+    starts once ingest has filled its row set during ring row y+2. A row of
+    more pass-two words than the hold covers starts later by the excess."""
     pass_one, ingest = ring_row_cycles(dies, y + 2, pat_beats)
     following, _ = ring_row_cycles(dies, y + 3, pat_beats)
-    return following + max(0, ingest - pass_one)
+    excess = max(0, pass_two_words(dies, y) - STREAM_WORDS)
+    return following + max(0, ingest - pass_one) + excess
 
 
 # ----------------------------------------------------------------------------
@@ -383,9 +400,17 @@ def self_check():
 
     # Two 192-word dies stacked over 8 rows: ingest writes two 96-beat rows
     # for each ring row of the overlap while both datapaths read.
-    tall_pair = [Die(0, 191, 0, 15), Die(0, 191, 8, 15)]
+    tall_pair = [Die(0, 191, 0, 15, ob=4), Die(0, 191, 8, 15, ot=4)]
     assert ring_row_cycles(tall_pair, 10, 96) == (ROW_WORDS + 4, 6 + 192 + 1 + 96 + 2 + 4)
     assert row_pace(tall_pair, 8, 96) == 301
+
+    # A 20-word die over a full-width one: ingest of the 128-beat rows sets
+    # 266 cycles, and the wide rows walk 258 words in pass two, 6 more than
+    # the hold covers.
+    narrow_full = [Die(100, 19, 2, 9), Die(0, 255, 12, 9)]
+    assert pass_two_words(narrow_full, 12) == 258
+    assert row_pace(narrow_full, 11, 128) == 266
+    assert row_pace(narrow_full, 12, 128) == 266 + 6
 
     # three nested segments of one datapath break the last table rule
     nested = [Die(0, 63, 0, 9), Die(1, 7, 0, 9), Die(2, 40, 0, 9), Die(3, 7, 0, 9), Die(4, 7, 0, 9)]
