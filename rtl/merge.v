@@ -121,18 +121,6 @@ module merge (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n || frame_start || pop_marker) begin
-            row_age     <= 8'd0;
-            row_settled <= 1'b0;
-        end else if (row_open & ~row_settled) begin
-            row_age <= row_age + 8'd1;
-            if (row_age == HOLD - 8'd1) begin
-                row_settled <= 1'b1;
-            end
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Stage 1: read in flight, compare with the three words ahead
     // ------------------------------------------------------------------------
@@ -179,6 +167,24 @@ module merge (
                 marker_busy <= 1'b1;
             end else if (w_marker) begin
                 marker_busy <= 1'b0;
+            end
+        end
+    end
+
+    // The count restarts the cycle after the marker left, from s1_marker,
+    // to keep the queue head's select path off the counter. A word at the
+    // head in that cycle is counted as its first.
+    always @(posedge clk) begin
+        if (!rst_n || frame_start) begin
+            row_age     <= 8'd0;
+            row_settled <= 1'b0;
+        end else if (s1_marker) begin
+            row_age     <= {7'd0, row_open};
+            row_settled <= 1'b0;
+        end else if (row_open & ~row_settled) begin
+            row_age <= row_age + 8'd1;
+            if (row_age == HOLD - 8'd1) begin
+                row_settled <= 1'b1;
             end
         end
     end
