@@ -210,6 +210,18 @@ def wide_stack(rng):
     return dies, 26, 96
 
 
+def narrow_wide(rng):
+    # Two 8-word dies stand over one 160-word die, which stands over one
+    # 8-word die. Each stacked overlap is 8 rows with the owners' seam at its
+    # middle, so pass two goes from 16 words to 160 at row 18 and back to 8
+    # at row 30, while the rows keep one or two segments.
+    upper = [(40, 8, 8, 8), (120, 8, 8, 8)]
+    dies = die_rows(rng, upper, [((2,), 2, 18)], 20)
+    dies += die_rows(rng, [(16, 160, 16, 16)], [((14,), 18, 30)], 20)
+    dies += die_rows(rng, [(60, 8, 8, 8)], [((26,), 30, 46)], 20)
+    return sorted(dies, key=lambda d: d.x0), 48, 80
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -269,7 +281,7 @@ def write_case(name, dies, frame_rows, beats, seed, pattern=None):
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     builds = (workload, basics, small, dense_row, edges, seam, stacked, tall, corner_tie,
-              overlap_wide, spaced_five, spaced_six, wide_stack)
+              overlap_wide, spaced_five, spaced_six, wide_stack, narrow_wide)
     for seed, build in enumerate(builds):
         dies, frame_rows, beats, *pattern = build(np.random.default_rng(seed))
         write_case(build.__name__, dies, frame_rows, beats, seed, *pattern)

@@ -175,8 +175,11 @@ module limestone_tb;
   task automatic load_case(string name);
     string base = {"tests/cases/", name};
 
+    // Cleared first, since a missing file leaves the previous case in place
     foreach (expected[i])
       expected[i] = 0;
+    foreach (run_words[i])
+      run_words[i] = 0;
     pixels_unspecified = 0;
     $readmemh({base, "_table.hex"}, table_words);
     $readmemh({base, "_run.hex"}, run_words);
@@ -737,6 +740,8 @@ module limestone_tb;
     int worst = -1000000;
     int excess_row = 0;
     int excess = -1000000;
+    int excess_interval = 0;
+    int excess_allowed = 0;
 
     while (first_row < frame_rows - 1 && run_words[4 + first_row] == 0)
       first_row++;
@@ -759,6 +764,8 @@ module limestone_tb;
       if (interval - allowed > excess) begin
         excess = interval - allowed;
         excess_row = y;
+        excess_interval = interval;
+        excess_allowed = allowed;
       end
     end
     $display("%s: %0d rows in %0d cycles, worst row %0d with %0d segments, overhead %0d",
@@ -767,7 +774,8 @@ module limestone_tb;
     if (worst > worst_overhead)
       worst_overhead = worst;
     if (limit != PRINT_ONLY && excess > 0)
-      fail($sformatf("%s: row %0d takes %0d cycles over its limit", name, excess_row, excess));
+      fail($sformatf("%s: row %0d takes %0d cycles after row %0d, allowed %0d, %0d over",
+                     name, excess_row, excess_interval, excess_row - 1, excess_allowed, excess));
   endtask
 
   task automatic test_workload();
@@ -810,8 +818,9 @@ module limestone_tb;
   // rows a ring row (wide_stack), are held to the pace of pass one and
   // ingest instead.
   task automatic test_basics();
-    string      cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
-    row_limit_t limits [6] = '{THROUGHPUT, PRINT_ONLY, THROUGHPUT, THROUGHPUT, THROUGHPUT, THROUGHPUT};
+    string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
+    row_limit_t limits [7] = '{THROUGHPUT, PRINT_ONLY, THROUGHPUT, THROUGHPUT, THROUGHPUT, THROUGHPUT,
+                               THROUGHPUT};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
