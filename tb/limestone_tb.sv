@@ -810,17 +810,13 @@ module limestone_tb;
     $display("FIGURE row_overhead_cycles %0d", worst_overhead);
   endtask
 
-  // Row intervals are held to the throughput bound, except in the edges
-  // frame, which only prints them. There pass one paces the rows, and row 2,
-  // where a 60-word die starts to own, waits for the longer pass-two row.
   // Rows of one segment that wait for ring rows where one datapath resamples
   // 8 or 12 words twice (corner_tie, overlap_wide), or for two wide pattern
   // rows a ring row (wide_stack), are held to the pace of pass one and
-  // ingest instead.
+  // ingest. Every other frame is held to the throughput bound, including
+  // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18).
   task automatic test_basics();
     string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
-    row_limit_t limits [7] = '{THROUGHPUT, PRINT_ONLY, THROUGHPUT, THROUGHPUT, THROUGHPUT, THROUGHPUT,
-                               THROUGHPUT};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
@@ -828,7 +824,7 @@ module limestone_tb;
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
       run_frame(cases[i]);
-      row_overhead(cases[i], (2048 + lanes - 1) / lanes, limits[i]);
+      row_overhead(cases[i], (2048 + lanes - 1) / lanes, THROUGHPUT);
     end
 
     // nested segments outside the table rules
