@@ -40,6 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basics",
+      "+test=random",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=stalls",

@@ -728,6 +728,7 @@ module limestone_tb;
   // the first one with segments are left out, because blank rows stream while
   // pass one fills the ring at the frame start.
   int worst_overhead = -1000000;
+  int frames_over = 0;
 
   // Row limits of a frame
   typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
@@ -773,9 +774,11 @@ module limestone_tb;
              run_words[4 + worst_row], worst);
     if (worst > worst_overhead)
       worst_overhead = worst;
-    if (limit != PRINT_ONLY && excess > 0)
+    if (limit != PRINT_ONLY && excess > 0) begin
+      frames_over++;
       fail($sformatf("%s: row %0d takes %0d cycles after row %0d, allowed %0d, %0d over",
                      name, excess_row, excess_interval, excess_row - 1, excess_allowed, excess));
+    end
   endtask
 
   task automatic test_workload();
@@ -842,6 +845,28 @@ module limestone_tb;
       run_frame(schedule[i]);
       row_overhead(schedule[i], (2048 + lanes - 1) / lanes, paced[i]);
     end
+  endtask
+
+  // Random valid tables from the case generator, held to the row bound with
+  // the pace of pass one and ingest, and compared pixel by pixel
+  task automatic test_random();
+    logic [31:0] drawn [0:1];
+    int          lanes = 8;
+
+    void'($value$plusargs("lanes=%d", lanes));
+    drawn[0] = 0;
+    $readmemh("tests/cases/random_frames.hex", drawn);
+    if (drawn[0] == 0)
+      fail("no random frames");
+    $display("random frames: %0d of seed %0d", drawn[0], drawn[1]);
+
+    for (int i = 0; i < drawn[0]; i++) begin
+      string name = $sformatf("random_%02d", i);
+
+      run_frame(name);
+      row_overhead(name, (2048 + lanes - 1) / lanes, PACE);
+    end
+    $display("random frames over their row bound: %0d of %0d", frames_over, drawn[0]);
   endtask
 
   task automatic test_stalls();
@@ -1270,6 +1295,9 @@ module limestone_tb;
     real   watchdog_us = 3000.0;
 
     void'($value$plusargs("test=%s", test));
+    // the random run lasts as long as the frames drawn
+    if (test == "random")
+      watchdog_us = 20000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("max_errors=%d", max_errors));
     fork
@@ -1295,6 +1323,7 @@ module limestone_tb;
     case (test)
       "workload":   test_workload();
       "basics":     test_basics();
+      "random":     test_random();
       "core_reset": test_core_reset();
       "cfg_reset":  test_cfg_reset();
       "stalls":     test_stalls();
