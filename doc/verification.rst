@@ -32,8 +32,11 @@ Run            Cases
                at offsets -2 to 1, the lane at row offset -2 and phase 15 at a
                segment boundary, frame edges, the R-01 seam, the R-02 stacked
                rows with a 16-row overlap, 130-row dies for pass-three phases,
-               a seven-die frame with nested segments, and the throughput
-               bound on every frame but ``edges``, which only prints it
+               a seven-die frame with nested segments, a stacked seam where
+               pass-two time grows (``narrow_wide``), and the throughput
+               bound on every frame
+``random``     valid tables drawn at random by the case generator, each held
+               to the throughput bound and compared pixel by pixel
 ``core_reset`` core reset in mid-row, START and a pattern beat in the first
                cycle after release, registers and table read back, a new frame
 ``cfg_reset``  configuration reset in mid-frame, an access in the first cycle
@@ -62,6 +65,69 @@ power-up, and from each rise of ``test_mode``, until both resets have been
 held for four cycles. The idle checks in reset, ``scan_out`` outside test
 mode and the through bus and register checks of capture stay on throughout.
 
+1.1 Throughput bound
+--------------------
+
+Every frame of the ``basics`` and ``random`` runs is held to the throughput
+bound of the specification, section 6. The interval from the first pixel beat
+of one row to that of the next must not exceed ``256 + 8n`` cycles, where
+``n`` is the number of segments of the later row. Rows up to and including
+the first row with an owned window are not checked. In the ``corner_tie``,
+``overlap_wide`` and ``wide_stack`` frames and in every random frame, a row
+with segments may instead take the pace of pass one and ingest that the
+model gives for it (specification, section 6.2), where that is larger. A
+frame fails on its worst row, and every row over ``256 + 8n`` is printed with
+its interval and limit.
+
+The ``narrow_wide`` frame places a stacked seam where pass-two time grows
+sharply while the allowance stays at one or two segments. Its die rows are
+listed below. Each stacked overlap is 8 rows, with the owners' seam at its
+middle, and ``PAT_BEATS`` is 80, so the model's pace is 260 cycles on every
+row and every row is held to ``256 + 8n``.
+
+========= ================================ =========== ==========================
+Rows      Dies                             Segments    Pass-two words a row
+========= ================================ =========== ==========================
+2 to 17   two 8-word dies                  2           16
+18 to 29  one 160-word die                 1           158
+30 to 45  one 8-word die                   1           8
+========= ================================ =========== ==========================
+
+Row 18 therefore needs 142 pass-two cycles more than row 17 against an
+allowance that falls by 8. Row 30, where pass-two time falls, is the opposite
+seam, and it meets the bound.
+
+1.2 Random frames
+-----------------
+
+The ``random`` run plays the frames that ``model/make_cases.py`` draws and
+writes into ``tests/cases`` as ``random_00`` upwards, with their count and
+seed in ``random_frames.hex``. The draw covers the ranges below, with random
+shifts and shears within 1 mrad. A draw that breaks a rule of the
+specification, section 2.3, or exceeds the frame limits is drawn again.
+
+==================== ========================================================
+Item                 Range
+==================== ========================================================
+Die rows             1 to 3, each 8 to 24 rows high
+Dies in a die row    1 to 4, 2 to 16 or 17 to 192 words wide (even odds)
+Side by side         overlap of 1 to 4 words with the owners' seam anywhere
+                     in it, or a gap of 0 to 24 words (even odds)
+Stacked              overlap of 2 to 16 rows with the seam anywhere in it
+                     (60%), abutting (20%), or a street of 1 to 5 rows (20%)
+Site row             the die row's first row, or in 30% of die rows either
+                     that row or the next, die by die
+``PAT_BEATS``        half the widest die, rounded up, plus 0 to 8, at most 128
+Frame                at most 64 rows and 8,192 pattern beats
+==================== ========================================================
+
+Frame ``i`` is drawn from the seed and ``i`` alone, so a larger set with the
+same seed begins with the same frames. The repository holds 8 frames of seed
+17, which take about 2 s of simulation. A larger set is written with
+``python3 model/make_cases.py --random N --seed S`` and run with ``make
+bench``, and ``make cases`` restores the committed set. A set of 20 frames
+takes about 4.4 s.
+
 2. Results
 ==========
 
@@ -75,11 +141,17 @@ branches and the same mutant counts. The runs of record r04 on commit
 cdeb119 caught 27 of 30 and 16 of 20 mutants, with 98.9% of lines and 98.2%
 of branches.
 
+The bench rows are from ``signoff run --only lock,design,bench`` on the same
+RTL, with the ``narrow_wide`` frame and the ``random`` run added. Coverage and
+mutants were not run again with them. The mutation check requires every run
+to pass with no mutant, so it cannot pass while the misses of section 4
+stand.
+
 ===================================== ================ ==========
 Check                                 Result           Bar
 ===================================== ================ ==========
-Bench runs                            9 of 9 pass      all
-RTL simulation time, all runs         15.5 s           40 s
+Bench runs                            8 of 10 pass     all
+RTL simulation time, all runs         11.0 s           40 s
 Line coverage                         99.2%            90%
 Branch coverage                       98.5%            90%
 Mutants caught, all modules           26 of 30         85%
@@ -92,11 +164,8 @@ and pass-three shifts and of the vertical shear's lane source, which no case
 of the bench drives out of range, and the mismatch arms of the BIST compare
 in both memory wrappers, since the simulated memories never fail.
 
-The edges frame misses the throughput bound at row 2 by 39 cycles. Pass one
-paces every row at 257 cycles a ring row and the pixel stream waits for the
-merge, so the row where a 60-word die starts to own waits for its longer
-pass-two row. The miss is listed, and the testbench prints it without
-failing the run.
+The ``basics`` and ``random`` runs fail on the throughput bound alone (section
+4). Every pixel of their frames matches the model.
 
 3. Surviving mutants
 ====================
@@ -268,7 +337,7 @@ because ``next_end`` implies ``next_known`` in every cycle:
 Holding ``next_known`` at 1 in ``tail_end`` therefore changes nothing.
 
 3.8 Low pixels of the pass-three window
---------------------------------------
+---------------------------------------
 
 The register cleanup of the specification, section 12, narrowed the
 pass-three window to bits 12 to 95, which moved mutant 26 of the draw from
@@ -284,13 +353,45 @@ before.
 4. Known misses
 ===============
 
-The throughput bound of the specification, section 6.2, is not met in one
-frame of the ``basics`` run, which prints it row by row. The ``edges`` frame
-runs 39 cycles over at row 2, because pass one paces every row and the
-stream waits for the longer pass-two row where a 60-word die starts to own.
-The workload figure, which the goal judges, is 0. The review of the pass-one
-schedule found further cases, which the design review lists with the frames
-that show them.
+The current RTL misses the throughput bound of the specification, section 6,
+at rows whose pass-two time (owned and margin words) grows over that of the
+row before by more than eight cycles for each added segment. Pass one paces
+every row, and the pixel stream waits for the merge, so such a row waits for
+its longer pass-two row. The ``basics`` and ``random`` runs fail on these
+rows. The workload figure, which the goal judges, is 0.
+
+The failing rows of the two runs are listed below. The interval is counted
+from the first pixel beat of the row before, and the limit is the one that
+section 1.1 gives.
+
+=============== ===== ======== ======== ======= =====
+Frame           Row   Segments Interval Limit   Over
+=============== ===== ======== ======== ======= =====
+``edges``       2     3        319      280     39
+``narrow_wide`` 18    1        354      264     90
+``random_00``   21    3        360      280     80
+``random_02``   23    4        348      304     44
+``random_06``   26    3        372      280     92
+=============== ===== ======== ======== ======= =====
+
+In ``random_02`` the limit is the model's pace, because ingest writes two fresh
+93-beat pattern rows for one ring row there. Pass-two time grows from 164 to
+201 words as three segments are added.
+
+A set of 20 frames of seed 17, which begins with the committed 8, put 6
+frames over the bound. The three beyond the committed set are listed below.
+Every pixel of the 20 frames matched the model.
+
+=============== ===== ======== ======== ======= =====
+Frame           Row   Segments Interval Limit   Over
+=============== ===== ======== ======== ======= =====
+``random_10``   17    1        440      264     176
+``random_15``   21    2        370      272     98
+``random_16``   27    3        352      280     72
+=============== ===== ======== ======== ======= =====
+
+The review of the pass-one schedule found further cases, which the design
+review lists with the frames that show them.
 
 5. Own checks
 =============
