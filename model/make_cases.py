@@ -2,6 +2,7 @@
 # make_cases.py  Writes the testbench cases into tests/cases
 # ============================================================================
 
+import argparse
 import pathlib
 import sys
 
@@ -13,6 +14,12 @@ from limestone_model import (Die, ROW_WORDS, WORD_MASKS, pattern_beats, row_pace
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MAX_SHEAR = 1049
+
+# Random set in tests/cases, frames kept short and inside the testbench's arrays
+RANDOM_SEED = 17
+RANDOM_FRAMES = 8
+MAX_FRAME_ROWS = 64
+MAX_BEATS = 8192
 
 
 # ----------------------------------------------------------------------------
@@ -210,6 +217,117 @@ def wide_stack(rng):
     return dies, 26, 96
 
 
+def narrow_wide(rng):
+    # Two 8-word dies stand over one 160-word die, which stands over one
+    # 8-word die. Each stacked overlap is 8 rows with the owners' seam at its
+    # middle, so pass two goes from 16 words to 160 at row 18 and back to 8
+    # at row 30, while the rows keep one or two segments.
+    upper = [(40, 8, 8, 8), (120, 8, 8, 8)]
+    dies = die_rows(rng, upper, [((2,), 2, 18)], 20)
+    dies += die_rows(rng, [(16, 160, 16, 16)], [((14,), 18, 30)], 20)
+    dies += die_rows(rng, [(60, 8, 8, 8)], [((26,), 30, 46)], 20)
+    return sorted(dies, key=lambda d: d.x0), 48, 80
+
+
+# ----------------------------------------------------------------------------
+# Random frames
+# ----------------------------------------------------------------------------
+def random_columns(rng, count):
+    """X0, W, OL and OR of the dies of one die row, left to right. Neighbours
+    overlap by 1 to 4 words with the owners' seam anywhere in the overlap, or
+    stand up to 24 words apart."""
+    widths = [int(rng.integers(2, 17) if rng.random() < 0.5 else rng.integers(17, 193))
+              for _ in range(count)]
+
+    # an overlap leaves each die at least one word of its own
+    steps = []
+    room = widths[0] - 1
+    for width in widths[1:]:
+        most = min(4, room, width - 1)
+        if most >= 1 and rng.random() < 0.5:
+            steps.append(-int(rng.integers(1, most + 1)))
+        else:
+            steps.append(int(rng.integers(0, 25)))
+        room = width - 1 - max(0, -steps[-1])
+    span = sum(widths) + sum(steps)
+    if span > ROW_WORDS:
+        return None
+
+    x0 = [int(rng.integers(0, ROW_WORDS - span + 1))]
+    for width, step in zip(widths, steps):
+        x0.append(x0[-1] + width + step)
+    trims = [[int(rng.integers(0, min(17, 4 * width))) for _ in range(2)] for width in widths]
+    for i, step in enumerate(steps):
+        if step < 0:
+            trims[i][1] = int(rng.integers(0, -8 * step + 1))
+            trims[i + 1][0] = -8 * step - trims[i][1]
+    return [(x, width, *trim) for x, width, trim in zip(x0, widths, trims)]
+
+
+def random_frame(rng):
+    """One to three die rows of one to four dies each. Die rows overlap by 2
+    to 16 rows with the owners' seam anywhere in the overlap, abut, or leave
+    a street of blank rows."""
+    bands = int(rng.integers(1, 4))
+    heights = [int(rng.integers(8, 25)) for _ in range(bands)]
+    tops = [int(rng.integers(0, 4))]
+    starts = [tops[0] + int(rng.integers(0, 3))]
+    ends = []
+    for b in range(1, bands):
+        end = tops[-1] + heights[b - 1]
+        limit = min(16, heights[b - 1] // 2, heights[b] // 2)
+        kind = rng.random()
+        if kind < 0.6 and limit >= 2:
+            overlap = int(rng.integers(2, limit + 1))
+            tops.append(end - overlap)
+            seam = tops[-1] + int(rng.integers(0, overlap + 1))
+            ends.append(seam)
+            starts.append(seam)
+        else:
+            street = 0 if kind < 0.8 else int(rng.integers(1, 6))
+            tops.append(end + street)
+            ends.append(end - int(rng.integers(0, 3)))
+            starts.append(tops[-1] + int(rng.integers(0, 3)))
+    ends.append(tops[-1] + heights[-1] - int(rng.integers(0, 3)))
+
+    dies = []
+    for b in range(bands):
+        columns = None
+        while columns is None:
+            columns = random_columns(rng, int(rng.integers(1, 5)))
+        y0_choices = (tops[b],) if rng.random() < 0.7 else (tops[b], tops[b] + 1)
+        dies += die_rows(rng, columns, [(y0_choices, starts[b], ends[b])], heights[b])
+
+    frame_rows = tops[-1] + heights[-1] + 1 + int(rng.integers(0, 3))
+    widest = max(d.w for d in dies)
+    beats = min(128, (widest + 1) // 2 + int(rng.integers(0, 9)))
+    return sorted(dies, key=lambda d: d.x0), frame_rows, beats
+
+
+def random_cases(count, seed):
+    """Draws count valid tables, frame i from seed and i, and writes them as
+    random_00 upwards. A draw that breaks a table rule or a testbench limit
+    is drawn again from the same generator."""
+    for old in CASES.glob("random_*"):
+        old.unlink()
+    for i in range(count):
+        rng = np.random.default_rng([seed, i])
+        while True:
+            dies, frame_rows, beats = random_frame(rng)
+            if frame_rows > MAX_FRAME_ROWS or min(d.ot for d in dies) < 0 or \
+                    min(d.ob for d in dies) < 0:
+                continue
+            if table_faults(dies, frame_rows, beats):
+                continue
+            if len(stream_rows(dies, frame_rows)) * beats <= MAX_BEATS:
+                break
+        pattern = make_pattern(rng, max(d.h for d in dies), beats)
+        write_case(f"random_{i:02d}", dies, frame_rows, beats, seed, pattern)
+    write_hex(CASES / "random_frames.hex",
+              "Random frame count and seed, generated by model/make_cases.py",
+              [f"{count:08x}", f"{seed:08x}"])
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -267,12 +385,23 @@ def write_case(name, dies, frame_rows, beats, seed, pattern=None):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--random", type=int, metavar="N",
+                        help="write only the random set, N frames")
+    parser.add_argument("--seed", type=int, default=RANDOM_SEED)
+    args = parser.parse_args()
+
     CASES.mkdir(parents=True, exist_ok=True)
+    if args.random is not None:
+        random_cases(args.random, args.seed)
+        return
+
     builds = (workload, basics, small, dense_row, edges, seam, stacked, tall, corner_tie,
-              overlap_wide, spaced_five, spaced_six, wide_stack)
+              overlap_wide, spaced_five, spaced_six, wide_stack, narrow_wide)
     for seed, build in enumerate(builds):
         dies, frame_rows, beats, *pattern = build(np.random.default_rng(seed))
         write_case(build.__name__, dies, frame_rows, beats, seed, *pattern)
+    random_cases(RANDOM_FRAMES, args.seed)
 
 
 if __name__ == "__main__":

@@ -175,8 +175,11 @@ module limestone_tb;
   task automatic load_case(string name);
     string base = {"tests/cases/", name};
 
+    // Cleared first, since a missing file leaves the previous case in place
     foreach (expected[i])
       expected[i] = 0;
+    foreach (run_words[i])
+      run_words[i] = 0;
     pixels_unspecified = 0;
     $readmemh({base, "_table.hex"}, table_words);
     $readmemh({base, "_run.hex"}, run_words);
@@ -725,6 +728,7 @@ module limestone_tb;
   // the first one with segments are left out, because blank rows stream while
   // pass one fills the ring at the frame start.
   int worst_overhead = -1000000;
+  int frames_over = 0;
 
   // Row limits of a frame
   typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
@@ -737,6 +741,8 @@ module limestone_tb;
     int worst = -1000000;
     int excess_row = 0;
     int excess = -1000000;
+    int excess_interval = 0;
+    int excess_allowed = 0;
 
     while (first_row < frame_rows - 1 && run_words[4 + first_row] == 0)
       first_row++;
@@ -759,6 +765,8 @@ module limestone_tb;
       if (interval - allowed > excess) begin
         excess = interval - allowed;
         excess_row = y;
+        excess_interval = interval;
+        excess_allowed = allowed;
       end
     end
     $display("%s: %0d rows in %0d cycles, worst row %0d with %0d segments, overhead %0d",
@@ -766,8 +774,11 @@ module limestone_tb;
              run_words[4 + worst_row], worst);
     if (worst > worst_overhead)
       worst_overhead = worst;
-    if (limit != PRINT_ONLY && excess > 0)
-      fail($sformatf("%s: row %0d takes %0d cycles over its limit", name, excess_row, excess));
+    if (limit != PRINT_ONLY && excess > 0) begin
+      frames_over++;
+      fail($sformatf("%s: row %0d takes %0d cycles after row %0d, allowed %0d, %0d over",
+                     name, excess_row, excess_interval, excess_row - 1, excess_allowed, excess));
+    end
   endtask
 
   task automatic test_workload();
@@ -802,16 +813,13 @@ module limestone_tb;
     $display("FIGURE row_overhead_cycles %0d", worst_overhead);
   endtask
 
-  // Row intervals are held to the throughput bound, except in the edges
-  // frame, which only prints them. There pass one paces the rows, and row 2,
-  // where a 60-word die starts to own, waits for the longer pass-two row.
   // Rows of one segment that wait for ring rows where one datapath resamples
   // 8 or 12 words twice (corner_tie, overlap_wide), or for two wide pattern
   // rows a ring row (wide_stack), are held to the pace of pass one and
-  // ingest instead.
+  // ingest. Every other frame is held to the throughput bound, including
+  // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18).
   task automatic test_basics();
-    string      cases [6] = '{"basics", "edges", "small", "seam", "tall", "stacked"};
-    row_limit_t limits [6] = '{THROUGHPUT, PRINT_ONLY, THROUGHPUT, THROUGHPUT, THROUGHPUT, THROUGHPUT};
+    string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
@@ -819,7 +827,7 @@ module limestone_tb;
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
       run_frame(cases[i]);
-      row_overhead(cases[i], (2048 + lanes - 1) / lanes, limits[i]);
+      row_overhead(cases[i], (2048 + lanes - 1) / lanes, THROUGHPUT);
     end
 
     // nested segments outside the table rules
@@ -837,6 +845,28 @@ module limestone_tb;
       run_frame(schedule[i]);
       row_overhead(schedule[i], (2048 + lanes - 1) / lanes, paced[i]);
     end
+  endtask
+
+  // Random valid tables from the case generator, held to the row bound with
+  // the pace of pass one and ingest, and compared pixel by pixel
+  task automatic test_random();
+    logic [31:0] drawn [0:1];
+    int          lanes = 8;
+
+    void'($value$plusargs("lanes=%d", lanes));
+    drawn[0] = 0;
+    $readmemh("tests/cases/random_frames.hex", drawn);
+    if (drawn[0] == 0)
+      fail("no random frames");
+    $display("random frames: %0d of seed %0d", drawn[0], drawn[1]);
+
+    for (int i = 0; i < drawn[0]; i++) begin
+      string name = $sformatf("random_%02d", i);
+
+      run_frame(name);
+      row_overhead(name, (2048 + lanes - 1) / lanes, PACE);
+    end
+    $display("random frames over their row bound: %0d of %0d", frames_over, drawn[0]);
   endtask
 
   task automatic test_stalls();
@@ -1265,6 +1295,9 @@ module limestone_tb;
     real   watchdog_us = 3000.0;
 
     void'($value$plusargs("test=%s", test));
+    // the random run lasts as long as the frames drawn
+    if (test == "random")
+      watchdog_us = 20000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("max_errors=%d", max_errors));
     fork
@@ -1290,6 +1323,7 @@ module limestone_tb;
     case (test)
       "workload":   test_workload();
       "basics":     test_basics();
+      "random":     test_random();
       "core_reset": test_core_reset();
       "cfg_reset":  test_cfg_reset();
       "stalls":     test_stalls();
