@@ -589,8 +589,13 @@ module hshear #(
                 always @(posedge datapath_clk) begin
                     window        <= {right_word, centre_word, left_word};
                     window_offset <= info_offset;
-                    window_phase  <= info_phase;
                     window_tags   <= {info_cover, info_opens, info_closes};
+                end
+
+                // Both phases take the first clock, so that the scan groups
+                // hold equal flop counts.
+                always @(posedge clk) begin
+                    window_phase <= info_phase;
                 end
 
                 assign job_valid[d]              = window_valid;

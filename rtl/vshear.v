@@ -183,8 +183,6 @@ module vshear (
             last        <= head_last;
             box_first   <= head_box_first;
             box_last    <= head_box_last;
-            left_trim   <= head_left;
-            right_trim  <= head_right;
             offset      <= head_offset;
             accumulator <= head_base;
             shear       <= head_shear;
@@ -195,8 +193,10 @@ module vshear (
 
     always @(posedge clk_second) begin
         if (load) begin
-            shift_y <= head_shift;
-            phase   <= head_phase;
+            shift_y    <= head_shift;
+            phase      <= head_phase;
+            left_trim  <= head_left;
+            right_trim <= head_right;
         end
     end
 
