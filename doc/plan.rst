@@ -522,8 +522,9 @@ most ``3n + 3``, so the requirement's bound holds for it while
 ``pace(y) <= 253 + 5n``. Where pass two takes longer than pass one, each row
 starts ``max(256, M + 2)`` cycles after the row before, at most ``257 + 3n``.
 A row without an owned window starts as soon as the row before it has been
-read. The hold delays the first row of a frame that has an owned window by
-at most 250 cycles, once a frame.
+read. The hold delays the first row with an owned window by at most 250
+cycles wherever the stream has run dry before it, at the start of the frame
+and after rows without owned windows.
 
 The reference model computes, for every row of every case, the longest
 interval that this schedule gives the row while pass one sets the pace::
@@ -531,7 +532,7 @@ interval that this schedule gives the row while pass one sets the pace::
     pace(y) + max(0, M(y) - 252)
 
 The testbench reads it as the row's pace. The requirement's ``256 + 8n``
-cycles hold wherever it stays within them. Three kinds of valid table exceed
+cycles hold wherever it stays within them. Four kinds of valid table exceed
 them:
 
 * Side-by-side overlaps that the schedule of section 5.2 puts on one
@@ -550,14 +551,27 @@ them:
   ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
   ``PAT_BEATS`` 84. The schedule plays no part.
 * Rows that no die owns but whose ring rows hold segments, where owned
-  windows are trimmed by ``OT`` or ``OB``. Such rows stream in 256 cycles
-  while pass one spends at least 257 on each of their ring rows, so the next
-  row with an owned window starts one cycle later for each of them. At a
-  pace of 257, a row of one segment exceeds the bound after eight of them.
+  windows are trimmed by ``OT`` or ``OB`` outside an overlap. Such rows
+  stream in 256 cycles while pass one spends at least 257 on each of their
+  ring rows. The hold starts the next row with an owned window a fixed
+  distance after its pass-two start, so after ``k`` such rows it starts
+  ``256 + k + 1`` cycles after the row before, and a row of one segment
+  exceeds the bound from ``k = 8``. Without the hold, a narrow row after
+  them started as soon as the stream was free. A trim that tiles an
+  overlap, as section 2.3 describes, leaves no such row.
+* Rows where pass two waits for the table walk. The walk for passes two and
+  three reads one table entry in about five cycles, and a segment that
+  follows a short one after several entries that do not take part in the
+  row reaches pass two late. Section 6.2's one cycle a word then does not
+  hold. Rows of 252 words in two segments, a 1-word die in entry 0 and a
+  247-word die in entry 5, take 276 cycles (4 over ``256 + 8n``), with or
+  without the hold.
 
-The model leaves out the third kind. The table below gives the testbench's
-cases of the first two kinds, whose rows the testbench holds to the larger of
-``256 + 8n`` and the model's interval.
+The model leaves out the third and fourth kinds. The table below gives the
+testbench's cases of the first two kinds, whose rows the testbench holds to
+the larger of ``256 + 8n`` and the model's interval. The testbench prints
+the rows of its cases of the third and fourth kinds (``unowned_16``,
+``unowned_top`` and ``walk_gap4``) without holding them to a bound.
 
 ================  ================================  =====  =====  ========
 Case              Dies                              Pace   Bound  Measured
@@ -715,7 +729,12 @@ and 2,508 (chains of 626 or 627). Run r12, on the RTL of section 12, held
 2,520, 2,517, 2,517 and 2,516 in its final database (chains of 629 or 630).
 The global placement of CI's flow on the RTL after the register cleanup of
 section 12 holds 2,512, 2,515, 2,515 and 2,516 (10,058 in all), so every
-chain holds 628 or 629.
+chain holds 628 or 629. The merge's hold (section 5.3) adds 9 flip-flops to
+group 2. Pass one's phase register of datapath 1 (4 flip-flops) therefore
+takes group 0's clock, and the vertical shear's left and right trims (6
+flip-flops) the centre branch. CI's global placement of that RTL holds
+2,516, 2,517, 2,518 and 2,516 (10,067 in all), and every chain holds 629 or
+630.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -1339,7 +1358,13 @@ its commit.
 The merge's hold of section 5.3 is such a change, for finding C-09 of the
 design review: row 2 of the edges case ran 39 cycles over the throughput
 bound, because the stream waited for its longer pass-two row. The hold adds
-nine flip-flops to the merge in scan group 2, and the next layout carries it.
+nine flip-flops to the merge, and synthesis keeps 10,067. Ten flip-flops of
+pass one and the vertical shear change scan group to keep the chains within
+one flip-flop (section 10.2). The RTL stands frozen at the commit that holds
+this paragraph. No layout carries it yet, and the signed-off layout of run
+r27 carries the RTL of the register cleanup. The design review of the hold
+(section 13) found two kinds of row that still exceed the bound, which
+section 6.2 lists.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

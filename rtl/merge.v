@@ -171,9 +171,8 @@ module merge (
         end
     end
 
-    // The count restarts the cycle after the marker left, from s1_marker,
-    // to keep the queue head's select path off the counter. A word at the
-    // head in that cycle is counted as its first.
+    // The count restarts the cycle after the marker left (s1_marker), and a
+    // word at the head in that cycle is counted as its first.
     always @(posedge clk) begin
         if (!rst_n || frame_start) begin
             row_age     <= 8'd0;
