@@ -402,9 +402,13 @@ section 6.2 now derives, and C-09 is printed only.
        seams where pass-two words grow, up to 222 cycles over, with no pixel
        error and no stalled stream.
      - serious
-     - Not fixed. The stream start would have to be independent of row
-       content (output row, merge and vertical shear). Listed as a miss.
-     - ``basics``: edges case, printed only
+     - The merge holds each row's end marker until 250 cycles after the
+       row's first word, so the stream starts every row of up to 252
+       pass-two words a fixed distance after its pass-two start
+       (specification, sections 5.3 and 6.2). Row 2 of the edges frame now
+       follows row 1 by 257 cycles. Section 13 reviews the change.
+     - ``basics``: edges and narrow_wide cases held to the bound;
+       ``random``: eight drawn frames held to the bound
 
 7. Findings in the third full pass
 ==================================
@@ -573,3 +577,89 @@ corners in one session, and its fast SPEF came out about 10% low in
 capacitance (record of runs r21 to r26; the specification, section 11.7).
 The timing ECO extracts one corner a session, and its figures at fast
 matched sign-off's on run r20's database (``func`` hold 0.036 ns).
+
+13. Review of the merge's hold
+==============================
+
+The hold of finding C-09 was reviewed against the requirements and the
+specification with its change, by working frames through the RTL in
+simulation, with a monitor of the merge queue, the row age and the stream,
+on the RTL with and without the hold. The findings are listed below. Each
+frame keeps the rules of section 2.3 of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-01
+     - Die A: ``X0`` 0, ``W`` 120, ``Y0`` 2, ``H`` 32, ``OB`` 16, so it owns
+       rows 2 to 17 and its box runs to row 33. Die B: ``X0`` 130, ``W`` 2,
+       ``Y0`` 34, ``H`` 10. ``PAT_BEATS`` 60. Rows 18 to 33 stream zeros in
+       256 cycles while pass one spends 257 on each of their ring rows. With
+       the hold, row 34 starts 273 cycles after row 33 (9 over), where it
+       started after 256 without it, because a narrow row no longer starts
+       as soon as the stream is free. The ``OT`` form gives 267.
+     - serious
+     - Not fixed. Listed in the specification, section 6.2, as the third
+       kind of table that exceeds the bound. A trim that tiles an overlap
+       leaves no such row. A fix would take pass one's start cycle off
+       such ring rows.
+     - ``basics``: unowned_16 and unowned_top, printed only
+   * - H-02
+     - A 1-word die in entry 0 (``Y0`` 2, ``H`` 16, ``OT`` 8), four 1-word
+       dies of a lower die row in entries 1 to 4, and a 247-word die in
+       entry 5 (``X0`` 8, ``Y0`` 2, ``H`` 16), ``PAT_BEATS`` 124. Rows 10
+       to 17 hold two segments and 252 pass-two words and take 276 cycles,
+       4 over, with and without the hold. The table walk reads one entry in
+       about five cycles, and pass two waits about 22 cycles for the wide
+       segment. With 14 entries between the two dies the rows take 326.
+     - serious
+     - Not fixed. The walk predates the hold. Listed in the specification,
+       section 6.2, as the fourth kind.
+     - ``basics``: walk_gap4, printed only
+   * - H-03
+     - The merge's comment said that the row age's restart keeps the queue
+       head's select off the counter, but the row-open term that enables
+       the counter still decodes the head's marker bit.
+     - minor
+     - Comment corrected. The layout's timing judges the path.
+     - next layout's sign-off
+   * - H-04
+     - Section 6.2 said that the hold delays the first row of a frame once a
+       frame. It delays the first row with an owned window wherever the
+       stream has run dry before it.
+     - minor
+     - Text corrected.
+     - as H-01
+
+The cases below held. All were simulated except where the list says that
+they were reasoned.
+
+* The row age was 0 at all 515 row heads of the frames run, and all 503 held
+  markers left at an age of exactly 250.
+* The stream takes a row 254 cycles after its first word where ``M <= 252``
+  (all 12 rows of the edges frame), and ``M + 2`` cycles after it for wider
+  rows (269 for ``M`` = 267 with four segments, 263 for ``M`` = 261).
+* The shortest time from one row's first word to that of the row after next
+  was 512 cycles (edges, rows 9 and 11), and the buffer of the first was
+  free in the same cycle. The workload frame had no buffer wait in 84 rows.
+* Rows without an owned window pass the merge 4 cycles after the marker
+  before them.
+* Under ``pix_tready`` stalls of 20% to 75% the buffers waited up to 2,735
+  cycles, every row was streamed, and every pixel matched.
+* A core reset while a marker was held restarts the frame, and the next
+  frame holds normally.
+* The hold adds 0 to 216 cycles to each frame of the ``basics`` run.
+* Reasoned: the hold cannot deadlock, because the age rises every cycle of a
+  hold, and the marker then waits only for queue room, which the stream
+  frees. ``frame_start`` and BIST do not disturb the count. The merge's
+  compare, maximum and forwarding path is unchanged.
+
+Static timing of the new logic, synthesis, gate-level simulation, ``FRAME_ROWS``
+of 1 and lane counts other than 8 were not part of the review.
+
