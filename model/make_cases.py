@@ -229,6 +229,30 @@ def narrow_wide(rng):
     return sorted(dies, key=lambda d: d.x0), 48, 80
 
 
+def unowned_16(rng):
+    # A 120-word die owns rows 2 to 17 of its 32-row box, so rows 18 to 33
+    # belong to no die while their ring rows still hold its segments. A
+    # 2-word die owns rows 34 to 43.
+    dies = [Die(x0=0, wm1=119, y0=2, hm1=31, ob=16), Die(x0=130, wm1=1, y0=34, hm1=9)]
+    return dies, 46, 60
+
+
+def unowned_top(rng):
+    # The 2-word die's box starts at row 12 and its owned rows at row 22, so
+    # rows 12 to 21 belong to no die after the 120-word die's last row.
+    dies = [Die(x0=0, wm1=119, y0=2, hm1=9), Die(x0=130, wm1=1, y0=12, hm1=19, ot=10)]
+    return dies, 34, 60
+
+
+def walk_gap4(rng):
+    # A 1-word die joins a 247-word die at row 10. The four 1-word dies of
+    # the lower die row stand between them in the table, so pass two walks
+    # four entries before it reaches the wide segment of rows 10 to 17.
+    lower = [Die(x0=16 * i + 1, wm1=0, y0=30, hm1=9) for i in range(4)]
+    dies = [Die(x0=0, wm1=0, y0=2, hm1=15, ot=8)] + lower + [Die(x0=8, wm1=246, y0=2, hm1=15)]
+    return dies, 42, 124
+
+
 # ----------------------------------------------------------------------------
 # Random frames
 # ----------------------------------------------------------------------------
@@ -397,7 +421,8 @@ def main():
         return
 
     builds = (workload, basics, small, dense_row, edges, seam, stacked, tall, corner_tie,
-              overlap_wide, spaced_five, spaced_six, wide_stack, narrow_wide)
+              overlap_wide, spaced_five, spaced_six, wide_stack, narrow_wide, unowned_16,
+              unowned_top, walk_gap4)
     for seed, build in enumerate(builds):
         dies, frame_rows, beats, *pattern = build(np.random.default_rng(seed))
         write_case(build.__name__, dies, frame_rows, beats, seed, *pattern)
