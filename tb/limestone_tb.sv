@@ -816,18 +816,32 @@ module limestone_tb;
   // Rows of one segment that wait for ring rows where one datapath resamples
   // 8 or 12 words twice (corner_tie, overlap_wide), or for two wide pattern
   // rows a ring row (wide_stack), are held to the pace of pass one and
-  // ingest. Every other frame is held to the throughput bound, including
-  // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18).
+  // ingest. The other frames are held to the throughput bound, including
+  // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18),
+  // except the known misses.
   task automatic test_basics();
     string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
 
+    // Known misses of the row bound, printed and compared pixel by pixel but
+    // not failed. Rows that no die owns stream in 256 cycles while pass one
+    // spends 257 on each of their ring rows, so the next owned row starts a
+    // cycle later for each (unowned_16, unowned_top). In walk_gap4 pass two
+    // reads the table at about one entry in five cycles, and the wide
+    // segment waits behind four entries of the lower die row.
+    string      misses [3] = '{"unowned_16", "unowned_top", "walk_gap4"};
+
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
       run_frame(cases[i]);
       row_overhead(cases[i], (2048 + lanes - 1) / lanes, THROUGHPUT);
+    end
+
+    foreach (misses[i]) begin
+      run_frame(misses[i]);
+      row_overhead(misses[i], (2048 + lanes - 1) / lanes, PRINT_ONLY);
     end
 
     // nested segments outside the table rules
