@@ -663,3 +663,13 @@ they were reasoned.
 Static timing of the new logic, synthesis, gate-level simulation, ``FRAME_ROWS``
 of 1 and lane counts other than 8 were not part of the review.
 
+14. Findings in the eleventh full pass
+======================================
+
+Run r27 (RTL 7217674, commit 9119838) rebuilt the layout of run r26 by one
+``make signoff`` from an empty build folder (record of run r27). Its final
+database is that of run r26, and the findings of section 12 stand as they
+are there: DR-11, DR-12 to DR-14, DR-16 and R-05 closed, R-04 passed. Both
+configurations read ``SIGNOFF PASS``. The merge's hold of section 13 came
+after this run and has no layout.
+

@@ -17,7 +17,11 @@ no metal fill. Each figure in these notes names the run that it comes from.
 Figures of the routed design come from the final database of run r26, the
 timing ECO's result on the layout of the RTL frozen at 7217674 (commit
 03f0e4a; record ``runs/r21_r26_timing_eco.rst``), whose views ``make
-signoff`` built and read back. Release 1.0 (commit 3a74e07, run r13) is
+signoff`` built and read back. Run r27 (commit 9119838) rebuilt the same
+database from an empty build folder, byte for byte in its DEF, and its
+views read back as run r26's did. The RTL frozen after it (the merge's hold,
+commit 2d47264) has no layout yet, and its views will differ in the merge
+and in the scan chains. Release 1.0 (commit 3a74e07, run r13) is
 the layout of run r12, whose views ``make views`` builds from that commit;
 its figures were given in these notes until run r26 and stand in the
 records of runs r12 and r13. Where a table of the views folder is not

@@ -38,6 +38,7 @@ r19 7217674    eco    -0.119   -0.30    -0.043    0           --  --     --
 r20 7217674    eco    -0.425   -3.42    +0.036    0           0   87,853 54.6%
 r25 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 r26 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
+r27 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -78,3 +79,7 @@ timing reports, from a sign-off stopped before ``drc`` and ``lvs``; its
 DRC column is the router's. Run r26's row is its sign-off's (setup:
 ``func`` at slow, ``clk`` group, from the port ``pix_tready``; hold:
 ``func`` at fast).
+Run r27 (``r27_clean_signoff.rst``, commit 9119838) ran ``make signoff`` as
+one command in a fresh clone with an empty build folder, every stage
+included; its final DEF of every variant is that of runs r20 and r26, and
+its row is its sign-off's, the same as run r26's.
