@@ -21,6 +21,13 @@ TECO_HOLD_TARGET  ?= 0.02
 # clock-tree check's balances of clk_cfg against clk, of its group and of
 # the block, at both corners (flow/teco.tcl); 0 turns it off.
 TECO_CFG_BALANCE  ?= 1
+# The same step times each scan clock chain's trial edits at both corners
+# and picks the combination that best holds the clock-tree check's spread
+# of the five scan subtrees. Where the clk_cfg balances or the scan spread
+# of the source database leave less than TECO_CLOCK_MARGIN (ns) to their
+# limits, round 0 is not a result and round 1 makes the edits, however its
+# timing reads.
+TECO_CLOCK_MARGIN ?= 0.005
 # Cells to which a chain's last stage is swapped in the trials
 TECO_CFG_CELLS    ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 TECO_SOURCE       ?= $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
@@ -39,7 +46,8 @@ TECO_RUN  = $(TECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/teco.tcl RUN_LOG_NA
             TECO_SOURCE_ODB=$(TECO_SOURCE)/6_1_fill.odb TECO_SOURCE_SDC=$(TECO_SOURCE)/6_1_fill.sdc \
             TECO_SOURCE_GUARD=$(TECO_SOURCE)/5_4_eco_guard.tsv TECO_ROUNDS=$(TECO_ROUNDS) \
             TECO_SETUP_TARGET=$(TECO_SETUP_TARGET) TECO_HOLD_TARGET=$(TECO_HOLD_TARGET) \
-            TECO_CFG_BALANCE=$(TECO_CFG_BALANCE) TECO_CFG_CELLS="$(TECO_CFG_CELLS)"
+            TECO_CFG_BALANCE=$(TECO_CFG_BALANCE) TECO_CFG_CELLS="$(TECO_CFG_CELLS)" \
+            TECO_CLOCK_MARGIN=$(TECO_CLOCK_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Content stamps

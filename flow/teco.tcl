@@ -244,6 +244,7 @@ proc cfg_edits {stem} {
     dict set trials $corner [chain_trials $corner $spef]
   }
   set edits {}
+  set as_is 1e9
   dict for {group chain} [dict get $trials slow] {
     foreach corner {slow fast} {
       if {![dict exists $balance $corner $group] || ![dict exists $trials $corner $group]} {
@@ -252,6 +253,7 @@ proc cfg_edits {stem} {
     }
     set mux [dict get $chain mux]
     lassign [balance_margin $balance $group {slow 0.0 fast 0.0}] margin text
+    set as_is [expr {min($as_is, $margin)}]
     puts [format "teco: group %s as it is: %s; margin %+.3f" $group $text $margin]
     set best ""
     set best_margin $margin
@@ -272,7 +274,146 @@ proc cfg_edits {stem} {
       puts "teco: group $group keeps its chain, no trial edit improves its margin"
     }
   }
-  return $edits
+  return [list $edits $as_is]
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock subtrees at both corners
+# ----------------------------------------------------------------------------
+# The clock-tree check holds the mean insertions of the five scan subtrees
+# (each group's clk registers on its scan clock, and group 3's clk_cfg
+# registers), port to registers, within 2% of the period at the slow corner
+# and half that at the fast one. The clock tree's chain step trims each
+# subtree's scan chain at the slow corner alone, and the chain's buffers
+# shrink more from slow to fast than the trees do: run r28's final
+# database read 0.080 ns at slow (limit 0.150) and 0.135 ns at fast (limit
+# 0.075), group 1 earliest at both. Each scan chain's trial edits are timed
+# at each corner (flow/teco_cfg.tcl with TECO_CFG_KIND scan), and the
+# combination of at most one edit a chain that leaves the largest worst
+# margin of the two spreads is made where it improves on the chains as
+# they are.
+
+# Mean insertion of each scan subtree: mux -> ns, and the spread's limit
+proc check_scan {corner spef} {
+  set check [file join [file dirname $::teco_script] .. scripts clock_tree_check.tcl]
+  set env [list CLOCK_ODB=$::results/6_1_fill.odb CLOCK_CORNER=$corner CLOCK_MODE=shift \
+    CLOCK_LIBERTY=[corner_libraries $corner] CLOCK_SPEF=$spef]
+  catch {exec env {*}$env $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 $check} output
+  set log $::reports/5_6_teco_clock_check_shift_$corner.log
+  set channel [open $log w]
+  puts $channel $output
+  close $channel
+  set means [dict create]
+  set limit ""
+  set count ""
+  foreach line [split $output \n] {
+    if {[regexp {^INFO  group ([0-9]+) (clk|clk_cfg) subtree on clk_scan[0-9]+: [0-9]+ registers, insertion [-0-9.]+ / ([-0-9.]+) / [-0-9.]+ ns} \
+           $line -> group domain mean]} {
+      set mux [expr {$domain eq "clk" ? "u_clock_mux_g$group.u_mux" : "u_clock_mux_cfg_g$group.u_mux"}]
+      dict set means $mux $mean
+    } elseif {[regexp {^(PASS|FAIL)  scan clock insertion of the ([0-9]+) subtrees, port to registers, spreads ([0-9.]+) ns \(limit ([0-9.]+)\)} \
+           $line -> verdict count spread limit]} {
+    }
+  }
+  if {$limit eq "" || [dict size $means] != $count} {
+    error "teco: the clock-tree check at $corner gave no scan subtree spread, see $log"
+  }
+  return [list $means $limit]
+}
+
+proc scan_trials {corner spef} {
+  set out $::results/5_6_teco_scan_trials_$corner.tsv
+  file delete $out
+  exec env TECO_CFG_KIND=scan TECO_CFG_CORNER=$corner TECO_CFG_ODB=$::results/6_1_fill.odb \
+    TECO_CFG_SPEF=$spef TECO_CFG_OUT=$out TECO_CFG_CELLS=$::env(TECO_CFG_CELLS) \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
+    [file join [file dirname $::teco_script] teco_cfg.tcl] >@ stdout 2>@ stderr
+  set found [dict create]
+  foreach row [read_table $out] {
+    lassign $row mux name edit delta
+    dict set found $mux $edit $delta
+  }
+  return $found
+}
+
+# The worst margin of the two spreads with the subtrees moved by the
+# choice (mux -> {slow fast})
+proc scan_margin {checks choice} {
+  set worst 1e9
+  set text {}
+  foreach corner {slow fast} {
+    lassign [dict get $checks $corner] means limit
+    set moved {}
+    dict for {mux mean} $means {
+      set delta 0.0
+      if {[dict exists $choice $mux]} {
+        set delta [dict get $choice $mux $corner]
+      }
+      lappend moved [expr {$mean + $delta}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$moved] - [tcl::mathfunc::min {*}$moved]}]
+    set worst [expr {min($worst, $limit - $spread)}]
+    lappend text [format "%s %.3f (limit %.3f)" $corner $spread $limit]
+  }
+  return [list $worst [join $text ", "]]
+}
+
+# Every combination of at most one trial edit a chain
+proc scan_search {checks options muxes choice} {
+  if {![llength $muxes]} {
+    return [list [lindex [scan_margin $checks $choice] 0] $choice]
+  }
+  set mux [lindex $muxes 0]
+  set rest [lrange $muxes 1 end]
+  set best [scan_search $checks $options $rest $choice]
+  foreach {edit deltas} [dict get $options $mux] {
+    set trial [scan_search $checks $options $rest [dict merge $choice [dict create $mux [dict create edit $edit {*}$deltas]]]]
+    if {[lindex $trial 0] > [lindex $best 0]} {
+      set best $trial
+    }
+  }
+  return $best
+}
+
+proc scan_edits {stem} {
+  foreach corner {slow fast} {
+    set spef $::results/${stem}_$corner.spef
+    dict set checks $corner [check_scan $corner $spef]
+    dict set trials $corner [scan_trials $corner $spef]
+  }
+  set muxes [lsort [dict keys [lindex [dict get $checks slow] 0]]]
+  set options [dict create]
+  foreach mux $muxes {
+    foreach corner {slow fast} {
+      if {![dict exists [lindex [dict get $checks $corner] 0] $mux] || ![dict exists $trials $corner $mux]} {
+        error "teco: scan subtree $mux lacks a mean insertion or a chain trial at the $corner corner"
+      }
+    }
+    set list {}
+    dict for {edit slow_delta} [dict get $trials slow $mux] {
+      if {![dict exists $trials fast $mux $edit]} {
+        error "teco: scan trial $edit of $mux was timed at slow only"
+      }
+      set fast_delta [dict get $trials fast $mux $edit]
+      puts [format "teco: scan %s with %s: %+.3f ns slow, %+.3f ns fast" $mux $edit $slow_delta $fast_delta]
+      lappend list $edit [list slow $slow_delta fast $fast_delta]
+    }
+    dict set options $mux $list
+  }
+  lassign [scan_margin $checks {}] as_is text
+  puts [format "teco: scan subtrees as they are: %s; margin %+.3f" $text $as_is]
+  lassign [scan_search $checks $options $muxes {}] margin choice
+  set edits {}
+  if {$margin > $as_is + 0.001} {
+    dict for {mux picked} $choice {
+      lappend edits $mux scan:[dict get $picked edit]
+    }
+    lassign [scan_margin $checks $choice] margin text
+    puts [format "teco: scan chains take %s: %s; margin %+.3f" $edits $text $margin]
+  } else {
+    puts "teco: scan chains kept, no combination of trial edits improves their margin"
+  }
+  return [list $edits $as_is]
 }
 
 # ============================================================================
@@ -318,8 +459,31 @@ for {set round 0} {$round <= $last} {incr round} {
   }
   if {$round == 0} {
     set source_electrical [lindex $score 0]
+    # The clock chains' balances on round 0's extraction. A round 0 whose
+    # balances miss TECO_CLOCK_MARGIN goes on to a round with the chain
+    # edits, however its timing reads, and is not a result.
+    set clock_edits {}
+    set clock_needed 0
+    if {$::env(TECO_CFG_BALANCE)} {
+      lassign [cfg_edits $stem] cfg_list cfg_margin
+      lassign [scan_edits $stem] scan_list scan_margin
+      set clock_edits [concat $cfg_list $scan_list]
+      set clock_needed [expr {min($cfg_margin, $scan_margin) < $::env(TECO_CLOCK_MARGIN)}]
+      puts [format "teco: clock chain margins as they are: clk_cfg %+.3f ns, scan %+.3f ns (wanted %.3f)" \
+        $cfg_margin $scan_margin $::env(TECO_CLOCK_MARGIN)]
+      if {$clock_needed && ![llength $clock_edits]} {
+        puts "teco: the clock chains miss their margin and no trial edit improves them"
+        set clock_needed 0
+      }
+    }
+    if {$clock_needed} {
+      puts "teco: round 0 misses the clock chains' margin; it goes on to round 1 with their edits and is not a result"
+      set best ""
+      set best_round -1
+    }
   }
-  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0} {
+  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0
+      && !($round == 0 && $clock_needed)} {
     puts "teco: round $round meets the timing targets with no more electrical violators\
       than the source database ($source_electrical)"
     break
@@ -331,7 +495,10 @@ for {set round 0} {$round <= $last} {incr round} {
   eco_session reopen ECO_CELLS $table ECO_OUTPUT $results/5_6_teco_${next}_0.odb
   set input $results/5_6_teco_${next}_0.odb
   if {$round == 0 && $::env(TECO_CFG_BALANCE)} {
-    set edits [cfg_edits $stem]
+    # Where round 0 met its targets and its balances, the loop has ended
+    # above; otherwise the scan edits join only where the chains miss
+    # their margin.
+    set edits [expr {$clock_needed ? $clock_edits : $cfg_list}]
     if {[llength $edits]} {
       set ::env(TECO_CFG_INPUT)  $input
       set ::env(TECO_CFG_OUTPUT) $results/5_6_teco_${next}_cfg.odb
