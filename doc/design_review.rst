@@ -673,3 +673,42 @@ are there: DR-11, DR-12 to DR-14, DR-16 and R-05 closed, R-04 passed. Both
 configurations read ``SIGNOFF PASS``. The merge's hold of section 13 came
 after this run and has no layout.
 
+
+15. Findings in the twelfth full pass
+=====================================
+
+Run r28 (RTL 2d47264, commit 45ef8c1) is the first layout of the merge's
+hold (section 13), built from an empty build folder (record of run r28).
+Its functional sign-off read ``SIGNOFF FAIL limestone-func``, with
+``electrical`` the one failed check, and run r29 (record of run r29) ran
+the timing ECO's new scan chain step on its repaired database:
+
+* C-09: the hold is laid out; the bench's frames meet the bound as in
+  section 13, and the workload's ``row_overhead_cycles`` is 0.
+* H-03: the merge's worst setup endpoint in sign-off is ``u_merge.row_age[0]``
+  at +1.151 ns at slow, so the row-open term's decode of the queue head does
+  not bind. Closed.
+* DR-11: setup in ``func`` is met at every corner, +0.070 ns at slow, and
+  hold at +0.041 ns at fast. Closed.
+* DR-12, DR-13 and DR-14: global routing had no overflow, and detailed
+  routing ended with no violation. Closed.
+* DR-16: hold buffers take 2.39% of the cell area, every group's skew is
+  under 0.752 ns (0.269 to 0.730 ns), the 14 SRAM clock leads lie in their
+  window at both corners, and the ``clk_cfg`` balances pass (group 3
+  +0.013 and -0.062 ns, the block -0.036 and -0.065 ns at slow and fast).
+  Closed.
+* R-04: sign-off ``crossings`` passed.
+* R-05: ``capture`` hold is met at every corner, +0.034 ns at fast, but the
+  scan subtrees spread 0.135 ns at fast against the own limit of 0.075 ns
+  (0.080 ns at slow). Open. Run r29's two-corner chain edits took fast to
+  0.048 ns and slow to 0.155 ns against 0.150 ns; the edits all keep a
+  buffer's slow-to-fast ratio, so little margin is reachable, and the
+  routed edits moved by up to 0.036 ns more than their trials.
+* New, E-01 (serious, open): sign-off's ``electrical`` found
+  ``u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN`` at 0.657 ns of slew at
+  slow against 0.5952 ns in every mode. Its driver is a size-1
+  ``sg13g2_nor2b_1`` some 560 um away. The repair stage's ``repair_design``
+  passes left it, and the timing ECO's rule of no more electrical
+  violators than its source accepted it; earlier layouts' ECO rounds had
+  met sign-off's limits with such leftovers, this one does not. Listed in
+  the pending list; run r29 keeps it.

@@ -734,7 +734,7 @@ group 2. Pass one's phase register of datapath 1 (4 flip-flops) therefore
 takes group 0's clock, and the vertical shear's left and right trims (6
 flip-flops) the centre branch. CI's global placement of that RTL holds
 2,516, 2,517, 2,518 and 2,516 (10,067 in all), and every chain holds 629 or
-630.
+630; so does the final database of run r28, its first layout.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -1215,6 +1215,23 @@ sessions:
   balance within its limit by 0.005 ns on the trial. The chain's buffers
   lose more delay from slow to fast (0.42 of it) than the trees' wires, so
   that no edit leaves more margin than that.
+* The same step times the trial edits of each scan clock chain (the chains
+  ahead of the muxes' scan inputs, with ``test_mode`` held high and a probe
+  clock on the four scan clock ports, timed at the mux output) and makes
+  the combination of at most one edit a chain that leaves the largest worst
+  margin of the clock-tree check's scan subtree spread at slow and at fast
+  (limits 0.150 and 0.075 ns). The clock tree's chain step trims these
+  chains at the slow corner alone. On run r28's final database (RTL
+  2d47264) the five subtrees spread 0.080 ns at slow and 0.135 ns at fast,
+  group 1's the earliest at both, and the check failed at fast; the ECO had
+  met its timing targets in round 0 and so had made no clock edit. Where
+  the ``clk_cfg`` balances or the scan spread of round 0 leave less than
+  0.005 ns to their limits (``TECO_CLOCK_MARGIN``), round 0 is now no
+  result and round 1 makes the edits, however its timing reads. Run r29
+  ran the changed ECO on run r28's repaired database: groups 0 and 3 lost
+  the chain buffer next to their mux, group 1 gained one, and the
+  ``clk_cfg`` chain took one more ``sg13g2_buf_2`` (the trials' spread
+  0.134 and 0.054 ns, the ``clk_cfg`` margin from 0.010 to 0.039 ns).
 
 The repair stage's own extraction writes both corners in one session, and
 there its fast SPEF came out about 10% under the hand-off view's in every
@@ -1361,8 +1378,11 @@ bound, because the stream waited for its longer pass-two row. The hold adds
 nine flip-flops to the merge, and synthesis keeps 10,067. Ten flip-flops of
 pass one and the vertical shear change scan group to keep the chains within
 one flip-flop (section 10.2). The RTL stands frozen at the commit that holds
-this paragraph. No layout carries it yet, and the signed-off layout of run
-r27 carries the RTL of the register cleanup. The design review of the hold
+this paragraph. Run r28 is its first layout, from an empty build folder:
+synthesis keeps 144,617 cells with buffers and ties (68,672 without them)
+against 145,668 for the register cleanup, and the routed standard-cell area
+is 1,467,362 um2 against 1,474,563 um2 in run r27, so the utilization moves
+from 54.6% to 54.5% and the outline stands. The design review of the hold
 (section 13) found two kinds of row that still exceed the bound, which
 section 6.2 lists.
 

@@ -39,6 +39,8 @@ r20 7217674    eco    -0.425   -3.42    +0.036    0           0   87,853 54.6%
 r25 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 r26 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 r27 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
+r28 2d47264    teco   +0.070   0.00     +0.034    0           0   86,877 54.5%
+r29 2d47264    teco   +0.089   0.00     +0.046    0           0   --     54.5%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -83,3 +85,13 @@ Run r27 (``r27_clean_signoff.rst``, commit 9119838) ran ``make signoff`` as
 one command in a fresh clone with an empty build folder, every stage
 included; its final DEF of every variant is that of runs r20 and r26, and
 its row is its sign-off's, the same as run r26's.
+Run r28 (``r28_hold_layout.rst``, commit 45ef8c1) is the first layout of
+the merge's hold (RTL 2d47264), every stage from an empty build folder;
+its row is its functional sign-off's (setup: ``func`` at slow; hold:
+``capture`` at fast), which failed ``electrical`` on one slew pin, and the
+own clock-tree check failed on the scan subtree spread at fast. Run r29
+(``r29_scan_chain_trim.rst``, commit f29facd) ran the timing ECO with its
+scan chain step on run r28's repaired database; its row is the ECO's own
+extraction (setup ``func`` at slow, hold ``capture`` at fast), since
+sign-off did not run on it, and its routed cells are 71 more than r28's by
+a count of the database's instances less fill and decap.

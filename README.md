@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r26](runs/r26_teco_routed.png)
+![Routed layout of run r28](runs/r28_teco_routed.png)
 
-*Routed layout of run r26 after the post-route repair and the timing ECO (commit 03f0e4a, RTL 7217674), which run r27 rebuilt byte for byte: pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east.*
+*Routed layout of run r28 after the post-route repair and the timing ECO (commit 45ef8c1, RTL 2d47264, not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The signed-off layout of run r27 (RTL 7217674) is [runs/r26_teco_routed.png](runs/r26_teco_routed.png), which r27 rebuilt byte for byte.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -19,8 +19,9 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 ## Status
 
 **Release 1.0 is commit 3a74e07**, which is **not signed off**: its
-release run read SIGNOFF FAIL. The signed-off layout is run r27's (below),
-which is not a release. Run r13 built commit 3a74e07 by `make signoff` in a
+release run read SIGNOFF FAIL. The last signed-off layout is run r27's
+(below), of the RTL before the merge's hold, which is not a release; the
+design at the current commit, whose RTL has the hold, is not signed off. Run r13 built commit 3a74e07 by `make signoff` in a
 fresh clone with an empty build folder, through every stage in one pass
 (2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
 byte for byte that of run r12. The release run, `signoff run
@@ -42,52 +43,61 @@ figure and the attempts made, the release run's record is
 [runs/r13_release.rst](runs/r13_release.rst), and the figures of the
 layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
-**Latest run, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
+**Latest layout, r28 (commit 45ef8c1, RTL 2d47264, the merge's hold):
+not signed off.** Every stage ran from an empty build folder at twelve
+threads, then the record runs and `make signoff`. The functional
+configuration read
+
+    SIGNOFF FAIL limestone-func (not signed off): 29 passed; failed:
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+with DRC (3 of 3, no marker), LVS (11 of 11), `slack` (setup +0.070 ns,
+hold +0.034 ns), `clocks`, `ir` and `record` among the passes. The miss is
+one pin: the line-buffer macro 3's `A_MEN` at 0.657 ns of slew at slow
+against 0.5952 ns, driven by a size-1 gate some 560 um away, which the
+repair stage's `repair_design` passes and the timing ECO left as they
+found it. The own clock-tree check failed too: the five scan clock
+subtrees spread 0.135 ns at fast against 0.075 ns (0.080 ns at slow, limit
+0.150), because the scan chains are trimmed at the slow corner only. The
+shift configuration's sign-off did not run in that `make signoff`, whose
+shell was stopped before it, and ran afterwards on its own with the same
+command: `SIGNOFF FAIL limestone-shift`, 29 passed, `electrical` failed on
+the same pin. The
+record is [runs/r28_hold_layout.rst](runs/r28_hold_layout.rst), and the
+target table below is r28's.
+
+The timing ECO now times the scan chains' edits at both corners (commit
+f29facd, the specification, section 11.7). Run r29 ran it on run r28's
+repaired database: the fast spread fell to 0.048 ns, and the slow one rose
+to 0.155 ns against 0.150; its timing met every target, and it keeps the
+`A_MEN` miss. Sign-off was not run on it. Record
+[runs/r29_scan_chain_trim.rst](runs/r29_scan_chain_trim.rst). Both misses
+stand in [signoff/pending](signoff/pending).
+
+**Last signed-off layout, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
 limestone-func` and `SIGNOFF PASS limestone-shift` from one `make signoff`
-in a fresh clone with an empty build folder.** Every stage ran in that one
-command at twelve threads: synthesis, the flow to GDS, the post-route
-repair, the timing ECO, the views, the own checks and both sign-off
-configurations in full (4 h 55 min). Verdicts:
-
-    SIGNOFF PASS limestone-func: 30 passed; not applicable: frozen,
-    rebuilt, levels, faults
-
-    SIGNOFF PASS limestone-shift: 30 passed; not applicable: frozen,
-    rebuilt, levels, faults
-
-with DRC, LVS, `slack`, `electrical`, `clocks` and `record` among the
-passes of each. Every own check on the final database passes. The final DEF
-of each stage is byte for byte that of runs r20 and r26, which had reused
-the flow and repair results of an earlier clone, so run r26's figures stand
-as built from the committed files. The record is
-[runs/r27_clean_signoff.rst](runs/r27_clean_signoff.rst), and the target
-table below is r27's.
+in a fresh clone with an empty build folder** (4 h 55 min at twelve
+threads; record [runs/r27_clean_signoff.rst](runs/r27_clean_signoff.rst)).
+It lays out the RTL before the merge's hold, whose rows after a growing
+pass-two row ran up to 176 cycles over the throughput bound.
 
 Run r26 (commit 03f0e4a) was the first `SIGNOFF PASS`, on the flow and
-repair results of runs r19 and r20. Its timing ECO (`flow/teco.tcl`) took
-the repair stage's routed database as it was, resized three decode buffers
-whose nets that stage's last pass had routed again with detours, made the
-`clk_cfg` chain's last stage an `sg13g2_buf_4` on timed trials at both
-corners, added one hold cell, and routed ten nets again. The record is
-[runs/r21_r26_timing_eco.rst](runs/r21_r26_timing_eco.rst).
+repair results of runs r19 and r20 (record
+[runs/r21_r26_timing_eco.rst](runs/r21_r26_timing_eco.rst)).
 
-**RTL after run r27, not laid out.** The merge now holds each row's end
-marker until 250 cycles after the row's first word, so that the pixel
-stream starts every row a fixed distance after its pass-two start (the
+**The merge's hold (RTL 2d47264).** The merge holds each row's end marker
+until 250 cycles after the row's first word, so that the pixel stream
+starts every row a fixed distance after its pass-two start (the
 specification, sections 5.3 and 6.2, review finding C-09). The rows whose
 pass-two words grow over the row before, which ran up to 176 cycles over
 the throughput bound (edges row 2: 319 cycles against 280), now meet it.
 The change adds nine flip-flops (10,067), and ten flip-flops change scan
-group to keep the chains within one. The bench passes 10 of 10 runs, the
-mutants and coverage hold their figures, and CI's flow and placed checks
-pass on it (chains of 629 or 630). The design review of the hold found two
-kinds of row that still miss the bound, one of them made worse by it (review
-findings H-01 and H-02), and they stand with the pace-limited overlaps in
-the pending throughput row. No layout carries this RTL yet, so `make
-signoff` at this commit has not been run and the design at this commit is
-not signed off. `runs/signoff.csv` still holds run r27's bench figures,
-which the hold moves (frame end 159,118 ns), so the next sign-off needs a
-record run first.
+group to keep the chains within one (run r28: 2,516, 2,517, 2,518 and
+2,516 a group, chains of 629 or 630). The bench passes 10 of 10 runs, and
+the mutants and coverage hold their figures. The design review of the hold
+found two kinds of row that still miss the bound, one of them made worse
+by it (review findings H-01 and H-02), and they stand with the pace-limited
+overlaps in the pending throughput row.
 
 **Run r20 (commit 2551a20), not signed off**: `SIGNOFF FAIL
 limestone-func`, setup in `func` at slow -0.425 ns and group 3's `clk_cfg`
@@ -120,44 +130,46 @@ no hardened sub-block whose views a top would time.
 **RTL freeze.** Release 1.0 lays out the RTL of commit 41aeee1, the fix of
 review finding C-04. Runs r14 to r27 lay out the register cleanup of commit
 7217674. The RTL now stands frozen at commit 2d47264, the merge's hold,
-which no run lays out yet (the specification, section 12). The outline is
+which runs r28 and r29 lay out (the specification, section 12). The outline is
 the core of 2,683.68 x 1,916.46 um and die of 2,714.40 x 1,946.70 um
 (5.284 mm2) derived in [doc/plan.rst](doc/plan.rst), section 12.
 
-The table gives each target against its measured figure from run r27's
-`make signoff` (commit 9119838, RTL 7217674, from an empty build folder;
-records in [runs/](runs/)). Figures of the flow and of the own checks come
-from that run, and those of the bench from the RTL named. Release 1.0's
-figures are in its record, [runs/r13_release.rst](runs/r13_release.rst).
+The table gives each target against its measured figure from run r28
+(commit 45ef8c1, RTL 2d47264, from an empty build folder; record in
+[runs/](runs/)). Figures of the flow, the own checks and sign-off come from
+that run, and those of the bench from the RTL named. Where run r29 (the
+timing ECO's scan chain step on r28's repaired database) differs, the row
+says so. Release 1.0's figures are in its record,
+[runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.015 ns (the port `pix_tready` to `u_output_row.out_entry[3][3]`; the die table's clock-gate enables +0.272 ns), +1.598 ns at typical, +2.262 ns at fast; met in `shift` and `capture` at every corner | r27, 9119838 |
-| Hold, `func` | 50 ps uncertainty, slow and fast | +0.168 ns slow, +0.095 ns typical, +0.051 ns fast | r27, 9119838 |
-| Hold, `shift` and `capture` | at every corner | met at every corner: +0.051 ns in each at fast | r27, 9119838 |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r27, 9119838 |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.980, 2.223 and 1.989 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r27, 9119838 |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r27, 9119838 |
-| Scan groups | each under 30% of scan flops | 25.0% each: 2,512, 2,515, 2,515 and 2,516 of 10,058 | r27, 9119838 |
-| Chains | balanced, none crosses a group | 16 chains of 628 or 629 flops, none crosses; shift simulation through all 16 on the final netlist passes | r27, 9119838 |
-| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.6% routed (limit +2 points) | r27, 9119838 |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.473, 0.381, 0.473, 0.337 ns (clk_cfg 0.454); clk_cfg +0.146 ns over the block and +0.079 ns in group 3 at slow, -0.005 ns and -0.066 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.375 to 0.708 ns at slow and 0.165 to 0.324 ns at fast; scan subtrees spread 0.100 ns (0.074 ns at fast); sign-off `clocks` 36 of 36 | r27, 9119838 |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` 6 of 6 | r27, 9119838 |
-| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r27, 9119838 |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r27, 9119838 |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r27, 9119838 |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 172.36 mW, worst 0.76% (9.08 mV), sign-off `ir` passes; shift workload: 54.03 mW, worst 0.24% (2.88 mV), passes | r27, 9119838 |
-| Hold buffers | under 10% of cell area | 2.64% (2,387 cells, 38,915 of 1,474,563 um2) | r27, 9119838 |
-| Electrical | Liberty and SDC limits, a buffer at every port | no pin over its slew, capacitance or fanout limit; every port buffered; sign-off `electrical` 28 of 28 | r27, 9119838 |
-| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload (r27); with the merge's hold (RTL 2d47264, not laid out) every frame of the bench but the known misses meets the bound; misses: rows after k rows that no die owns 256 + k + 1 (273 against 264), pass two waiting for the table walk (276 against 272), pace-limited overlaps (wide_stack 292 against 264) | bench, 2d47264 |
-| Size | about 32,000 placed cells | 87,854 instances routed (miss; the plan's size is corrected to the measured 77,253 synthesized cells); sign-off `size` passes | r27, 9119838 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 13 of 13 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r27, 9119838 |
-| Gate level | every bench run on the final netlist | all runs pass on the synthesised and the final netlist, from three random starts and from all ones (18 of 18) | r27, 9119838 |
-| RTL to netlist | proof of every register | `rtl` proof complete; `equiv` passes | r27, 9119838 |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | r27, 9119838 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`: 30 checks pass, DRC, LVS, slack, electrical, clocks and record among them; `SIGNOFF PASS limestone-shift`: 30 checks pass, both from the same `make signoff` | r27, 9119838 |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.070 ns (the core reset synchronizer to `u_pattern_cache.g_macro[2].u_sram.read_issued`; the merge's worst endpoint +1.151 ns), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (r29's ECO: +0.089 ns on its own extraction) | r28, 45ef8c1 |
+| Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.041 ns fast | r28, 45ef8c1 |
+| Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in `shift` and +0.034 ns in `capture` at fast | r28, 45ef8c1 |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r28, 45ef8c1 |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.884, 2.280 and 1.794 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r28, 45ef8c1 |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r28, 45ef8c1 |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,516, 2,517, 2,518 and 2,516 of 10,067 | r28, 45ef8c1 |
+| Chains | balanced, none crosses a group | 16 chains of 629 or 630 flops, none crosses; shift simulation through all 16 on the final netlist passes (10,094 bits) | r28, 45ef8c1 |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.5% routed (limit +2 points) | r28, 45ef8c1 |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.589, 0.269, 0.730, 0.321 ns at slow (clk_cfg 0.266); clk_cfg +0.013 ns in group 3 and -0.036 ns over the block at slow, -0.062 and -0.065 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.386 to 0.595 ns at slow and 0.159 to 0.265 ns at fast; **miss: scan subtrees spread 0.080 ns at slow and 0.135 ns at fast** (r29: 0.155 and 0.048 ns, a miss at slow); sign-off `clocks` 36 of 36 | r28, 45ef8c1 |
+| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` 6 of 6 | r28, 45ef8c1 |
+| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r28, 45ef8c1 |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r28, 45ef8c1 |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r28, 45ef8c1 |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.76 mW, worst 0.77% (9.22 mV), sign-off `ir` passes; shift workload: 53.74 mW, worst 0.24% (2.86 mV), passes | r28, 45ef8c1 |
+| Hold buffers | under 10% of cell area | 2.39% (2,149 cells, 35,092 of 1,467,362 um2) | r28, 45ef8c1 |
+| Electrical | Liberty and SDC limits, a buffer at every port | **miss: one pin over its slew limit at slow**, `u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN` 0.657 ns against 0.5952 ns in every mode (r29 the same); every port buffered; sign-off `electrical` 25 of 28 | r28, 45ef8c1 |
+| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench but the known misses meets the bound; misses: rows after k rows that no die owns 256 + k + 1 (273 against 264), pass two waiting for the table walk (276 against 272), pace-limited overlaps (wide_stack 292 against 264) | r28, 45ef8c1; bench, 2d47264 |
+| Size | about 32,000 placed cells | 86,877 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r28, 45ef8c1 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r28, 45ef8c1 |
+| Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r28, 45ef8c1 |
+| RTL to netlist | proof of every register | `rtl` 6 of 6; `equiv` 6 of 6 | r28, 45ef8c1 |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | r28, 45ef8c1 |
+| Sign-off | SIGNOFF PASS at every corner in every mode | **miss**: `SIGNOFF FAIL limestone-func`, 29 passed, `electrical` failed; `SIGNOFF FAIL limestone-shift`, 29 passed, `electrical` failed (the same pin); DRC, LVS and `slack` pass in both | r28, 45ef8c1 |
 
-The misses that remain, throughput and size, stand in [signoff/pending](signoff/pending). Run records are in
+The misses that remain (the one slew pin, the scan subtree spread, throughput and size) stand in [signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
 [doc/verification.rst](doc/verification.rst).
 
