@@ -1232,6 +1232,11 @@ sessions:
   the chain buffer next to their mux, group 1 gained one, and the
   ``clk_cfg`` chain took one more ``sg13g2_buf_2`` (the trials' spread
   0.134 and 0.054 ns, the ``clk_cfg`` margin from 0.010 to 0.039 ns).
+  Routed, run r29 read 0.155 ns at slow (limit 0.150) and 0.048 ns at
+  fast: group 3's removal moved it by -0.123 ns at slow against its
+  trial's -0.087 ns. Every later round therefore times the trials again
+  on its own extraction while the margin is missed; run r30's round 2
+  read 0.127 and 0.060 ns (records of runs r29 and r30).
 
 The repair stage's own extraction writes both corners in one session, and
 there its fast SPEF came out about 10% under the hand-off view's in every

@@ -26,7 +26,9 @@ TECO_CFG_BALANCE  ?= 1
 # of the five scan subtrees. Where the clk_cfg balances or the scan spread
 # of the source database leave less than TECO_CLOCK_MARGIN (ns) to their
 # limits, round 0 is not a result and round 1 makes the edits, however its
-# timing reads.
+# timing reads; each later round then times and edits again while the
+# margin is missed, and a round that meets it stands before one that
+# does not.
 TECO_CLOCK_MARGIN ?= 0.005
 # Cells to which a chain's last stage is swapped in the trials
 TECO_CFG_CELLS    ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4

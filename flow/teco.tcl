@@ -291,7 +291,11 @@ proc cfg_edits {stem} {
 # at each corner (flow/teco_cfg.tcl with TECO_CFG_KIND scan), and the
 # combination of at most one edit a chain that leaves the largest worst
 # margin of the two spreads is made where it improves on the chains as
-# they are.
+# they are. The routed edits can move a subtree by more than its trial
+# (run r29: group 3's removal -0.123 ns at slow against -0.087 ns), so
+# where round 0 missed the margin, every later round times the trials
+# again on its own extraction and edits again while the margin is missed
+# (run r30: 0.155 ns at slow after round 1, 0.127 ns after round 2).
 
 # Mean insertion of each scan subtree: mux -> ns, and the spread's limit
 proc check_scan {corner spef} {
@@ -442,6 +446,9 @@ if {[llength $modes] > 1} {
 }
 set best ""
 set best_round -1
+set best_ok 0
+set clock_rounds 0
+set clock_missed 0
 set scores {}
 set last $::env(TECO_ROUNDS)
 for {set round 0} {$round <= $last} {incr round} {
@@ -453,37 +460,43 @@ for {set round 0} {$round <= $last} {incr round} {
   file copy -force $results/6_1_fill.odb $results/$stem.odb
   puts "teco: round $round, [lindex $score 0] electrical violators,\
     worst slack against the targets [format %.3f [lindex $score 1]] ns"
-  if {[better $score $best]} {
-    set best $score
-    set best_round $round
-  }
   if {$round == 0} {
     set source_electrical [lindex $score 0]
-    # The clock chains' balances on round 0's extraction. A round 0 whose
-    # balances miss TECO_CLOCK_MARGIN goes on to a round with the chain
-    # edits, however its timing reads, and is not a result.
-    set clock_edits {}
-    set clock_needed 0
-    if {$::env(TECO_CFG_BALANCE)} {
-      lassign [cfg_edits $stem] cfg_list cfg_margin
-      lassign [scan_edits $stem] scan_list scan_margin
-      set clock_edits [concat $cfg_list $scan_list]
-      set clock_needed [expr {min($cfg_margin, $scan_margin) < $::env(TECO_CLOCK_MARGIN)}]
-      puts [format "teco: clock chain margins as they are: clk_cfg %+.3f ns, scan %+.3f ns (wanted %.3f)" \
-        $cfg_margin $scan_margin $::env(TECO_CLOCK_MARGIN)]
-      if {$clock_needed && ![llength $clock_edits]} {
-        puts "teco: the clock chains miss their margin and no trial edit improves them"
-        set clock_needed 0
-      }
+  }
+  # The clock chains' balances on this round's extraction: round 0's
+  # always, and a later round's where round 0 missed their margin. A round
+  # whose balances miss TECO_CLOCK_MARGIN goes on to a round with the
+  # chains' edits, however its timing reads, and stands behind every round
+  # that meets that margin.
+  set clock_edits {}
+  set cfg_list {}
+  set clock_needed 0
+  if {$::env(TECO_CFG_BALANCE) && ($round == 0 || $clock_rounds)} {
+    lassign [cfg_edits $stem] cfg_list cfg_margin
+    lassign [scan_edits $stem] scan_list scan_margin
+    set clock_edits [concat $cfg_list $scan_list]
+    set clock_needed [expr {min($cfg_margin, $scan_margin) < $::env(TECO_CLOCK_MARGIN)}]
+    puts [format "teco: round %d clock chain margins: clk_cfg %+.3f ns, scan %+.3f ns (wanted %.3f)" \
+      $round $cfg_margin $scan_margin $::env(TECO_CLOCK_MARGIN)]
+    if {$round == 0 && $clock_needed} {
+      set clock_rounds 1
     }
-    if {$clock_needed} {
-      puts "teco: round 0 misses the clock chains' margin; it goes on to round 1 with their edits and is not a result"
-      set best ""
-      set best_round -1
+    if {$clock_needed && ![llength $clock_edits]} {
+      puts "teco: the clock chains miss their margin and no trial edit improves them"
+      set clock_needed 0
+      set clock_missed 1
     }
   }
-  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0
-      && !($round == 0 && $clock_needed)} {
+  set ok [expr {!$clock_needed}]
+  if {($ok && !$best_ok) || ($ok == $best_ok && [better $score $best])} {
+    set best $score
+    set best_round $round
+    set best_ok $ok
+  }
+  if {$clock_needed} {
+    puts "teco: round $round misses the clock chains' margin; round [expr {$round + 1}] makes their edits"
+  }
+  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0 && !$clock_needed} {
     puts "teco: round $round meets the timing targets with no more electrical violators\
       than the source database ($source_electrical)"
     break
@@ -494,21 +507,19 @@ for {set round 0} {$round <= $last} {incr round} {
   set table 5_6_teco_cells_$next.tsv
   eco_session reopen ECO_CELLS $table ECO_OUTPUT $results/5_6_teco_${next}_0.odb
   set input $results/5_6_teco_${next}_0.odb
-  if {$round == 0 && $::env(TECO_CFG_BALANCE)} {
-    # Where round 0 met its targets and its balances, the loop has ended
-    # above; otherwise the scan edits join only where the chains miss
-    # their margin.
-    set edits [expr {$clock_needed ? $clock_edits : $cfg_list}]
-    if {[llength $edits]} {
-      set ::env(TECO_CFG_INPUT)  $input
-      set ::env(TECO_CFG_OUTPUT) $results/5_6_teco_${next}_cfg.odb
-      set ::env(TECO_CFG_EDITS)  $edits
-      set ::env(ECO_CELLS)       $table
-      puts "teco: session cfg_edit $edits"
-      exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-        [file join [file dirname $teco_script] teco_cfg_edit.tcl] >@ stdout 2>@ stderr
-      set input $results/5_6_teco_${next}_cfg.odb
-    }
+  # The clk_cfg edits of round 0 go ahead where its timing missed; the
+  # scan edits, and any later round's, only where the chains miss their
+  # margin.
+  set edits [expr {$clock_needed ? $clock_edits : ($round == 0 ? $cfg_list : {})}]
+  if {[llength $edits]} {
+    set ::env(TECO_CFG_INPUT)  $input
+    set ::env(TECO_CFG_OUTPUT) $results/5_6_teco_${next}_cfg.odb
+    set ::env(TECO_CFG_EDITS)  $edits
+    set ::env(ECO_CELLS)       $table
+    puts "teco: session cfg_edit $edits"
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join [file dirname $teco_script] teco_cfg_edit.tcl] >@ stdout 2>@ stderr
+    set input $results/5_6_teco_${next}_cfg.odb
   }
   set index 0
   foreach mode $rounds {
@@ -544,6 +555,9 @@ foreach {round score} $scores {
         $round $mode $corner {*}[dict get $found $mode $corner]]
     }
   }
+}
+if {!$best_ok || $clock_missed} {
+  puts "teco: no round met the clock chains' margin of $::env(TECO_CLOCK_MARGIN) ns; the clock-tree check judges the result"
 }
 puts ""
 puts "teco: round $best_round is the result, [lindex $best 0] electrical violators,\

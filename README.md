@@ -71,8 +71,14 @@ f29facd, the specification, section 11.7). Run r29 ran it on run r28's
 repaired database: the fast spread fell to 0.048 ns, and the slow one rose
 to 0.155 ns against 0.150; its timing met every target, and it keeps the
 `A_MEN` miss. Sign-off was not run on it. Record
-[runs/r29_scan_chain_trim.rst](runs/r29_scan_chain_trim.rst). Both misses
-stand in [signoff/pending](signoff/pending).
+[runs/r29_scan_chain_trim.rst](runs/r29_scan_chain_trim.rst). The ECO at
+the current commit times the trials again on each routed round while the
+margin is missed: run r30, on r28's repaired database, read 0.127 ns at
+slow and 0.060 ns at fast after its round 2 on its own extraction, within
+both limits, with every timing target met and the `A_MEN` miss kept; no
+sign-off and no views-based check of it yet (record
+[runs/r30_scan_chain_rounds.rst](runs/r30_scan_chain_rounds.rst)). Both
+misses stand in [signoff/pending](signoff/pending).
 
 **Last signed-off layout, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
 limestone-func` and `SIGNOFF PASS limestone-shift` from one `make signoff`
