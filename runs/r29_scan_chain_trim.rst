@@ -77,9 +77,10 @@ mux to the previous net with its old parasitics, and group 1's added buffer
 by +0.106 against +0.098 ns. Because every edit keeps about the same slow-to-fast
 ratio, the best margin at both corners together that such edits can reach
 from run r28's subtree figures is about 0.017 ns (groups 0 and 1 set
-0.058 ns apart at fast), less than that trial error. What remains open: a second
-round of trials on the routed round's extraction (the step now runs on
-round 0 only), and edits whose slow-to-fast ratio differs from a buffer's.
+0.058 ns apart at fast), less than that trial error. What remained open after this
+run: a second round of trials on the routed round's extraction (the step
+ran on round 0 only; run r30 adds it), and edits whose slow-to-fast ratio
+differs from a buffer's.
 
 3. What this run does not show
 ==============================
