@@ -706,8 +706,8 @@ the timing ECO's new scan chain step on its repaired database:
   routed edits moved by up to 0.036 ns more than their trials. Run r30
   (record of run r30) repeats the trials on each routed round: after its
   round 2 the spread read 0.127 and 0.060 ns on the ECO's own extraction,
-  within both limits; the views-based check and sign-off of that database
-  have not run.
+  within both limits, and the same on the views' extraction; sign-off of
+  that database has not run.
 * New, E-01 (serious, open): sign-off's ``electrical`` found
   ``u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN`` at 0.657 ns of slew at
   slow against 0.5952 ns in every mode. Its driver is a size-1

@@ -39,7 +39,11 @@ What this run does not show:
 
 * Sign-off did not run on it, and it keeps the ``A_MEN`` slew miss.
 * The spreads above come from the clock-tree check on the ECO's own
-  extraction; the own checks on the views' extraction were still running
-  when this record was written. On run r29's database the two extractions
-  gave the same spread within 0.001 ns.
+  extraction. On the views' extraction of the final database the check
+  passed at both corners with the same figures, 0.127 ns at slow and
+  0.060 ns at fast, and 0 failures in ``func`` and ``shift`` at each
+  corner (``clk_cfg``: group 3 +0.108 and -0.023 ns, the block +0.059 and
+  -0.025 ns), as did the scan group and scan shift checks. The density,
+  read-back and bad-input checks were still running when this record was
+  written.
 * No ``make signoff`` of this commit from an empty build folder has run.

@@ -75,8 +75,9 @@ to 0.155 ns against 0.150; its timing met every target, and it keeps the
 the current commit times the trials again on each routed round while the
 margin is missed: run r30, on r28's repaired database, read 0.127 ns at
 slow and 0.060 ns at fast after its round 2 on its own extraction, within
-both limits, with every timing target met and the `A_MEN` miss kept; no
-sign-off and no views-based check of it yet (record
+both limits, with every timing target met and the `A_MEN` miss kept; the
+clock-tree check on the views' extraction passed with the same figures;
+no sign-off of it yet (record
 [runs/r30_scan_chain_rounds.rst](runs/r30_scan_chain_rounds.rst)). Both
 misses stand in [signoff/pending](signoff/pending).
 
