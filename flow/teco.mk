@@ -32,6 +32,12 @@ TECO_CFG_BALANCE  ?= 1
 TECO_CLOCK_MARGIN ?= 0.005
 # Cells to which a chain's last stage is swapped in the trials
 TECO_CFG_CELLS    ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+# Load pins over their slew limit on a round's extraction get a buffer of
+# this cell beside them, where their setup slack is at least TECO_SLEW_SLACK
+# (ns) (flow/teco_slew.tcl); a round is a result only with no electrical
+# violator.
+TECO_SLEW_BUFFER  ?= sg13g2_buf_2
+TECO_SLEW_SLACK   ?= 0.5
 TECO_SOURCE       ?= $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
 
 TECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -49,7 +55,8 @@ TECO_RUN  = $(TECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/teco.tcl RUN_LOG_NA
             TECO_SOURCE_GUARD=$(TECO_SOURCE)/5_4_eco_guard.tsv TECO_ROUNDS=$(TECO_ROUNDS) \
             TECO_SETUP_TARGET=$(TECO_SETUP_TARGET) TECO_HOLD_TARGET=$(TECO_HOLD_TARGET) \
             TECO_CFG_BALANCE=$(TECO_CFG_BALANCE) TECO_CFG_CELLS="$(TECO_CFG_CELLS)" \
-            TECO_CLOCK_MARGIN=$(TECO_CLOCK_MARGIN)
+            TECO_CLOCK_MARGIN=$(TECO_CLOCK_MARGIN) TECO_SLEW_BUFFER=$(TECO_SLEW_BUFFER) \
+            TECO_SLEW_SLACK=$(TECO_SLEW_SLACK)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -73,7 +80,7 @@ ECO_STAMP_TEXT  = $(TOOL_VERSION) | $(ECO_REPAIR) | $(ECO_OPENS)
 TECO_RESULTS     = $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(TECO_VARIANT)
 TECO_STAMP       = $(TECO_RESULTS)/teco.stamp
 TECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,teco.tcl teco_routes.tcl teco_cfg.tcl \
-                   teco_cfg_edit.tcl teco.mk eco.tcl eco_extract.tcl) \
+                   teco_cfg_edit.tcl teco_slew.tcl teco.mk eco.tcl eco_extract.tcl) \
                    $(PROJECT_ROOT)/scripts/clock_tree_check.tcl $(STAGE_CONFIG) \
                    $(TECO_SOURCE)/6_1_fill.odb $(TECO_SOURCE)/6_1_fill.sdc $(TECO_SOURCE)/5_4_eco_guard.tsv
 TECO_STAMP_TEXT  = $(TOOL_VERSION) | $(TECO_RUN)

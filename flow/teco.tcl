@@ -16,12 +16,16 @@
 # stage's own sessions without its clock and macro-pin sessions (the one
 # clock edit here is the clk_cfg chain balance below): each round extracts
 # the routed database, measures every mode at both corners, and stops when
-# the extraction meets the timing targets with no more electrical violators
-# than the source database had (on run r20 the stage's extraction read two
-# SRAM data inputs at 0.61 ns against their 0.60 ns limit at the slow corner
-# after every pass, where sign-off read no pin over); otherwise it
-# repairs (the main mode, the test modes where they miss, the main mode
-# again) on that extraction, and routes what it changed. Resized drivers keep
+# the extraction meets the timing targets with no electrical violator;
+# otherwise it repairs (the main mode, the test modes where they miss, the
+# main mode again) on that extraction, and routes what it changed. Where
+# the extraction reads load pins over their slew limit, a session of its
+# own buffers them first (flow/teco_slew.tcl). Up to run r30 a round was
+# accepted with as many electrical violators as the source database had (on
+# run r20 the stage's extraction read two SRAM data inputs at 0.61 ns
+# against their 0.60 ns limit at the slow corner, where sign-off read no pin
+# over); on run r28 that let a macro enable pin through at 0.657 ns against
+# sign-off's 0.5952 ns, and the electrical check failed. Resized drivers keep
 # the extraction of their routed nets, so a detour that a round finds is
 # repaired on its extracted load. At most TECO_ROUNDS rounds run, and the
 # best routed database (fewest electrical violators, then the largest worst
@@ -496,9 +500,9 @@ for {set round 0} {$round <= $last} {incr round} {
   if {$clock_needed} {
     puts "teco: round $round misses the clock chains' margin; round [expr {$round + 1}] makes their edits"
   }
-  if {[lindex $score 0] <= $source_electrical && [lindex $score 1] >= 0 && !$clock_needed} {
-    puts "teco: round $round meets the timing targets with no more electrical violators\
-      than the source database ($source_electrical)"
+  if {[lindex $score 0] == 0 && [lindex $score 1] >= 0 && !$clock_needed} {
+    puts "teco: round $round meets the timing targets with no electrical violator\
+      (the source database had $source_electrical)"
     break
   }
   if {$round == $last} break
@@ -520,6 +524,24 @@ for {set round 0} {$round <= $last} {incr round} {
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
       [file join [file dirname $teco_script] teco_cfg_edit.tcl] >@ stdout 2>@ stderr
     set input $results/5_6_teco_${next}_cfg.odb
+  }
+  # Load pins over their slew limit on this round's extraction
+  set slew_count 0
+  dict for {mode by_corner} [stage_figures teco$round] {
+    dict for {corner row} $by_corner {
+      incr slew_count [lindex $row 3]
+    }
+  }
+  if {$slew_count > 0} {
+    set ::env(TECO_SLEW_INPUT)  $input
+    set ::env(TECO_SLEW_OUTPUT) $results/5_6_teco_${next}_slew.odb
+    set ::env(TECO_SLEW_REPORT) $reports/5_6_teco_slew_$next.tsv
+    set ::env(ECO_CELLS)        $table
+    set ::env(ECO_REFERENCE)    $stem
+    puts "teco: session slew ($slew_count slew violators over the modes and corners of round $round)"
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join [file dirname $teco_script] teco_slew.tcl] >@ stdout 2>@ stderr
+    set input $results/5_6_teco_${next}_slew.odb
   }
   set index 0
   foreach mode $rounds {
