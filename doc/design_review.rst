@@ -711,8 +711,16 @@ the timing ECO's new scan chain step on its repaired database:
 * New, E-01 (serious, open): sign-off's ``electrical`` found
   ``u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN`` at 0.657 ns of slew at
   slow against 0.5952 ns in every mode. Its driver is a size-1
-  ``sg13g2_nor2b_1`` some 560 um away. The repair stage's ``repair_design``
-  passes left it, and the timing ECO's rule of no more electrical
-  violators than its source accepted it; earlier layouts' ECO rounds had
-  met sign-off's limits with such leftovers, this one does not. Listed in
-  the pending list; run r29 keeps it.
+  ``sg13g2_nor2b_1`` some 63 um from the pin (560 um from the macro's
+  origin, as run r28's record first gave it). The repair stage's
+  ``repair_design`` passes left it, and the timing ECO's rule of no more
+  electrical violators than its source accepted it; earlier layouts' ECO
+  rounds had met sign-off's limits with such leftovers, this one does
+  not. Listed in the pending list; run r29 keeps it. Fix (commit
+  fb637ff): the timing ECO buffers each load pin over its slew limit on a
+  round's extraction, beside the pin, and takes a round as its result only
+  with no electrical violator (the specification, section 11.7). Probe r31
+  on run r30's result: one ``sg13g2_buf_2`` beside the macro, and the
+  extraction read no electrical violator in any mode or corner, timing as
+  before (record of run r31). The test is sign-off of a clean build of
+  the commit.

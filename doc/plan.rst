@@ -1184,9 +1184,10 @@ sessions:
 * Each round extracts the routed database, each corner in a session of its
   own, and measures every mode at both corners. The stage ends at the first
   round that meets setup (0 ns) and hold (0.02 ns) in every mode and corner
-  with no more electrical violators than the repair stage left; at most
-  three rounds repair and route, and the best routed database is the
-  result.
+  with no electrical violator; at most three rounds repair and route, and
+  the best routed database is the result. Up to run r30 a round was
+  accepted with as many electrical violators as the repair stage left, and
+  on run r28 that let a macro pin through to sign-off (below).
 * A round repairs the main mode, then the test modes where they miss, then
   the main mode again, on that extraction. A resized cell keeps the
   extraction of its nets, so a detour that the extraction shows is
@@ -1195,6 +1196,20 @@ sessions:
   ``place37452``, ``place32281``), routed eight nets again, and its
   extraction read +0.110 ns of functional setup at slow where the estimate
   had read +0.110 ns; ``net33411`` came back at 428 um.
+* Where a round's extraction reads load pins over their slew limit, a
+  session of its own (``flow/teco_slew.tcl``) reads that extraction before
+  any edit and gives each net's violating load pins one ``sg13g2_buf_2``
+  that drives them alone, beside the macro edge nearest to them (or at
+  their mean position), where their setup slack is at least 0.5 ns; the
+  round's repair sessions follow. On run r28 sign-off read line-buffer
+  macro 3's ``A_MEN`` at 0.657 ns against 0.5952 ns: its size-1
+  ``sg13g2_nor2b_1`` driver, some 63 um from the pin, rises in 0.488 ns
+  into 19 fF, the wire takes it to 0.651 ns at the pin, and every
+  extraction of the repair stage read the pin at 0.63 to 0.66 ns while
+  ``repair_design``, judging the net by its estimate, left it. Probe r31
+  on run r30's result buffered the pin, routed one new cell, and its
+  extraction read no electrical violator with the timing as before
+  (record of run r31).
 * Before the repair, the database's route guides are loaded into the
   global router (``grt::have_routes``, in the rounds' routing hook
   ``flow/teco_routes.tcl``). On a freshly reopened routed database, where

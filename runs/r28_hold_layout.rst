@@ -98,7 +98,9 @@ Verdicts:
 ``u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN``, at 0.657 ns against
 0.5952 ns. Its net ``_129913_`` has two pins: the driver ``_212252_``, a
 size-1 ``sg13g2_nor2b_1`` at (1,271.5, 729.5) um, and the macro at
-(862.1, 568.7) um, some 560 um apart. It is the one slew violator that the
+(862.1, 568.7) um, some 560 um apart (correction, record of run r31:
+that is the macro's origin; the pin lies some 63 um from the driver). It
+is the one slew violator that the
 repair stage left in each mode and the timing ECO counted among its three;
 the ECO ends at the first round with no more electrical violators than
 its source, and ``repair_design`` in both stages left the pin as it was.

@@ -42,6 +42,7 @@ r27 7217674    teco   +0.015   0.00     +0.051    0           0   87,854 54.6%
 r28 2d47264    teco   +0.070   0.00     +0.034    0           0   86,877 54.5%
 r29 2d47264    teco   +0.089   0.00     +0.046    0           0   --     54.5%
 r30 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
+r31 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -99,3 +100,7 @@ a count of the database's instances less fill and decap.
 Run r30 (``r30_scan_chain_rounds.rst``) repeated the scan chain trials on
 each routed round of the ECO; its row is the ECO's own extraction of its
 round 2, without sign-off.
+Run r31 (``r31_slew_buffer.rst``) probed the timing ECO's slew session on
+run r30's round-2 database: one buffer at line-buffer macro 3's ``A_MEN``,
+one route, and its row is the extraction of that result, without
+sign-off.
