@@ -45,5 +45,9 @@ What this run does not show:
   corner (``clk_cfg``: group 3 +0.108 and -0.023 ns, the block +0.059 and
   -0.025 ns), as did the scan group and scan shift checks. The density,
   read-back and bad-input checks were still running when this record was
-  written.
+  first written; they were run again to their end on the same database
+  later (the flow's ``density``, ``views_readback``, ``check_cases``,
+  ``density_case`` and ``views_cases`` targets) and all passed: the
+  abstract and the timing models agree on 515 signal pins in each mode and
+  corner, and every bad input was rejected.
 * No ``make signoff`` of this commit from an empty build folder has run.
