@@ -91,11 +91,13 @@ final_checks: views
 # and drop only. It is judged in full, so that it has a verdict of its own:
 # run with --only power,ir (to run r26) its verdict was SIGNOFF PARTIAL by
 # construction. Both runs and every own check go ahead after a failure, and
-# the target fails at the end if any of them failed. The two sign-off runs
-# write to folders of their own (build/signoff/limestone-func and
-# limestone-shift) and run side by side, each logged to its folder's
-# parent and shown when both have ended; one after the other they took
-# about two hours on run r28, most of it in each run's DRC (49 minutes).
+# the target fails at the end if any of them failed. Once the final
+# database stands, the two sign-off runs and the own checks on the routed
+# design run side by side: the sign-off runs write to folders of their own
+# (build/signoff/limestone-func and limestone-shift) and each logs to its
+# folder's parent, shown when both have ended. One after the other, the
+# own checks and the two runs took about two and a half hours on run r28,
+# most of it in each run's DRC (49 minutes).
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 SIGNOFF_LOGS := build/signoff
 
@@ -123,12 +125,13 @@ endif
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k final x_reset x_reset_case views final_checks || status=1; \
+	$(MAKE) --no-print-directory -k final x_reset x_reset_case || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) \
 	  > $(SIGNOFF_LOGS)/limestone-func.log 2>&1 & func=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) \
 	  > $(SIGNOFF_LOGS)/limestone-shift.log 2>&1 & shift=$$!; \
+	$(MAKE) --no-print-directory -k views final_checks || status=1; \
 	wait $$func || status=1; \
 	wait $$shift || status=1; \
 	cat $(SIGNOFF_LOGS)/limestone-func.log $(SIGNOFF_LOGS)/limestone-shift.log; \
