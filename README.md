@@ -199,13 +199,13 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again, in full, on the shift workload (`limestone-shift`, whose power and static IR differ); fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS and the four-state check, then side by side `signoff run` on the functional workload, again in full on the shift workload (`limestone-shift`, whose power and static IR differ; each run logs to `build/signoff/NAME.log`), and the hand-off views with the own checks on the routed design; fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
 | `make views` | the hand-off views (GDS, layer densities, LEF with antenna areas, netlists, pins, chains, SDC per mode, SPEF per corner and Liberty per mode and corner) into `build/flow/views/` |
 | `make eco` | the post-route repair stage on the routed database (variant `eco`): clock nets over the slew limit split, clock edits on the extraction (free against gated registers, `clk_cfg` and scan chains with the `clk_cfg` chain's last buffer picked against both corners, SRAM feeds against their launching registers, from a higher tree net through a buffer of their own where no nearby net serves), a tie of its own for macro pins that shared one with register resets and a buffer at macro outputs and at standard-cell outputs near their capacitance limit, port buffers, every mode repaired on extracted parasitics (the fast corner at sign-off's factors, but extracted in one session with the slow one, which leaves its capacitance about 10% low; the specification, section 11.7) with functional setup guarded in the test modes and a delay cell of its own at each hold endpoint that the resizer leaves, incremental routing of the changed nets with antenna rounds, two more passes of the same on the extraction of the pass before (`ECO_PASSES`), and the variant's final database and GDS |
-| `make teco` | the timing ECO (`flow/teco.tcl`, variant `teco`) on the repair stage's routed database: each round extracts it one corner a session and measures every mode at both corners, and ends at the first round that meets setup and hold with no more electrical violators than it received; before the first round the `clk_cfg` delay chain takes the timed trial edit that best improves the clock-tree check's balances at both corners; each round repairs on the extraction with the repair stage's own sessions and routes what changed (at most three, `TECO_ROUNDS`); the best round's database, final report and GDS |
+| `make teco` | the timing ECO (`flow/teco.tcl`, variant `teco`) on the repair stage's routed database: each round extracts it one corner a session and measures every mode at both corners, and ends at the first round that meets setup and hold with no electrical violator; before the first round the `clk_cfg` delay chain takes the timed trial edit that best improves the clock-tree check's balances at both corners, and the scan clock chains the combination that best holds the scan subtrees' spread at both corners (repeated on each round while their margin is missed); load pins over their slew limit on a round's extraction get a buffer beside them (`flow/teco_slew.tcl`); each round repairs on the extraction with the repair stage's own sessions and routes what changed (at most three, `TECO_ROUNDS`); the best round's database, final report and GDS |
 | `make final_checks` | the own checks on the routed design: floorplan and utilization, placed checks, scan groups and chains, scan shift simulation on the final netlist, clock trees at both corners, layer density, read-back of the views against the flat block, and every bad input |
 | `make ci` | what CI runs (`.ci/run`, which turns timing-driven global placement off to keep CI near 20 minutes): bench, coverage and mutants beside the flow through global placement, then the placed checks, floorplan check, scan group check, scan shift simulation and early sign-off |
 | `make -f flow/Makefile check_cases` | runs the flow checks on inputs that each must fail (needs the clock-tree database) |
