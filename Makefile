@@ -91,15 +91,11 @@ final_checks: views
 # and drop only. It is judged in full, so that it has a verdict of its own:
 # run with --only power,ir (to run r26) its verdict was SIGNOFF PARTIAL by
 # construction. Both runs and every own check go ahead after a failure, and
-# the target fails at the end if any of them failed. Once the final
-# database stands, the two sign-off runs and the own checks on the routed
-# design run side by side: the sign-off runs write to folders of their own
-# (build/signoff/limestone-func and limestone-shift) and each logs to its
-# folder's parent, shown when both have ended. One after the other, the
-# own checks and the two runs took about two and a half hours on run r28,
-# most of it in each run's DRC (49 minutes).
+# the target fails at the end if any of them failed. They run one after
+# another. On run r32 the two sign-off runs and the own checks ran side by
+# side, and the kernel stopped the functional run for want of memory (its
+# process held 8.9 GB of the machine's 47 GB) twenty minutes in.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
-SIGNOFF_LOGS := build/signoff
 
 .PHONY: signoff views eco teco final
 views: final
@@ -125,16 +121,9 @@ endif
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k final x_reset x_reset_case || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) \
-	  > $(SIGNOFF_LOGS)/limestone-func.log 2>&1 & func=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) \
-	  > $(SIGNOFF_LOGS)/limestone-shift.log 2>&1 & shift=$$!; \
-	$(MAKE) --no-print-directory -k views final_checks || status=1; \
-	wait $$func || status=1; \
-	wait $$shift || status=1; \
-	cat $(SIGNOFF_LOGS)/limestone-func.log $(SIGNOFF_LOGS)/limestone-shift.log; \
+	$(MAKE) --no-print-directory -k final x_reset x_reset_case views final_checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

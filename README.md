@@ -199,7 +199,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS and the four-state check, then side by side `signoff run` on the functional workload, again in full on the shift workload (`limestone-shift`, whose power and static IR differ; each run logs to `build/signoff/NAME.log`), and the hand-off views with the own checks on the routed design; fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again, in full, on the shift workload (`limestone-shift`, whose power and static IR differ), one after another (side by side they ran out of memory on run r32); fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
