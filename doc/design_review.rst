@@ -724,3 +724,27 @@ the timing ECO's new scan chain step on its repaired database:
   extraction read no electrical violator in any mode or corner, timing as
   before (record of run r31). The test is sign-off of a clean build of
   the commit.
+
+16. Findings in the thirteenth full pass
+========================================
+
+Run r32 built RTL 2d47264 from an empty build folder with the timing
+ECO's slew step (record of run r32); the shift configuration read
+``SIGNOFF PASS limestone-shift`` and the functional one, run again on its own after the kernel had
+stopped it for want of memory, ``SIGNOFF PASS limestone-func``.
+
+* E-01: sign-off ``electrical`` passed 28 of 28 items in both configurations; the
+  ECO's round 0 buffered ``A_MEN`` (0.659 ns on its extraction) beside
+  the macro, and its rounds 1 and 2 read no electrical violator. Closed.
+* R-05: ``capture`` hold is met at every corner (+0.050 ns at fast), and
+  the own clock-tree check passed at both corners on the views'
+  extraction: the scan subtrees spread 0.127 ns at slow (limit 0.150) and
+  0.060 ns at fast (limit 0.075). Closed, with 0.015 ns of margin at fast.
+* DR-11: setup in ``func`` is met at every corner, +0.112 ns at slow, and
+  hold at +0.050 ns at fast.
+* DR-16: hold buffers take 2.48% of the cell area, every group's skew is
+  under 0.752 ns (0.269 to 0.730 ns), the 14 SRAM clock leads lie in their
+  window at both corners, and the ``clk_cfg`` balances pass (group 3
+  +0.108 and -0.023 ns, the block +0.059 and -0.025 ns at slow and fast).
+* H-01 and H-02 stay open with the pace-limited overlaps in the pending
+  throughput row; this pass changed no RTL.

@@ -23,11 +23,18 @@ views read back as run r26's did. The RTL frozen after it (the merge's hold,
 commit 2d47264) is laid out by run r28 (commit 45ef8c1), whose views
 ``make signoff`` built and read back (three modes at three corners, all
 nine passing), and by run r29, the timing ECO's scan chain step on
-r28's repaired database; neither is signed off (the README's status). The
+r28's repaired database; neither is signed off (the README's status). Run
+r32 built the same RTL from an empty build folder with the timing ECO's
+scan chain and slew steps, and is signed off in both configurations
+(record ``runs/r32_clean_signoff.rst``); its views, built by its ``make
+signoff``, read back in three modes at three corners, and its floorplan,
+scan and clock-tree checks pass. The
 tables below stay run r26's except where they name r28: r28 holds 2,516,
 2,517, 2,518 and 2,516 scan flip-flops in groups 0 to 3 and chains of 629
 or 630, its pins and supply taps stand where r26's do (the floorplan check
-passes on it), and its timing, clock and power figures are in its record. Release 1.0 (commit 3a74e07, run r13) is
+passes on it), and its timing, clock and power figures are in its record;
+r32 holds the same groups and chains, and its figures are in its record
+and the README's target table. Release 1.0 (commit 3a74e07, run r13) is
 the layout of run r12, whose views ``make views`` builds from that commit;
 its figures were given in these notes until run r26 and stand in the
 records of runs r12 and r13. Where a table of the views folder is not

@@ -43,6 +43,7 @@ r28 2d47264    teco   +0.070   0.00     +0.034    0           0   86,877 54.5%
 r29 2d47264    teco   +0.089   0.00     +0.046    0           0   --     54.5%
 r30 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 r31 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
+r32 2d47264    teco   +0.112   0.00     +0.050    0           0   86,949 54.5%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -104,3 +105,7 @@ Run r31 (``r31_slew_buffer.rst``) probed the timing ECO's slew session on
 run r30's round-2 database: one buffer at line-buffer macro 3's ``A_MEN``,
 one route, and its row is the extraction of that result, without
 sign-off.
+Run r32 (``r32_clean_signoff.rst``, ``make signoff`` at commit f7d8c2a)
+built the merge's hold from an empty build folder with the timing ECO's
+slew step; its row is its sign-off's (setup ``func`` at slow, hold at
+fast in every mode).

@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r28](runs/r28_teco_routed.png)
+![Routed layout of run r32](runs/r32_teco_routed.png)
 
-*Routed layout of run r28 after the post-route repair and the timing ECO (commit 45ef8c1, RTL 2d47264, not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The signed-off layout of run r27 (RTL 7217674) is [runs/r26_teco_routed.png](runs/r26_teco_routed.png), which r27 rebuilt byte for byte.*
+*Routed layout of run r32 after the post-route repair and the timing ECO (RTL 2d47264, signed off; see the status): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The earlier signed-off layout of run r27 (RTL 7217674) is [runs/r26_teco_routed.png](runs/r26_teco_routed.png), which r27 rebuilt byte for byte.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -19,9 +19,9 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 ## Status
 
 **Release 1.0 is commit 3a74e07**, which is **not signed off**: its
-release run read SIGNOFF FAIL. The last signed-off layout is run r27's
-(below), of the RTL before the merge's hold, which is not a release; the
-design at the current commit, whose RTL has the hold, is not signed off. Run r13 built commit 3a74e07 by `make signoff` in a
+release run read SIGNOFF FAIL. The design at the current commit, whose RTL
+has the merge's hold, is signed off by run r32 (below), which is not a
+release. Run r13 built commit 3a74e07 by `make signoff` in a
 fresh clone with an empty build folder, through every stage in one pass
 (2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
 byte for byte that of run r12. The release run, `signoff run
@@ -43,45 +43,47 @@ figure and the attempts made, the release run's record is
 [runs/r13_release.rst](runs/r13_release.rst), and the figures of the
 layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
 
-**Latest layout, r28 (commit 45ef8c1, RTL 2d47264, the merge's hold):
-not signed off.** Every stage ran from an empty build folder at twelve
-threads, then the record runs and `make signoff`. The functional
-configuration read
+**Latest layout, r32 (RTL 2d47264, the merge's hold): SIGNOFF PASS
+limestone-func and SIGNOFF PASS limestone-shift.** Run r32 built every
+stage from an empty build folder at twelve threads (flow GDS at 1 h 06,
+repair stage 2 h 40, timing ECO 3 h 57), then the record runs (commit
+f7d8c2a) and `make signoff`. The clone started at commit cac7828 and moved
+to 1557c6f once the repair stage had ended; the commits between them change
+the timing ECO, the `make signoff` target and documents, none an input of
+the stages before the ECO, whose stamps stood. The shift configuration
+read
 
-    SIGNOFF FAIL limestone-func (not signed off): 29 passed; failed:
-    electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS limestone-shift: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
 
-with DRC (3 of 3, no marker), LVS (11 of 11), `slack` (setup +0.070 ns,
-hold +0.034 ns), `clocks`, `ir` and `record` among the passes. The miss is
-one pin: the line-buffer macro 3's `A_MEN` at 0.657 ns of slew at slow
-against 0.5952 ns, driven by a size-1 gate some 560 um away, which the
-repair stage's `repair_design` passes and the timing ECO left as they
-found it. The own clock-tree check failed too: the five scan clock
-subtrees spread 0.135 ns at fast against 0.075 ns (0.080 ns at slow, limit
-0.150), because the scan chains are trimmed at the slow corner only. The
-shift configuration's sign-off did not run in that `make signoff`, whose
-shell was stopped before it, and ran afterwards on its own with the same
-command: `SIGNOFF FAIL limestone-shift`, 29 passed, `electrical` failed on
-the same pin. The
-record is [runs/r28_hold_layout.rst](runs/r28_hold_layout.rst), and the
-target table below is r28's.
+and the functional one
 
-The timing ECO now times the scan chains' edits at both corners (commit
-f29facd, the specification, section 11.7). Run r29 ran it on run r28's
-repaired database: the fast spread fell to 0.048 ns, and the slow one rose
-to 0.155 ns against 0.150; its timing met every target, and it keeps the
-`A_MEN` miss. Sign-off was not run on it. Record
-[runs/r29_scan_chain_trim.rst](runs/r29_scan_chain_trim.rst). The ECO at
-the current commit times the trials again on each routed round while the
-margin is missed: run r30, on r28's repaired database, read 0.127 ns at
-slow and 0.060 ns at fast after its round 2 on its own extraction, within
-both limits, with every timing target met and the `A_MEN` miss kept; the
-clock-tree check on the views' extraction passed with the same figures;
-no sign-off of it yet (record
-[runs/r30_scan_chain_rounds.rst](runs/r30_scan_chain_rounds.rst)). Both
-misses stand in [signoff/pending](signoff/pending).
+    SIGNOFF PASS limestone-func: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
 
-**Last signed-off layout, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
+with DRC 3 of 3 (no marker), LVS 11 of 11, `slack` 45 of 45 and `electrical`
+28 of 28 in both.
+
+In that `make signoff` the two sign-off runs ran side by side with the own
+checks, and the kernel stopped the functional run for want of memory
+twenty minutes in; it ran again on its own with the same command on the
+same database. `make signoff` now runs them one after another. Every own
+check passed, the scan subtrees' spread among them (0.127 ns at slow, limit
+0.150; 0.060 ns at fast, limit 0.075). The timing ECO now buffers load pins
+over their slew limit on its extraction and takes a round only with no
+electrical violator (commit fb637ff, the specification, section 11.7),
+which mended the one pin that failed run r28's sign-off, line-buffer
+macro 3's `A_MEN` (0.657 ns against 0.5952 ns). Record
+[runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst); the target
+table below is r32's.
+
+Runs r28 to r31 led there: r28 (commit 45ef8c1) was the first layout of
+the hold and failed `electrical` on that pin, with the scan subtrees
+spread 0.135 ns at fast; r29 and r30 ran the timing ECO's scan chain
+trials at both corners on r28's repaired database; r31 probed the slew
+step on r30's result (records in [runs/](runs/)).
+
+**Earlier signed-off layout, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
 limestone-func` and `SIGNOFF PASS limestone-shift` from one `make signoff`
 in a fresh clone with an empty build folder** (4 h 55 min at twelve
 threads; record [runs/r27_clean_signoff.rst](runs/r27_clean_signoff.rst)).
@@ -137,46 +139,46 @@ no hardened sub-block whose views a top would time.
 **RTL freeze.** Release 1.0 lays out the RTL of commit 41aeee1, the fix of
 review finding C-04. Runs r14 to r27 lay out the register cleanup of commit
 7217674. The RTL now stands frozen at commit 2d47264, the merge's hold,
-which runs r28 and r29 lay out (the specification, section 12). The outline is
+which runs r28 to r32 lay out (the specification, section 12). The outline is
 the core of 2,683.68 x 1,916.46 um and die of 2,714.40 x 1,946.70 um
 (5.284 mm2) derived in [doc/plan.rst](doc/plan.rst), section 12.
 
-The table gives each target against its measured figure from run r28
-(commit 45ef8c1, RTL 2d47264, from an empty build folder; record in
-[runs/](runs/)). Figures of the flow, the own checks and sign-off come from
-that run, and those of the bench from the RTL named. Where run r29 (the
-timing ECO's scan chain step on r28's repaired database) differs, the row
-says so. Release 1.0's figures are in its record,
+The table gives each target against its measured figure from run r32
+(RTL 2d47264, from an empty build folder, `make signoff` at commit f7d8c2a;
+record [runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Figures of
+the flow, the own checks and sign-off come from that run, and those of the
+bench from the RTL named. Release 1.0's figures are in its record,
 [runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.070 ns (the core reset synchronizer to `u_pattern_cache.g_macro[2].u_sram.read_issued`; the merge's worst endpoint +1.151 ns), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (r29's ECO: +0.089 ns on its own extraction) | r28, 45ef8c1 |
-| Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.041 ns fast | r28, 45ef8c1 |
-| Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in `shift` and +0.034 ns in `capture` at fast | r28, 45ef8c1 |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r28, 45ef8c1 |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.884, 2.280 and 1.794 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r28, 45ef8c1 |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r28, 45ef8c1 |
-| Scan groups | each under 30% of scan flops | 25.0% each: 2,516, 2,517, 2,518 and 2,516 of 10,067 | r28, 45ef8c1 |
-| Chains | balanced, none crosses a group | 16 chains of 629 or 630 flops, none crosses; shift simulation through all 16 on the final netlist passes (10,094 bits) | r28, 45ef8c1 |
-| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.5% routed (limit +2 points) | r28, 45ef8c1 |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.589, 0.269, 0.730, 0.321 ns at slow (clk_cfg 0.266); clk_cfg +0.013 ns in group 3 and -0.036 ns over the block at slow, -0.062 and -0.065 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.386 to 0.595 ns at slow and 0.159 to 0.265 ns at fast; **miss: scan subtrees spread 0.080 ns at slow and 0.135 ns at fast** (r29: 0.155 and 0.048 ns, a miss at slow); sign-off `clocks` 36 of 36 | r28, 45ef8c1 |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` 6 of 6 | r28, 45ef8c1 |
-| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r28, 45ef8c1 |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r28, 45ef8c1 |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r28, 45ef8c1 |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.76 mW, worst 0.77% (9.22 mV), sign-off `ir` passes; shift workload: 53.74 mW, worst 0.24% (2.86 mV), passes | r28, 45ef8c1 |
-| Hold buffers | under 10% of cell area | 2.39% (2,149 cells, 35,092 of 1,467,362 um2) | r28, 45ef8c1 |
-| Electrical | Liberty and SDC limits, a buffer at every port | **miss: one pin over its slew limit at slow**, `u_line_buffer.g_macro[3].u_sram.u_macro/A_MEN` 0.657 ns against 0.5952 ns in every mode (r29 the same); every port buffered; sign-off `electrical` 25 of 28 | r28, 45ef8c1 |
-| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench but the known misses meets the bound; misses: rows after k rows that no die owns 256 + k + 1 (273 against 264), pass two waiting for the table walk (276 against 272), pace-limited overlaps (wide_stack 292 against 264) | r28, 45ef8c1; bench, 2d47264 |
-| Size | about 32,000 placed cells | 86,877 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r28, 45ef8c1 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r28, 45ef8c1 |
-| Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r28, 45ef8c1 |
-| RTL to netlist | proof of every register | `rtl` 6 of 6; `equiv` 6 of 6 | r28, 45ef8c1 |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | r28, 45ef8c1 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | **miss**: `SIGNOFF FAIL limestone-func`, 29 passed, `electrical` failed; `SIGNOFF FAIL limestone-shift`, 29 passed, `electrical` failed (the same pin); DRC, LVS and `slack` pass in both | r28, 45ef8c1 |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.112 ns (`_267185_` to `u_hshear1.ring_write_data[10]`), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (+2.802 and +12.602 ns at slow) | r32, f7d8c2a |
+| Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.050 ns fast | r32, f7d8c2a |
+| Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in both at fast | r32, f7d8c2a |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r32, f7d8c2a |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.061, 2.175 and 1.708 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r32, f7d8c2a |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r32, f7d8c2a |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,516, 2,517, 2,518 and 2,516 of 10,067 | r32, f7d8c2a |
+| Chains | balanced, none crosses a group | 16 chains of 629 or 630 flops, none crosses; shift simulation through all 16 on the final netlist passes | r32, f7d8c2a |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.5% routed (limit +2 points) | r32, f7d8c2a |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.589, 0.269, 0.730, 0.320 ns at slow (clk_cfg 0.266); clk_cfg +0.108 ns in group 3 and +0.059 ns over the block at slow, -0.023 and -0.025 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.386 to 0.596 ns at slow and 0.159 to 0.266 ns at fast; scan subtrees spread 0.127 ns at slow and 0.060 ns at fast; sign-off `clocks` 36 of 36 | r32, f7d8c2a |
+| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` passes | r32, f7d8c2a |
+| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r32, f7d8c2a |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r32, f7d8c2a |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r32, f7d8c2a |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.79 mW, worst 0.77% (9.23 mV), passes; shift workload: 53.76 mW, worst 0.24% (2.86 mV), passes | r32, f7d8c2a |
+| Hold buffers | under 10% of cell area | 2.48% (36,397 of 1,468,485 um2) | r32, f7d8c2a |
+| Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r32, f7d8c2a |
+| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench but the known misses meets the bound; misses: rows after k rows that no die owns 256 + k + 1 (273 against 264), pass two waiting for the table walk (276 against 272), pace-limited overlaps (wide_stack 292 against 264) | r32, f7d8c2a; bench, 2d47264 |
+| Size | about 32,000 placed cells | 86,949 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r32, f7d8c2a |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r32, f7d8c2a |
+| Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r32, f7d8c2a |
+| RTL to netlist | proof of every register | `rtl` 6 of 6; `equiv` 6 of 6 | r32, f7d8c2a |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | r32, f7d8c2a |
+| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`, 30 passed; `SIGNOFF PASS limestone-shift`, 30 passed (the functional run repeated on its own after the kernel stopped it for want of memory, see the status) | r32, f7d8c2a |
 
-The misses that remain (the one slew pin, the scan subtree spread, throughput and size) stand in [signoff/pending](signoff/pending). Run records are in
+The misses that remain (throughput and size) stand in
+[signoff/pending](signoff/pending). Run records are in
 [runs/runs.rst](runs/runs.rst), and the verification results in
 [doc/verification.rst](doc/verification.rst).
 
