@@ -606,10 +606,15 @@ frame keeps the rules of section 2.3 of the specification.
        as soon as the stream is free. The ``OT`` form gives 267.
      - serious
      - Not fixed. Listed in the specification, section 6.2, as the third
-       kind of table that exceeds the bound. A trim that tiles an overlap
-       leaves no such row. A fix would take pass one's start cycle off
-       such ring rows.
-     - ``basics``: unowned_16 and unowned_top, printed only
+       kind of table that exceeds the bound, with the bound that the design
+       meets: the row's pace plus the excess over 256 of the paces of the
+       rows without an owned window before it. Street rows are of the kind
+       too, and ring rows of more than 257 cycles gather more (trim_stack
+       row 16, 436 cycles). Making the blank rows follow pass two fails the
+       workload figure (run r33), so a fix also needs pass one to pass ring
+       rows without a segment in fewer than 256 cycles.
+     - ``basics``: unowned_16, unowned_top, trim_stack, street_4,
+       street_8 and street_narrow, held to that bound (run r33)
    * - H-02
      - A 1-word die in entry 0 (``Y0`` 2, ``H`` 16, ``OT`` 8), four 1-word
        dies of a lower die row in entries 1 to 4, and a 247-word die in

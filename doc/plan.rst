@@ -550,15 +550,26 @@ them:
   each die row. With two dies as wide as the pattern row,
   ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
   ``PAT_BEATS`` 84. The schedule plays no part.
-* Rows that no die owns but whose ring rows hold segments, where owned
-  windows are trimmed by ``OT`` or ``OB`` outside an overlap. Such rows
-  stream in 256 cycles while pass one spends at least 257 on each of their
-  ring rows. The hold starts the next row with an owned window a fixed
-  distance after its pass-two start, so after ``k`` such rows it starts
-  ``256 + k + 1`` cycles after the row before, and a row of one segment
-  exceeds the bound from ``k = 8``. Without the hold, a narrow row after
-  them started as soon as the stream was free. A trim that tiles an
-  overlap, as section 2.3 describes, leaves no such row.
+* Rows with an owned window after rows without one, where trims leave rows
+  without an owner (``OT`` or ``OB`` outside an overlap) or where a street
+  lies between die rows. A row without an owned window streams in 256
+  cycles as soon as the row before it has been read, and pass two passes its
+  end marker as soon as its table walk ends, while pass one spends at least
+  257 cycles on every ring row, with or without segments. The stream
+  therefore runs ahead of pass two on such rows, and the hold starts the
+  next row with an owned window at its fixed distance from its own pass-two
+  start, so that row takes the excess of all of them. It starts at most::
+
+      pace(y) + sum over rows j without an owned window before it of
+                max(0, pace(j) - 256)
+
+  cycles after the row before, with ``pace`` as the reference model computes
+  it below. The rows without an owned window themselves keep 256 cycles. The
+  last rows of a street are of this kind as well as trimmed rows, and a
+  frame whose ring rows cost more than 257 cycles gathers more than a cycle
+  a row (``trim_stack``: rows 12 to 15 without an owner inside a stacked
+  overlap whose ring rows take 292 cycles, row 16 takes 436). A trim that
+  tiles an overlap, as section 2.3 describes, leaves no such row.
 * Rows where pass two waits for the table walk. The walk for passes two and
   three reads one table entry in about five cycles, and a segment that
   follows a short one after several entries that do not take part in the
@@ -567,11 +578,12 @@ them:
   247-word die in entry 5, take 276 cycles (4 over ``256 + 8n``), with or
   without the hold.
 
-The model leaves out the third and fourth kinds. The table below gives the
-testbench's cases of the first two kinds, whose rows the testbench holds to
-the larger of ``256 + 8n`` and the model's interval. The testbench prints
-the rows of its cases of the third and fourth kinds (``unowned_16``,
-``unowned_top`` and ``walk_gap4``) without holding them to a bound.
+The model leaves out the fourth kind. The table below gives the
+testbench's cases of the first three kinds, whose rows the testbench holds to
+the larger of ``256 + 8n`` and the model's interval, with the sum above
+added for the third kind. It prints the rows of its case of the fourth kind
+(``walk_gap4``) without holding them to a bound. The measured figures are
+those of run r33.
 
 ================  ================================  =====  =====  ========
 Case              Dies                              Pace   Bound  Measured
@@ -585,6 +597,17 @@ Case              Dies                              Pace   Bound  Measured
 ``wide_stack``    two 192-word dies stacked over    301    264    292
                   8 rows, ``PAT_BEATS`` 96,
                   ``B`` = 192
+``trim_stack``    as ``wide_stack``, rows 12 to 15  481    264    436
+                  without an owner, row 16
+``unowned_16``    120-word die, 16 trimmed rows,    328    264    273
+                  row 34
+``unowned_top``   10 rows before a 2-word die's     304    264    267
+                  owned rows, row 22
+``street_4``      4-row street between dies as      300    264    267
+                  wide as the row, row 20
+``street_8``      8-row street, row 24              316    264    270
+``street_narrow`` 3-row street between 249-word     282    264    268
+                  dies, row 19
 ================  ================================  =====  =====  ========
 
 The bound that charges every read is loose. At the four-die corners of the

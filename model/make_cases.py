@@ -253,6 +253,33 @@ def walk_gap4(rng):
     return dies, 42, 124
 
 
+def trim_stack(rng):
+    # Two 192-word dies stacked over 8 rows. The upper die owns rows 0 to 11
+    # and the lower rows 16 to 31, so rows 12 to 15 belong to no die while
+    # every ring row fetches a row of each.
+    dies = [Die(x0=0, wm1=191, y0=0, hm1=19, ob=8), Die(x0=0, wm1=191, y0=12, hm1=19, ot=4)]
+    return dies, 34, 96
+
+
+def street(k, x0=0, width=256):
+    dies = [Die(x0=x0, wm1=width - 1, y0=0, hm1=15), Die(x0=x0, wm1=width - 1, y0=16 + k, hm1=15)]
+    return dies, 36 + k, 128
+
+
+def street_4(rng):
+    # A 4-row street between two dies as wide as the row
+    return street(4)
+
+
+def street_8(rng):
+    return street(8)
+
+
+def street_narrow(rng):
+    # A 3-row street between 249-word dies, with the pattern row of 128 beats
+    return street(3, x0=5, width=249)
+
+
 # ----------------------------------------------------------------------------
 # Random frames
 # ----------------------------------------------------------------------------
@@ -422,7 +449,7 @@ def main():
 
     builds = (workload, basics, small, dense_row, edges, seam, stacked, tall, corner_tie,
               overlap_wide, spaced_five, spaced_six, wide_stack, narrow_wide, unowned_16,
-              unowned_top, walk_gap4)
+              unowned_top, walk_gap4, trim_stack, street_4, street_8, street_narrow)
     for seed, build in enumerate(builds):
         dies, frame_rows, beats, *pattern = build(np.random.default_rng(seed))
         write_case(build.__name__, dies, frame_rows, beats, seed, *pattern)

@@ -109,3 +109,6 @@ Run r32 (``r32_clean_signoff.rst``, ``make signoff`` at commit f7d8c2a)
 built the merge's hold from an empty build folder with the timing ECO's
 slew step; its row is its sign-off's (setup ``func`` at slow, hold at
 fast in every mode).
+Run r33 (``r33_unowned_rows.rst``) is a simulation probe of the rows after
+rows without an owned window on the RTL of run r32, with no layout and no
+row of its own.

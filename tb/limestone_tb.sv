@@ -731,10 +731,13 @@ module limestone_tb;
   int frames_over = 0;
 
   // Row limits of a frame
-  typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
+  typedef enum {PRINT_ONLY, THROUGHPUT, PACE, AFTER_BLANK} row_limit_t;
 
   // With PACE a row that has segments may also take the interval that pass
   // one and ingest allow, which the case gives after the segment counts.
+  // AFTER_BLANK adds, for the first such row after rows without segments,
+  // the excess of those rows' intervals over the stream's row time, since
+  // the stream plays them at its own rate ahead of pass two.
   task automatic row_overhead(string name, int row_cycles, row_limit_t limit = PRINT_ONLY);
     int first_row = 0;
     int worst_row = 0;
@@ -743,6 +746,7 @@ module limestone_tb;
     int excess = -1000000;
     int excess_interval = 0;
     int excess_allowed = 0;
+    int blank_excess = 0;
 
     while (first_row < frame_rows - 1 && run_words[4 + first_row] == 0)
       first_row++;
@@ -753,8 +757,14 @@ module limestone_tb;
       int overhead = interval - row_cycles - 8 * segments;
       int allowed = row_cycles + 8 * segments;
 
-      if (limit == PACE && segments > 0 && pace > allowed)
+      if ((limit == PACE || limit == AFTER_BLANK) && segments > 0 && pace > allowed)
         allowed = pace;
+      if (limit == AFTER_BLANK && segments > 0) begin
+        allowed += blank_excess;
+        blank_excess = 0;
+      end
+      if (segments == 0 && pace > row_cycles)
+        blank_excess += pace - row_cycles;
       if (overhead > 0)
         $display("row %0d: %0d cycles after row %0d, %0d segments, overhead %0d, allowed %0d",
                  y, interval, y - 1, segments, overhead, allowed);
@@ -818,25 +828,34 @@ module limestone_tb;
   // rows a ring row (wide_stack), are held to the pace of pass one and
   // ingest. The other frames are held to the throughput bound, including
   // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18),
-  // except the known misses.
+  // except the rows after rows without an owner and the known miss.
   task automatic test_basics();
     string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
 
-    // Known misses of the row bound, printed and compared pixel by pixel but
-    // not failed. Rows that no die owns stream in 256 cycles while pass one
-    // spends 257 on each of their ring rows, so the next owned row starts a
-    // cycle later for each (unowned_16, unowned_top). In walk_gap4 pass two
-    // reads the table at about one entry in five cycles, and the wide
+    // Rows that no die owns stream in 256 cycles while pass one spends more
+    // on each of their ring rows, so the next owned row starts later by the
+    // sum of that excess. These frames are held to that bound, which is over
+    // the requirement's (unowned_16, unowned_top, trim_stack, the streets).
+    string      unowned [6] = '{"unowned_16", "unowned_top", "trim_stack", "street_4",
+                                "street_8", "street_narrow"};
+
+    // A known miss, printed and compared pixel by pixel but not failed. Pass
+    // two reads the table at about one entry in five cycles, and the wide
     // segment waits behind four entries of the lower die row.
-    string      misses [3] = '{"unowned_16", "unowned_top", "walk_gap4"};
+    string      misses [1] = '{"walk_gap4"};
 
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
       run_frame(cases[i]);
       row_overhead(cases[i], (2048 + lanes - 1) / lanes, THROUGHPUT);
+    end
+
+    foreach (unowned[i]) begin
+      run_frame(unowned[i]);
+      row_overhead(unowned[i], (2048 + lanes - 1) / lanes, AFTER_BLANK);
     end
 
     foreach (misses[i]) begin
