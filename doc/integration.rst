@@ -28,9 +28,9 @@ r32 built the same RTL from an empty build folder with the timing ECO's
 scan chain and slew steps, and is signed off in both configurations
 (record ``runs/r32_clean_signoff.rst``); its views, built by its ``make
 signoff``, read back in three modes at three corners, and its floorplan,
-scan and clock-tree checks pass. The
-tables below stay run r26's except where they name r28: r28 holds 2,516,
-2,517, 2,518 and 2,516 scan flip-flops in groups 0 to 3 and chains of 629
+scan and clock-tree checks pass. The tables below stay run r26's except
+where they name another run: r28 holds 2,516, 2,517, 2,518 and 2,516 scan
+flip-flops in groups 0 to 3 and chains of 629
 or 630, its pins and supply taps stand where r26's do (the floorplan check
 passes on it), and its timing, clock and power figures are in its record;
 r32 holds the same groups and chains, and its figures are in its record
@@ -110,22 +110,29 @@ and each alone does the following (specification, section 8).
 =============== ==============================================================
 Reset           Effect alone
 =============== ==============================================================
-``rst_n``       Stops the engine at once. ``pat_tready`` and ``pix_tvalid``
-                are low in reset and for the two ``clk`` cycles after
-                release, and a row in progress ends without ``pix_tlast``. A
-                BIST run is abandoned and its result cleared. The die table
-                and the configuration registers keep their values, and
-                ``STATUS.READY`` rises once the output buffers are cleared.
+``rst_n``       Stops the engine on the third rising ``clk`` edge at which
+                the pin is low. ``pat_tready`` and ``pix_tvalid`` keep their
+                values up to that edge, and are low from it until two
+                ``clk`` cycles after release. A row in progress ends without
+                ``pix_tlast``. A BIST run is abandoned and its result
+                cleared. The die table and the configuration registers keep
+                their values, and ``STATUS.READY`` rises once the output
+                buffers are cleared.
 ``rst_cfg_n``   Returns the configuration registers to their reset values and
                 drops any AXI4-Lite transfer. The AXI4-Lite ready and valid
-                outputs and ``cfg_irq`` are low in reset and for two
-                ``clk_cfg`` cycles after release. The die table keeps its
-                contents, and a running frame finishes on the parameters
-                latched at its start.
+                outputs and ``cfg_irq`` keep their values up to the third
+                rising ``clk_cfg`` edge at which the pin is low, and are low
+                from it until two ``clk_cfg`` cycles after release. The die
+                table and ``BIST_RESULT`` keep their contents, and a running
+                frame finishes on the parameters latched at its start.
 =============== ==============================================================
 
 The die table has no reset, so the host writes all 16 entries after
-power-up, with ``VALID`` at 0 in unused ones. The through bus is never reset.
+power-up and after test mode (section 4.1), with ``VALID`` at 0 in unused
+ones. After a core reset alone, the pattern store must offer the next
+frame's pattern from its first beat with no beat of the stopped frame ahead
+of it, which it does when it takes ``rst_n`` as its reset (specification,
+section 4.3). The through bus is never reset.
 In test mode both synchronizers are bypassed and the reset pins drive the
 registers directly.
 
@@ -150,7 +157,7 @@ memory disabled. ``scan_en`` high shifts. ``scan_out`` is low while
 ============ ============== ============ ====================================
 Mode         ``test_mode``  ``scan_en``  Scan clocks
 ============ ============== ============ ====================================
-Functional   0              0            not used
+Functional   0              0            free (may run or stop)
 Shift        1              1            25 MHz, edges 2.5 ns apart by group
 Capture      1              0            25 MHz, edges aligned
 ============ ============== ============ ====================================
@@ -165,25 +172,29 @@ inside the 0.2 ns of section 2.
 4.2 Chains
 ----------
 
-The chains below are traced from each ``scan_out`` back to its ``scan_in``
-in the final database of run r26 (``SCAN GROUPS PASS``). The scan groups
-are equalized by clock assignment in the RTL. The RTL frozen at 7217674
-declares no unread register (specification, section 12), and the chains of
-run r26 hold 628 or 629 (10,058 in all, 2,512 to 2,516 a group). A load
-takes as many shift cycles as the longest chain, 629.
+The chains below are those of the final database of run r32, the delivered
+layout, whose scan groups hold 2,516, 2,517, 2,518 and 2,516 scan
+flip-flops (record ``runs/r32_clean_signoff.rst``). The scan groups are
+equalized by clock assignment in the RTL, and the chains of a group differ
+by one flip-flop at most, so every chain holds 629 or 630 flip-flops (10,067
+in all). A load takes as many shift cycles as the longest chain, 630.
 
-========= ==================== =============== ============ ========
-Chains    Ports                Group, clock    Flops        Lockups
-========= ==================== =============== ============ ========
-0 to 3    ``scan_in[3:0]``,    0,              628 each     0
+========= ==================== =============== ======================
+Chains    Ports                Group, clock    Flops
+========= ==================== =============== ======================
+0 to 3    ``scan_in[3:0]``,    0,              629 each
           ``scan_out[3:0]``    ``clk_scan0``
-4 to 7    ``scan_in[7:4]``,    1,              629, 629,    0
-          ``scan_out[7:4]``    ``clk_scan1``   629, 628
-8 to 11   ``scan_in[11:8]``,   2,              629, 629,    0
-          ``scan_out[11:8]``   ``clk_scan2``   629, 628
-12 to 15  ``scan_in[15:12]``,  3,              629 each     1, in
-          ``scan_out[15:12]``  ``clk_scan3``                chain 13
-========= ==================== =============== ============ ========
+4 to 7    ``scan_in[7:4]``,    1,              three of 629, one of
+          ``scan_out[7:4]``    ``clk_scan1``   630
+8 to 11   ``scan_in[11:8]``,   2,              two of 629, two of 630
+          ``scan_out[11:8]``   ``clk_scan2``
+12 to 15  ``scan_in[15:12]``,  3,              629 each
+          ``scan_out[15:12]``  ``clk_scan3``
+========= ==================== =============== ======================
+
+Which chains of groups 1 and 2 hold 630, and where the lockup latches
+stand, is given in ``limestone_scan_chains.tsv`` of the views (section 11).
+A lockup latch adds no shift cycle.
 
 A chain that passes from a group's ``clk`` subtree to its ``clk_cfg``
 subtree does so once, through a lockup latch, and both subtrees take the same

@@ -109,15 +109,19 @@ Port           Dir Width Description
 ``clk_scan0``  in  1     scan clock of group 0 (to ``clk_scan3``)
 ============== === ===== ===================================================
 
-``test_mode`` and ``scan_en`` are held low in functional operation.
+``test_mode`` and ``scan_en`` are held low in functional operation. A shift
+leaves scan data in every register, the die table's ``VALID`` bits included.
+After ``test_mode`` falls, both resets are held as at power-up and all 16
+table entries are written again.
 
 2. Registers
 ============
 
 The registers are 32 bits wide at word addresses. The two address bits below
 the word are ignored. A write uses ``cfg_wstrb`` byte by byte. Bits not
-listed read as 0 and ignore writes. An access to an address that is not listed
-returns SLVERR, reads 0 and writes nothing.
+listed read as 0 and ignore writes. A read of CTRL returns 0, and a write to
+STATUS or BIST_RESULT is ignored, both with OKAY. An access to an address
+that is not listed returns SLVERR, reads 0 and writes nothing.
 
 2.1 Map
 -------
@@ -131,7 +135,7 @@ Offset Name           Access Reset
 0x00C  IRQ_ENABLE     R/W    0
 0x010  FRAME_ROWS     R/W    0
 0x014  PAT_BEATS      R/W    0x7F
-0x018  BIST_RESULT    R      0
+0x018  BIST_RESULT    R      0, cleared by ``rst_n`` alone
 0x100  DIE_TABLE      R/W    none; entry ``i`` at ``0x100 + 16i``
 ====== ============== ====== ==============================================
 
@@ -163,7 +167,36 @@ BIST_RESULT.VALID         16     a BIST run has completed since the last
 ========================= ====== =========================================
 
 ``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A
-write of 1 to CTRL.START and CTRL.BIST_START together starts the frame only.
+write of 1 to CTRL.START and CTRL.BIST_START together starts the frame only,
+and nothing when FRAME_ROWS is 0.
+
+STATUS.BUSY reads 1 from the ``clk_cfg`` edge after the one that accepts the
+START write. A STATUS read accepted on the START's own edge returns the status
+before it, with BUSY at 0 and READY at 1.
+
+Events of the core reach the registers with the latencies below. ``T`` is the
+``clk`` edge of the event, and a bit is set on a ``clk_cfg`` edge, where
+``cfg_irq`` rises with it when the bit is enabled.
+
+========================== ============================ ========================
+Event at ``clk`` edge T    IRQ_STATUS bit               STATUS
+========================== ============================ ========================
+Last pixel beat of a       FRAME_DONE on the first      BUSY 0 and READY 1 from
+frame taken                ``clk_cfg`` edge from T+2    edge T+2
+Beat with a framing error  PAT_ERR on the first         unchanged
+taken                      ``clk_cfg`` edge from T+1
+BIST run ends, with a      BIST_DONE on the first       BIST_BUSY 0 from the
+two-cycle done pulse from  ``clk_cfg`` edge from T+1    ``clk_cfg`` edge after
+edge T                                                  the one that sets
+                                                        BIST_DONE, READY 1 from
+                                                        edge T+260
+Die-table write refused    TABLE_ERR on the edge that   unchanged
+                           refuses it
+========================== ============================ ========================
+
+READY waits after a BIST run for the clear of the output buffers (plan,
+section 5.4). A STATUS read accepted on the edge that sets BIST_DONE still
+returns BIST_BUSY at 1.
 
 2.3 Die table
 -------------
@@ -201,7 +234,12 @@ changes nothing and sets IRQ_STATUS.TABLE_ERR. Reads are always allowed.
 
 The write and read channels are independent. A write is accepted when both
 its address and its data have arrived, and ``cfg_awready`` and ``cfg_wready``
-rise together for that cycle. One write and one read are outstanding at most.
+rise together for that cycle. The ready signals rise on the ``clk_cfg`` edge
+that first sees the valid signals high with no response of that channel
+outstanding, so a transfer is accepted on the next edge. The response
+(``cfg_bvalid``, or ``cfg_rvalid`` with the data) rises on the edge that
+accepts the transfer and can be taken on the edge after it. One write and one
+read are outstanding at most.
 When a read and a write to the same register are accepted on the same edge,
 the read returns the value from before the write. A W1C write to IRQ_STATUS
 on the same edge as a new event leaves the new event's bit set. Registers are
@@ -232,15 +270,23 @@ each pixel.
 4. Resets at the ports
 ======================
 
-While ``rst_n`` is asserted and for the two ``clk`` cycles that its
-synchronizer takes after release, ``pat_tready`` and ``pix_tvalid`` are low. A
+A reset pin reaches its domain through two flip-flops (plan, section 8.1),
+so the domain's registers reset on the third rising edge of its clock at
+which the pin is low. ``pat_tready`` and ``pix_tvalid`` keep their values up
+to the third rising ``clk`` edge at which ``rst_n`` is low, and a transfer
+offered on one of those three edges completes. The engine takes a pattern
+beat of the first two edges and discards one of the third with the stopped
+frame (plan, section 8.2). Both ports are low from the third edge until two
+``clk`` cycles after release, and after that while the engine is idle. A
 beat offered in the first cycle after release waits and is taken later.
 
-While ``rst_cfg_n`` is asserted and for the two ``clk_cfg`` cycles after
-release, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
-``cfg_rvalid`` are low and ``cfg_irq`` is low. An access offered in the first
-cycle after release waits and is taken later. A master drops its valid signals
-in reset, so an address that meets a high ready only as ``rst_cfg_n`` asserts
-is not taken, and no response rises while ``rst_cfg_n`` is asserted.
+In the same way ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
+``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` keep their values up to the
+third rising ``clk_cfg`` edge at which ``rst_cfg_n`` is low, and are low from
+that edge until two ``clk_cfg`` cycles after release. An access offered in
+the first cycle after release waits and is taken later. A master drops its
+valid signals in reset, so an address that meets a high ready only as
+``rst_cfg_n`` asserts is not taken, and no response rises while ``rst_cfg_n``
+is asserted.
 
 ``xbus_o`` follows ``xbus_i`` by two cycles through either reset.

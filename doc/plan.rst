@@ -89,15 +89,17 @@ The owned window covers columns ``8*X0+OL`` to ``8*(X0+W)-OR-1`` and rows
 2.3 Rules for a valid table
 ---------------------------
 
-The host writes a table that keeps the rules below. The engine does not check
-them, and the pixels of a frame that breaks one are not specified.
+The host writes a table that keeps the rules below, which bind the entries
+with ``VALID`` at 1. The other fields of an unused entry are free. The engine
+does not check the rules, and the pixels of a frame that breaks one are not
+specified.
 
 * All 16 entries are written before the first frame, because the table has no
   reset. An unused entry has ``VALID`` at 0.
 * ``X0 + W <= 256`` and ``Y0 + H <= FRAME_ROWS``.
-* ``8W <= 16 * PAT_BEATS``, so the pattern row holds the die's columns.
+* ``8W <= 16 * PAT_BEATS``, so the pattern row holds the die's columns
+  (``PAT_BEATS`` as section 4.1 defines it).
 * ``OL + OR < 8W`` and ``OT + OB < H``.
-* Owned windows of different entries do not overlap.
 * Entries whose box rows overlap stand in the table in ascending ``X0``.
 * At most four segments cover any word of any row.
 * Any row needs at most four distinct pattern rows (section 4.2).
@@ -108,7 +110,8 @@ them, and the pixels of a frame that breaks one are not specified.
 Guard bands of neighbouring dies may overlap by up to 32 pixels (4 words) side
 by side. Whole rows may overlap where the lower guard band of one die row
 meets the upper guard band of the next (stacked segments). The host sets the
-trims so that owned windows tile each overlap, normally at its middle.
+trims so that owned windows tile each overlap, normally at its middle. Owned
+windows of different entries may also overlap each other (section 3.5).
 
 3. Resampling
 =============
@@ -171,7 +174,12 @@ The three passes then use these source offsets, each clamped::
 
 In pass one and pass three, ``o = p >> 4`` (-4 to 3) and ``f = p & 15``. In
 pass two, ``k = p2 >> 4`` (-2 to 1) and ``f = p2 & 15``. Within the ranges of
-section 2.3 no clamp is reached: ``|sh| <= 9`` and ``|sv| <= 17``.
+section 2.3, ``sh`` runs from -33 to 32, at the end rows of a die of 4,096
+rows, and ``sv`` from -17 to 16. Pass two and pass three therefore never
+reach their clamps. Pass one reaches its upper clamp where ``SX + sh(v)`` is
+below -63, which takes a die of at least 3,874 rows. For example, with
+``H`` 4,096, ``SH`` 1,049 and ``SX`` -32, the top row gives ``sh`` = -33 and
+``p1`` = 65, which is clamped to 63.
 
 3.3 Pass one
 ------------
@@ -206,16 +214,16 @@ an owned column ``x`` (die-local ``u``), the output is the interpolation of
 pass-two results ``B[y][x + o3 - 1]`` to ``B[y][x + o3 + 2]`` with phase
 ``f3``. A pass-two result outside the die's box reads as 0. Pass two is
 computed with the same die's parameters for every column it feeds, so pass
-two covers the owned words and one word of margin on each side, inside the
-box. Margin results feed pass three and are never written to the output.
+two covers the owned words and one word of margin on each side, whether the
+margin word lies inside the box or not. Margin results feed pass three and
+are never written to the output.
 
 The output row is the largest value written to each column, and 0 where no
 owned window lies::
 
     OUT[y][x] = max over dies d owning (y, x) of C_d(y, x), else 0
 
-With owned windows that do not overlap, at most one die writes a column. The
-maximum stands for windows that a host lets overlap.
+Where owned windows overlap, the output holds the larger level.
 
 3.6 Accuracy
 ------------
@@ -236,8 +244,9 @@ so an overlap of blank guard bands stamps exactly.
 ------------------
 
 A pattern row is ``PAT_BEATS`` beats on the pattern stream, and
-``pat_tlast`` is set on its last beat. ``pat_tuser`` is set on the first beat
-of a frame's pattern, and only there.
+``pat_tlast`` is set on its last beat. In this specification ``PAT_BEATS`` is
+the number of beats, which is the value of the PAT_BEATS register plus one.
+``pat_tuser`` is set on the first beat of a frame's pattern, and only there.
 
 4.2 Order of rows
 -----------------
@@ -266,7 +275,17 @@ That beat is word 0 of the first row. From then on each row ends at its
 ``PAT_BEATS``-th beat. A ``pat_tlast`` elsewhere, a missing ``pat_tlast`` at
 the end of a row, or a ``pat_tuser`` after the first beat sets ``PAT_ERR``
 and ingest goes on by count. Beats that arrive while every slot for the next
-row is full wait.
+row is full wait. Ingest takes no beat between the frame's last pattern row
+and the next ``START``, so the pattern store may offer the next frame's first
+beats early.
+
+After a core reset alone, the next frame discards the stopped frame's
+remaining beats up to its own ``pat_tuser`` beat. A ``pat_tuser`` beat of the
+stopped frame that ingest never took cannot be told from the next frame's
+first beat, and AXI4-Stream lets a source withdraw a beat only in its own
+reset. The pattern store must therefore take ``rst_n`` as its reset, or
+otherwise offer the next frame's pattern from its first beat with no beat of
+the stopped frame ahead of it.
 
 4.4 Cache layout
 ----------------
@@ -391,7 +410,12 @@ each other without a gap. Each output buffer is streamed in ascending word
 order, one word a cycle, and cleared one cycle behind the reader. The buffer
 is free again 258 cycles after the stream took its row. A row without an
 owned window streams as zeros without a buffer. Both buffers are cleared
-after every core reset and every BIST run before the first merge.
+after every core reset and every BIST run before the first merge, one address
+of each a cycle for 256 cycles, and ``STATUS.READY`` waits for the clear.
+After a core reset the clear starts once the reset synchronizer has released,
+and READY rises on the 258th rising ``clk`` edge at which ``rst_n`` is high.
+After a BIST run the clear starts on the cycle after ``STATUS.BIST_BUSY``
+falls, and READY rises 257 cycles after it falls.
 ``pix_tuser`` is set on the first beat of a frame and ``pix_tlast`` on the
 last beat of every row.
 
@@ -428,8 +452,10 @@ The workload run prints ``FIGURE row_overhead_cycles N``. ``N`` is the largest,
 over the steady-state output rows, of the cycles from the previous row's first
 ``pix_*`` beat to this row's first beat, less ``ceil(2048 / LANES)`` and less
 eight for each segment of the row, with ``pix_tready`` held high and the
-pattern stream never starved. Each interval is charged to the row whose first
-beat ends it. Steady state begins after the first row of the frame that has an
+pattern stream never starved. The segments of a row are its owned windows,
+so ``n`` in ``256 + 8n`` counts the dies that own part of the row, not the
+boxes that cover it. Each interval is charged to the row whose first beat
+ends it. Steady state begins after the first row of the frame that has an
 owned window, because the rows before it stream while pass one fills the ring.
 The goal is ``N <= 0``.
 
@@ -437,8 +463,11 @@ The goal is ``N <= 0``.
 -----------------
 
 The pixel stream takes 256 cycles a row. Pass two and pass three spend one
-cycle on every owned word and margin word of a row (``M`` words), and no
-setup cycle between segments. A row with ``n`` segments has at most
+cycle on every owned word and margin word of a row (``M`` words). ``M``
+counts two margin words for every segment, inside the box or not. They spend
+no setup cycle between the segments of a row and two cycles at its end, one
+for the end marker and one to load the next row's first segment. Where owned
+windows do not overlap, a row with ``n`` segments has at most
 ``M = 255 + 3n``, because the owned words tile the row, each of the ``n-1``
 seams adds a word where it falls inside one, and two margin words go with
 each segment. A row without an owned window streams zeros and waits for
@@ -560,12 +589,24 @@ them:
   them started as soon as the stream was free. A trim that tiles an
   overlap, as section 2.3 describes, leaves no such row.
 * Rows where pass two waits for the table walk. The walk for passes two and
-  three reads one table entry in about five cycles, and a segment that
-  follows a short one after several entries that do not take part in the
-  row reaches pass two late. Section 6.2's one cycle a word then does not
-  hold. Rows of 252 words in two segments, a 1-word die in entry 0 and a
-  247-word die in entry 5, take 276 cycles (4 over ``256 + 8n``), with or
-  without the hold.
+  three reads one table entry in 5 cycles, or 6 where it meets the pass-one
+  walk at the table port, and holds at most two segments ahead of pass two. A
+  segment therefore reaches pass two at most ``5(g + 1)`` cycles after pass
+  two loaded the segment before it, plus those port waits, where ``g`` is the
+  number of table entries between the two. For a row's first segment, ``g``
+  counts from the previous row's last owner across the table's end, and the
+  end marker adds no cycle. With ``c`` the pass-two words of a segment (its
+  owned words and two margin words) and ``g`` the entries after it, a row
+  takes at most ``2 + sum(max(c, 5(g + 1)))`` cycles over its segments, plus
+  the port waits, which were measured at up to two a row. Over a row the
+  values of ``g + 1`` add up to 16, and ``M`` is at most ``255 + 3n`` where
+  owned windows do not overlap, so no row takes more than 335 cycles besides
+  the port waits. That worst case is a segment of one owned word followed by
+  14 entries that do not take part, and a segment over the rest of the row.
+  Without port waits, rows of ten or more segments stay within ``256 + 8n``.
+  Rows of 252 words in two segments, a 1-word die in entry 0 and a 247-word
+  die in entry 5, take 276 cycles (4 over ``256 + 8n``), with or without the
+  hold.
 
 The model leaves out the third and fourth kinds. The table below gives the
 testbench's cases of the first two kinds, whose rows the testbench holds to
@@ -623,10 +664,16 @@ registers directly.
 8.2 Core reset alone
 --------------------
 
-``rst_n`` stops the engine at once. ``pat_tready`` and ``pix_tvalid`` are low
-while the core is in reset, and a pixel row in progress ends without
-``pix_tlast``. A BIST run is abandoned and its result is cleared. The die
-table and the configuration registers keep their values. No ``FRAME_DONE``
+``rst_n`` stops the engine on the third rising ``clk`` edge at which it is
+low, when the synchronized reset reaches the engine's registers. The
+interface specification (section 4) gives ``pat_tready`` and ``pix_tvalid``
+on those edges. A pixel row in progress ends without ``pix_tlast``. A
+framing error of a beat taken on or before the first rising edge at which
+``rst_n`` is low is reported in ``PAT_ERR``. One of a beat taken on the second
+edge is reported only when the third edge is also a ``clk_cfg`` edge, and a
+beat taken on the third edge is discarded without ``PAT_ERR``. A BIST run is
+abandoned and its result is cleared. The die table and the configuration
+registers keep their values. No ``FRAME_DONE``
 or ``BIST_DONE`` is reported for the frame or run that the reset stopped.
 After release, the output buffers are cleared, and ``STATUS.READY`` rises
 when that is done. A ``START`` before then is ignored.
@@ -634,11 +681,12 @@ when that is done. A ``START`` before then is ignored.
 8.3 Configuration reset alone
 -----------------------------
 
-``rst_cfg_n`` returns the configuration registers to their reset values and
-drops any AXI4-Lite transfer in progress. The die table has no reset and
-keeps its contents. A running frame finishes on the ``FRAME_ROWS`` and
-``PAT_BEATS`` latched at its start and the die table, and its ``FRAME_DONE``
-is lost if it ends while the configuration domain is in reset.
+``rst_cfg_n`` returns the configuration registers to their reset values,
+except BIST_RESULT, which ``rst_n`` alone clears, and drops any AXI4-Lite
+transfer in progress. The die table has no reset and keeps its contents. A
+running frame finishes on the ``FRAME_ROWS`` and ``PAT_BEATS`` latched at its
+start and the die table, and its ``FRAME_DONE`` is lost if it ends while the
+configuration domain is in reset.
 
 8.4 Through bus
 ---------------
@@ -659,7 +707,10 @@ and is compared there, and each macro has a sticky fail bit. ``BIST_EN``
 changes only with the macro idle for a cycle on either side. Every March
 operation takes one cycle, so the elements take 2,560 cycles, and the run takes
 fewer than 2,600 cycles from the edge of the CTRL write to the edge that sets
-``BIST_DONE``. A BIST run is started only while the engine is idle.
+``BIST_DONE``. The run ends with a done pulse of two cycles, which sets
+``BIST_DONE``, and ``STATUS.BIST_BUSY`` falls on the second edge after the
+pulse rises. ``STATUS.READY`` follows after the clear of section 5.4. A BIST
+run is started only while the engine is idle.
 
 ============= ================================
 Fail bit      Macro
