@@ -112,3 +112,5 @@ fast in every mode).
 Run r33 (``r33_unowned_rows.rst``) is a simulation probe of the rows after
 rows without an owned window on the RTL of run r32, with no layout and no
 row of its own.
+Run r34 (``r34_document_figures.rst``) holds the simulated figures behind
+the specification and interface notes, also with no layout.
