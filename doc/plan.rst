@@ -626,30 +626,30 @@ added for the third kind. It prints the rows of its case of the fourth kind
 (``walk_gap4``) without holding them to a bound. The measured figures are
 those of run r33.
 
-================  ================================  =====  =====  ========
-Case              Dies                              Pace   Bound  Measured
-================  ================================  =====  =====  ========
-``corner_tie``    three 32-word dies over one       268    264    265
-                  under two of their overlaps,
-                  ``D`` = 8 after a tie
-``overlap_wide``  four 16-word dies overlapping by  272    264    270
-                  4 words over a 56-word die,
-                  ``D`` = 12
-``wide_stack``    two 192-word dies stacked over    301    264    292
-                  8 rows, ``PAT_BEATS`` 96,
-                  ``B`` = 192
-``trim_stack``    as ``wide_stack``, rows 12 to 15  481    264    436
-                  without an owner, row 16
-``unowned_16``    120-word die, 16 trimmed rows,    328    264    273
-                  row 34
-``unowned_top``   10 rows before a 2-word die's     304    264    267
-                  owned rows, row 22
-``street_4``      4-row street between dies as      300    264    267
-                  wide as the row, row 20
-``street_8``      8-row street, row 24              316    264    270
-``street_narrow`` 3-row street between 249-word     282    264    268
-                  dies, row 19
-================  ================================  =====  =====  ========
+=================  ================================  =====  =====  ========
+Case               Dies                              Pace   Bound  Measured
+=================  ================================  =====  =====  ========
+``corner_tie``     three 32-word dies over one       268    264    265
+                   under two of their overlaps,
+                   ``D`` = 8 after a tie
+``overlap_wide``   four 16-word dies overlapping by  272    264    270
+                   4 words over a 56-word die,
+                   ``D`` = 12
+``wide_stack``     two 192-word dies stacked over    301    264    292
+                   8 rows, ``PAT_BEATS`` 96,
+                   ``B`` = 192
+``trim_stack``     as ``wide_stack``, rows 12 to 15  481    264    436
+                   without an owner, row 16
+``unowned_16``     120-word die, 16 trimmed rows,    328    264    273
+                   row 34
+``unowned_top``    10 rows before a 2-word die's     304    264    267
+                   owned rows, row 22
+``street_4``       4-row street between dies as      300    264    267
+                   wide as the row, row 20
+``street_8``       8-row street, row 24              316    264    270
+``street_narrow``  3-row street between 249-word     282    264    268
+                   dies, row 19
+=================  ================================  =====  =====  ========
 
 The bound that charges every read is loose. At the four-die corners of the
 workload, where ``F`` is 4 and side-by-side overlaps meet, it gives up to 409
