@@ -27,11 +27,10 @@ foreach launch $scan_clocks {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Capture holds test_mode high and scan_en low, which selects the scan clocks
-# at the group muxes, bypasses the reset synchronizers and lets every flop
-# take its functional input.
+# Capture holds test_mode high, which selects the scan clocks at the group
+# muxes and bypasses the reset synchronizers. scan_en is low at the capture
+# edge and is timed as an input below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -74,11 +73,26 @@ dict for {clock names} $group_ports {
   set_output_delay {*}$tester -min 0.0  $outputs
 }
 
-# Resets and test controls reach every group, so they carry the tester's
-# delay against all four clocks.
-set shared_inputs [get_ports {rst_n rst_cfg_n test_mode scan_en}]
+# Resets and test_mode reach every group, so they carry the tester's delay
+# against all four clocks.
+set shared_inputs [get_ports {rst_n rst_cfg_n test_mode}]
 foreach clock $scan_clocks {
   set tester [at_mean_arrival $clock]
   set_input_delay {*}$tester -max 16.0 -add_delay $shared_inputs
   set_input_delay {*}$tester -min 0.0  -add_delay $shared_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable, all scan clocks
+# ----------------------------------------------------------------------------
+# scan_en falls at most 16 ns after clk_scan3's last shift edge, which comes
+# 7.5 ns after the origin of the aligned clocks, so its latest change is
+# 23.5 ns against them and setup is checked at the capture edge one period
+# on. The same delay bounds the rise after the capture edge, 7.5 ns more
+# strictly than the tester needs, and the minimum of 0 checks hold at the
+# capture edge.
+foreach clock $scan_clocks {
+  set tester [at_mean_arrival $clock]
+  set_input_delay {*}$tester -max 23.5 -add_delay [get_ports scan_en]
+  set_input_delay {*}$tester -min 0.0  -add_delay [get_ports scan_en]
 }

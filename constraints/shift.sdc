@@ -20,10 +20,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks $scan_clocks]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift holds test_mode and scan_en high, which selects the scan clocks at the
-# group muxes, bypasses the reset synchronizers and opens every clock gate.
+# Shift holds test_mode high, which selects the scan clocks at the group
+# muxes and bypasses the reset synchronizers. scan_en is high while the chains
+# shift and is timed as an input below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -66,14 +66,25 @@ dict for {clock names} $group_ports {
   set_output_delay {*}$tester -min 0.0  $outputs
 }
 
-# Resets and test controls reach every group, so they carry the tester's
-# delay against all four clocks.
-set shared_inputs [get_ports {rst_n rst_cfg_n test_mode scan_en}]
+# Resets and test_mode reach every group, so they carry the tester's delay
+# against all four clocks.
+set shared_inputs [get_ports {rst_n rst_cfg_n test_mode}]
 foreach clock $scan_clocks {
   set tester [at_mean_arrival $clock]
   set_input_delay {*}$tester -max 16.0 -add_delay $shared_inputs
   set_input_delay {*}$tester -min 0.0  -add_delay $shared_inputs
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable, clk_scan3
+# ----------------------------------------------------------------------------
+# The tester lowers scan_en after the last shift edge of the last group, and
+# its delay against clk_scan3 alone checks hold at every scan-enable pin of
+# group 3 against that edge. The other groups shift 2.5 ns and more before
+# it. Setup ahead of the capture edge is checked in capture mode.
+set tester [at_mean_arrival clk_scan3]
+set_input_delay {*}$tester -max 16.0 [get_ports scan_en]
+set_input_delay {*}$tester -min 0.0  [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Paths between scan groups
@@ -87,5 +98,7 @@ foreach launch $scan_clocks {
   # setup uncertainty) rather than held to the 2.5 ns stagger.
   set_max_delay 30.0 -from [get_clocks $launch] -to [get_clocks $others]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $others]
-  # Hold between groups is not checked for the same reason.
+  # Hold between groups is not checked for the same reason. The bounds also
+  # cover scan_en from clk_scan3 to groups 0 to 2, whose last shift edges
+  # come 2.5 ns and more before the tester may lower it.
 }
