@@ -162,6 +162,36 @@ every other port in the test modes. The tester's own skew between its data
 and the scan clock pins must stay inside that budget, and its clock pin skew
 inside the 0.2 ns of section 2.
 
+``scan_en`` changes twice in every pattern. It falls between the last shift
+and the capture, and rises between the capture and the next shift. The
+capture edge comes one period after the last shift edge of ``clk_scan0``, and
+therefore 32.5 ns after the last shift edge of ``clk_scan3``. The first shift
+edge of ``clk_scan0`` comes one period after the capture edge. Each change
+must lie in the window below, counted like the other budgets from the edge at
+the mean register arrival of its clock (section 2).
+
+======== =================================== ====================================
+Change   Earliest                            Latest
+======== =================================== ====================================
+Fall     0 ns after the last shift edge of   16 ns after that edge, which is
+         ``clk_scan3``                       16.5 ns before the capture edge
+Rise     0 ns after the capture edge of      16 ns after the capture edge, which
+         every scan clock                    is 24 ns before the first shift edge
+======== =================================== ====================================
+
+An earlier fall would reach the scan-enable pins of group 3 before its last
+shift edge, and an earlier rise would reach some pins before the capture
+edge. Groups 0 to 2 shift 2.5 ns and more before ``clk_scan3``, so a fall
+inside the window always comes after their last shift edges. The shift
+constraints time ``scan_en`` against ``clk_scan3`` alone, which checks hold
+at group 3's pins against that edge. The capture constraints time it against
+all four clocks with 23.5 ns, the 16 ns after ``clk_scan3``'s shift edge
+counted from the aligned edge 7.5 ns before it. That checks the fall against
+the capture edge, and the rise both at the capture edge and, 7.5 ns more
+strictly than its window needs, before the next edge. Setup and hold are
+checked in this way at every scan-enable pin of the scan flip-flops and clock
+gates, at the slow and the fast corner.
+
 4.2 Chains
 ----------
 
@@ -240,12 +270,15 @@ Ports                        func           shift          capture
 ``scan_out``                 none           16 ns,         16 ns,
                                             own group      own group
 ``test_mode``                held at 0      held at 1      held at 1
-``scan_en``                  held at 0      held at 1      held at 0
+``scan_en``                  held at 0      16 ns,         23.5 ns,
+                                            ``clk_scan3``  every group
 ============================ ============== ============== ==============
 
 A group's scan clock is ``clk_scan0`` to ``clk_scan3`` by group number, and
 chains 4g to 4g + 3 belong to group g. A bound is a path limit from the pin
 to the first register without clock latency, and its hold is not checked.
+The 23.5 ns of ``scan_en`` in capture is its 16 ns counted from the last
+shift edge of ``clk_scan3`` (section 4.1).
 
 7.2 Budgets at the pins
 -----------------------
