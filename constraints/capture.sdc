@@ -85,12 +85,12 @@ foreach clock $scan_clocks {
 # ----------------------------------------------------------------------------
 # Scan enable, all scan clocks
 # ----------------------------------------------------------------------------
-# scan_en falls at most 16 ns after clk_scan3's last shift edge, which comes
-# 7.5 ns after the origin of the aligned clocks, so its latest change is
-# 23.5 ns against them and setup is checked at the capture edge one period
-# on. The same delay bounds the rise after the capture edge, 7.5 ns more
-# strictly than the tester needs, and the minimum of 0 checks hold at the
-# capture edge.
+# The capture edge comes one period after clk_scan0's last shift edge, and
+# scan_en falls at most 16 ns after clk_scan3's, which is 7.5 ns later. Its
+# 23.5 ns against the aligned clocks therefore checks setup at the capture
+# edge exactly. The same delay holds the rise after the capture edge 7.5 ns
+# more strictly than the tester needs, and the minimum of 0 checks hold at
+# the capture edge.
 foreach clock $scan_clocks {
   set tester [at_mean_arrival $clock]
   set_input_delay {*}$tester -max 23.5 -add_delay [get_ports scan_en]
