@@ -753,3 +753,48 @@ stopped it for want of memory, ``SIGNOFF PASS limestone-func``.
   +0.108 and -0.023 ns, the block +0.059 and -0.025 ns at slow and fast).
 * H-01 and H-02 stay open with the pace-limited overlaps in the pending
   throughput row; this pass changed no RTL.
+
+17. Findings of the document and constraint check
+=================================================
+
+The specification, the interface notes and the integration notes were read
+against the RTL of run r32 (figures in the records of runs r33 and r34),
+and the constraints of the test modes against the scan protocol.
+
+* H-01 (serious, open): rows after rows without an owned window. Streets
+  are of the kind too, and ring rows of more than 257 cycles gather more
+  than a cycle a row (``trim_stack`` row 16, 436 cycles; ``street_narrow``
+  row 19, 268). The specification, section 6.2, now gives the bound that the
+  design meets, and the testbench holds six frames to it. Making the blank
+  rows follow pass two fails the workload figure (record of run r33).
+* H-02 (minor, open): the walk's cost is now a bound, 335 cycles plus
+  table-port waits (section 6.2); a 2-word and a 255-word die 14 entries
+  apart measure 336 (record of run r34).
+* New, S-01 (serious, fixed in the constraints, not yet laid out): ``scan_en`` was held by
+  case analysis in ``shift`` and ``capture``, so no mode timed its 10,327
+  scan-enable pins, and a tester could lower it just after ``clk_scan0``'s
+  edge, 7.5 ns before group 3's last shift edge. The shift constraints now
+  time it against ``clk_scan3`` and the capture constraints against every
+  group clock with 23.5 ns, and the integration notes, section 4.1, give its
+  switching window. On run r32's RTL rebuilt by the flow (no ECO), capture
+  hold at fast is -0.036 ns at 2 pins and every other ``scan_en`` check
+  passes; the repair stage's hold rounds mend such pins with a few delay
+  cells (8 on the clock-tree database). The test is sign-off of the next
+  layout, which has not run (figures of run r35).
+* New, R-06 (minor, open): ``pat_tready`` keeps its value up to the third
+  ``clk`` edge at which ``rst_n`` is low, the edge at which the engine enters
+  reset, so a beat offered on that edge completes and is discarded without
+  ``PAT_ERR``. A write accepted on the third ``clk_cfg`` edge with
+  ``rst_cfg_n`` low gets no response. The interface specification, section
+  4, states the edges. No test holds it.
+* New, D-01 (serious, open): dies side by side whose ``Y0`` differ by two
+  rows or more, with pattern rows longer than the dies need, fetch a full
+  fresh row for each die in every ring row (two 127-word dies, ``PAT_BEATS``
+  128: 383 cycles a row against 272, record of run r34). A rule that keeps pattern rows no
+  longer than every die needs, ``16 (PAT_BEATS - 1) < 8W <= 16 PAT_BEATS``
+  for each valid entry, would close it, but 20 of the testbench's 25
+  frames, the workload among them, break that rule, so it has not been
+  added. Not tested.
+* Pass one's lost cache reads stay without a derived bound; the
+  specification's case of two columns of four stacked dies measures 394
+  cycles against the model's 395 (record of run r34).

@@ -67,6 +67,11 @@ model's pace for the row is 395. The ring row that it waits for takes 389
 cycles, 256 plus 130 words resampled twice plus 3. No bound for these reads
 was derived.
 
+Pattern rows longer than the dies need. Two 127-word dies side by side at
+``X0`` 0 and 128, ``Y0`` 2 and 4, 20 rows, with ``PAT_BEATS`` 128 beats:
+every ring row fetches a full fresh row for each die, and rows 3 to 9 take
+383 cycles (389 for row 4) against 264 and 272 (review finding D-01).
+
 Found and not mended: on the third ``clk`` edge with ``rst_n`` low,
 ``pat_tready`` is still high while the engine enters reset, so a beat
 offered on that edge completes and is discarded. The configuration port has

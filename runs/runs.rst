@@ -114,3 +114,6 @@ rows without an owned window on the RTL of run r32, with no layout and no
 row of its own.
 Run r34 (``r34_document_figures.rst``) holds the simulated figures behind
 the specification and interface notes, also with no layout.
+Run r35 (``r35_scan_enable.rst``) rebuilt commit fcb8304 through the flow's
+stages at eight threads and timed ``scan_en`` on its databases with the new
+shift and capture constraints.

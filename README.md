@@ -19,9 +19,11 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 ## Status
 
 **Release 1.0 is commit 3a74e07**, which is **not signed off**: its
-release run read SIGNOFF FAIL. The design at the current commit, whose RTL
-has the merge's hold, is signed off by run r32 (below), which is not a
-release. Run r13 built commit 3a74e07 by `make signoff` in a
+release run read SIGNOFF FAIL. The RTL at the current commit, which has
+the merge's hold, was signed off by run r32 (below) with the constraints of
+its time; r32 is not a release. **The current commit is not signed off**:
+since r32 the shift and capture constraints time `scan_en` (below), and no
+layout has been built or signed off with them. Run r13 built commit 3a74e07 by `make signoff` in a
 fresh clone with an empty build folder, through every stage in one pass
 (2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
 byte for byte that of run r12. The release run, `signoff run
@@ -76,6 +78,22 @@ which mended the one pin that failed run r28's sign-off, line-buffer
 macro 3's `A_MEN` (0.657 ns against 0.5952 ns). Record
 [runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst); the target
 table below is r32's.
+
+**Since r32 (not laid out).** The shift and capture constraints no longer
+hold `scan_en` by case analysis. Shift times it against `clk_scan3` with
+the tester's 16 ns, and capture against every group clock with 23.5 ns (16
+ns after group 3's last shift edge), so setup and hold are checked at all
+10,327 scan-enable pins; the integration notes, section 4.1, give its
+switching window (review finding S-01). On run r35, r32's RTL rebuilt by the
+flow without the ECO, capture hold at fast reads -0.036 ns at 2 pins and
+every other `scan_en` check passes; the repair stage's hold rounds, which
+load the same constraints, mend such pins. `runs/signoff.csv` holds r32's
+record, which counts fewer timed and excepted endpoints than the new
+constraints give, so `record` will flag it until the next layout's record
+runs. The specification and interface notes were corrected against the RTL
+(record of run r34), and four frames of rows after rows without an owned
+window joined the testbench, held to the bound that section 6.2 now gives
+(record of run r33).
 
 Runs r28 to r31 led there: r28 (commit 45ef8c1) was the first layout of
 the hold and failed `electrical` on that pin, with the scan subtrees
@@ -147,7 +165,10 @@ The table gives each target against its measured figure from run r32
 (RTL 2d47264, from an empty build folder, `make signoff` at commit f7d8c2a;
 record [runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Figures of
 the flow, the own checks and sign-off come from that run, and those of the
-bench from the RTL named. Release 1.0's figures are in its record,
+bench from the RTL named. Run r32's timing of `shift` and `capture` held
+`scan_en` constant; the constraints of the current commit time it, and its
+row below gives the rebuilt flow database's figures, not a signed-off
+layout's. Release 1.0's figures are in its record,
 [runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Required | Measured | Run, commit |
@@ -155,6 +176,7 @@ bench from the RTL named. Release 1.0's figures are in its record,
 | Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.112 ns (`_267185_` to `u_hshear1.ring_write_data[10]`), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (+2.802 and +12.602 ns at slow) | r32, f7d8c2a |
 | Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.050 ns fast | r32, f7d8c2a |
 | Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in both at fast | r32, f7d8c2a |
+| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | not yet laid out with the new constraints; on run r35 (r32's RTL rebuilt by the flow without the ECO), setup +4.364 / +9.632 ns in `shift` and +6.664 / +11.888 ns in `capture` at slow / fast, hold +0.547 ns in `shift` at fast and -0.036 ns in `capture` at fast (2 pins) | r35, flow database, not signed off |
 | Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r32, f7d8c2a |
 | Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.061, 2.175 and 1.708 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r32, f7d8c2a |
 | Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r32, f7d8c2a |
