@@ -369,6 +369,17 @@ marker while the other datapath took the small dies above it and filled its
 queue, and that datapath would stop on its result credits, because the ring
 takes a word only when both datapaths have resampled it.
 
+Pass one passes a ring row without writing it when no segment of it is
+needed: when the row holds no segment, or when no valid entry owns an output
+row within three rows of it, because pass two reads ring rows ``y-3`` to
+``y+3`` only for owned rows ``y``. The sequencer marks such a row in the end
+markers of both pass-one queues, both datapaths stop at that marker, and the
+ring writer passes the row once both have stopped, every earlier word is
+written and the row's buffer is free. The buffer is then flagged blank, and
+pass two reads zeros from it until pass one next writes into it. Ingest
+takes the row's pattern rows as for any other row. On a street pass one
+therefore runs ahead of the stream.
+
 Both datapaths read the pattern cache, which serves datapath 0 first when
 both read one macro in the same cycle, and the datapath that is not served
 loses the cycle. Datapath 0 therefore stands back from a shared macro while
@@ -396,7 +407,17 @@ which it holds until 250 cycles (``HOLD``) after the row's first word reached
 the head of its input queue. The count runs whether or not a buffer was free
 then. The stream therefore starts every row whose pass-two words fit in the
 hold at a fixed distance from the start of its pass-two row (section 6.2).
-A row without an owned window has no words, and its marker passes at once.
+A row without an owned window has no words. Where a later row of the frame
+has an owned window, pass two issues the row's end marker 3 cycles after it
+could have started the row, that is once pass one has written the ring rows
+that the row reads, and the merge holds the marker like the first word of a
+row, 3 cycles (``AHEAD``) less. The stream then takes such a row at the
+distance from its pass-two start at which it takes an owned row, and does not
+run ahead of pass two. A marker that leaves pass two later than that, because
+the table walk had not yet reached the row's end, carries its delay (up to
+124 cycles) in its address field, and the merge counts the delay as held,
+but never from before the marker ahead of it left. After the frame's last
+owned row the markers pass at once.
 While the marker waits, words of the next row wait behind it, and pass two
 stops once its 12 credits for the merge queue are spent.
 
@@ -470,8 +491,9 @@ for the end marker and one to load the next row's first segment. Where owned
 windows do not overlap, a row with ``n`` segments has at most
 ``M = 255 + 3n``, because the owned words tile the row, each of the ``n-1``
 seams adds a word where it falls inside one, and two margin words go with
-each segment. A row without an owned window streams zeros and waits for
-neither pass.
+each segment. A row without an owned window streams zeros. Where an owned
+row follows it in the frame, it waits for pass one as an owned row does
+(section 5.3), and otherwise for neither pass.
 
 A row with an owned window also waits for pass one and ingest. Pass two
 starts output row ``y`` once pass one has written ring row ``y+3``, and pass
@@ -550,10 +572,11 @@ the two rows hold. A row with more words starts ``M - 252`` cycles later, at
 most ``3n + 3``, so the requirement's bound holds for it while
 ``pace(y) <= 253 + 5n``. Where pass two takes longer than pass one, each row
 starts ``max(256, M + 2)`` cycles after the row before, at most ``257 + 3n``.
-A row without an owned window starts as soon as the row before it has been
-read. The hold delays the first row with an owned window by at most 250
-cycles wherever the stream has run dry before it, at the start of the frame
-and after rows without owned windows.
+A row without an owned window follows the same schedule where an owned row
+comes after it, at most 3 cycles ahead of it, and otherwise starts as soon
+as the row before it has been read. The hold delays the first row with an
+owned window by at most 250 cycles at the start of the frame, where the
+stream has run dry before it.
 
 The reference model computes, for every row of every case, the longest
 interval that this schedule gives the row while pass one sets the pace::
@@ -579,26 +602,17 @@ them:
   each die row. With two dies as wide as the pattern row,
   ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
   ``PAT_BEATS`` 84. The schedule plays no part.
-* Rows with an owned window after rows without one, where trims leave rows
-  without an owner (``OT`` or ``OB`` outside an overlap) or where a street
-  lies between die rows. A row without an owned window streams in 256
-  cycles as soon as the row before it has been read, and pass two passes its
-  end marker as soon as its table walk ends, while pass one spends at least
-  257 cycles on every ring row, with or without segments. The stream
-  therefore runs ahead of pass two on such rows, and the hold starts the
-  next row with an owned window at its fixed distance from its own pass-two
-  start, so that row takes the excess of all of them. It starts at most::
-
-      pace(y) + sum over rows j without an owned window before it of
-                max(0, pace(j) - 256)
-
-  cycles after the row before, with ``pace`` as the reference model computes
-  it below. The rows without an owned window themselves keep 256 cycles. The
-  last rows of a street are of this kind as well as trimmed rows, and a
-  frame whose ring rows cost more than 257 cycles gathers more than a cycle
-  a row (``trim_stack``: rows 12 to 15 without an owner inside a stacked
-  overlap whose ring rows take 292 cycles, row 16 takes 436). A trim that
-  tiles an overlap, as section 2.3 describes, leaves no such row.
+* Rows without an owned window that an owned row follows, where pass one
+  spends more than 256 cycles on the ring rows that they read: rows that
+  trims leave without an owner inside an overlap, and the last rows of a
+  street, whose ring rows hold the next die row. Such a row follows pass two
+  (section 5.3) and takes up to ``pace(y)``, where the requirement allows it
+  256 cycles, and the owned row after it takes at most ``pace(y) + 3``. Where
+  pass one passes the ring rows (section 5.2), as on most of a street, rows
+  without an owned window keep 256 cycles. In ``trim_stack`` rows 12 to 15 lie
+  without an owner inside a stacked overlap whose ring rows take 292 cycles,
+  and they take 292, within the pace of the second kind. A trim that tiles
+  an overlap, as section 2.3 describes, leaves no such row.
 * Rows where pass two waits for the table walk. The walk for passes two and
   three reads one table entry in 5 cycles, or 6 where it meets the pass-one
   walk at the table port, and holds at most two segments ahead of pass two. A
@@ -616,15 +630,15 @@ them:
   14 entries that do not take part, and a segment over the rest of the row.
   Without port waits, rows of ten or more segments stay within ``256 + 8n``.
   Rows of 252 words in two segments, a 1-word die in entry 0 and a 247-word
-  die in entry 5, take 276 cycles (4 over ``256 + 8n``), with or without the
+  die in entry 5, take 276 to 277 cycles (up to 5 over ``256 + 8n``), with or without the
   hold.
 
 The model leaves out the fourth kind. The table below gives the
-testbench's cases of the first three kinds, whose rows the testbench holds to
-the larger of ``256 + 8n`` and the model's interval, with the sum above
-added for the third kind. It prints the rows of its case of the fourth kind
+testbench's cases of the first three kinds, whose rows, with or without an
+owned window, the testbench holds to the larger of ``256 + 8n`` and the
+model's interval. It prints the rows of its case of the fourth kind
 (``walk_gap4``) without holding them to a bound. The measured figures are
-those of run r33.
+those of run r36.
 
 =================  ================================  =====  =====  ========
 Case               Dies                              Pace   Bound  Measured
@@ -638,16 +652,17 @@ Case               Dies                              Pace   Bound  Measured
 ``wide_stack``     two 192-word dies stacked over    301    264    292
                    8 rows, ``PAT_BEATS`` 96,
                    ``B`` = 192
-``trim_stack``     as ``wide_stack``, rows 12 to 15  481    264    436
-                   without an owner, row 16
-``unowned_16``     120-word die, 16 trimmed rows,    328    264    273
+``trim_stack``     as ``wide_stack``, rows 12 to 15  301    256    292
+                   without an owner
+``trim_stack``     row 16 after them                 301    264    295
+``unowned_16``     120-word die, 16 trimmed rows,    260    264    256
                    row 34
-``unowned_top``    10 rows before a 2-word die's     304    264    267
+``unowned_top``    10 rows before a 2-word die's     260    264    256
                    owned rows, row 22
-``street_4``       4-row street between dies as      300    264    267
+``street_4``       4-row street between dies as      272    264    267
                    wide as the row, row 20
-``street_8``       8-row street, row 24              316    264    270
-``street_narrow``  3-row street between 249-word     282    264    268
+``street_8``       8-row street, row 24              272    264    256
+``street_narrow``  3-row street between 249-word     263    264    259
                    dies, row 19
 =================  ================================  =====  =====  ========
 

@@ -75,20 +75,19 @@ of one row to that of the next must not exceed ``256 + 8n`` cycles, where
 ``n`` is the number of segments of the later row. Rows up to and including
 the first row with an owned window are not checked. In the ``corner_tie``,
 ``overlap_wide`` and ``wide_stack`` frames and in every random frame, a row
-with segments may instead take the interval that the model gives for it
-(specification, section 6.2), where that is larger. A frame fails on its
+may instead take the interval that the model gives for it (specification,
+section 6.2), where that is larger. A frame fails on its
 worst row, and every row over ``256 + 8n`` is printed with its interval and
 limit.
 
 The ``unowned_16``, ``unowned_top``, ``trim_stack``, ``street_4``,
 ``street_8`` and ``street_narrow`` frames of the ``basics`` run hold rows
-with an owned window after rows without one. Such a row may take the bound
-of the specification, section 6.2: the model's interval for it, plus the
-excess over 256 cycles of the model's intervals of the rows without an
-owned window before it. The ``walk_gap4`` frame is a known miss of the
-current RTL (section 4). Its rows over ``256 + 8n`` are printed but do not
-fail the run, because CI must pass while it stands. The pixels of all these
-frames are compared with the model like those of every other frame.
+without an owned window before owned rows, and every row of them, with or
+without an owned window, may take the model's interval where that is
+larger, as in the random frames. The ``walk_gap4`` frame is a known miss of
+the current RTL (section 4). Its rows over ``256 + 8n`` are printed but do
+not fail the run, because CI must pass while it stands. The pixels of all
+these frames are compared with the model like those of every other frame.
 
 The ``narrow_wide`` frame places a stacked seam where pass-two time grows
 sharply while the allowance stays at one or two segments. Its die rows are
@@ -386,44 +385,43 @@ a copy of it that prints every row, and the figures before the hold from the
 same copy on the RTL of commit 47cdc28.
 
 The misses that remain are listed below with the worst rows of the
-``basics`` run. The bound is ``256 + 8n``, the pace is the model's interval
-for the row, and the excess is counted against the bound.
+``basics`` run of run r36. The bound is ``256 + 8n``, the pace is the
+model's interval for the row, and the excess is counted against the bound.
 
 ================= ======== ======== ======== ===== ======== ==== ===========
-Frame             Rows     Segments Interval Bound Pace     Over Before hold
+Frame             Rows     Segments Interval Bound Pace     Over Before mend
 ================= ======== ======== ======== ===== ======== ==== ===========
-``unowned_16``    34       1        273      264   328      9    256
-``unowned_top``   22       1        267      264   304      3    256
-``trim_stack``    16       1        436      264   481      172  --
-``street_4``      20       1        267      264   300      3    --
-``street_8``      24       1        270      264   316      6    --
-``street_narrow`` 19       1        268      264   282      4    --
-``walk_gap4``     11 to 17 2        276      272   260      4    276
+``trim_stack``    12 to 15 0        292      256   301      36   256
+``trim_stack``    16       1        295      264   301      31   436
+``street_4``      20       1        267      264   272      3    267
+``walk_gap4``     11 to 17 2        277      272   260      5    276
 ``corner_tie``    30 to 46 1        265      264   268      1    265
 ``overlap_wide``  18 to 22 1        270      264   272      6    270
 ``wide_stack``    7 to 14  1        292      264   300, 301 28   292
 ================= ======== ======== ======== ===== ======== ==== ===========
 
 The frames ``unowned_16``, ``unowned_top`` and ``walk_gap4`` are findings
-of the design review, and the figures are those of run r33. In
-``unowned_16`` and ``unowned_top`` the rows that no die owns (18 to 33 and
-12 to 21) have ring rows that hold segments. In ``trim_stack`` the rows
-without an owner read ring rows that take 292 cycles each, and in the
-streets the last blank rows read ring rows of the next die row. Those rows
-stream in 256 cycles each, while pass one spends more on each of their ring
-rows, and the hold gathers the excess onto the next row with an owned
-window. Before the hold that row started after 256 cycles in the first two
-frames. These six frames are held to the bound of the specification,
-section 6.2, with that excess (section 1.1), and meet it. Their excess over
-``256 + 8n`` stays a miss.
+of the design review. Before the mend of the rows without an owned window
+(specification, sections 5.2 and 5.3), those rows streamed in 256 cycles
+ahead of pass two, and the hold gathered the excess of their ring rows onto
+the next owned row: ``unowned_16`` row 34 took 273 cycles, ``unowned_top``
+row 22 267, ``trim_stack`` row 16 436 and ``street_narrow`` row 19 268
+(run r33). The same testbench fails on the RTL before the mend on these
+four frames. With the mend every row of ``unowned_16``, ``unowned_top``,
+``street_8`` and ``street_narrow`` is within ``256 + 8n``. In
+``trim_stack`` rows 12 to 15 have no owner inside a stacked overlap whose
+ring rows take 292 cycles, and they now take 292 instead of row 16 taking
+the excess. ``street_4`` row 20 holds 258 pass-two words, more than the
+hold covers, after a street, and takes 267.
 
 In ``walk_gap4`` rows 10 to 17 hold a 1-word and a 247-word segment, 252
 pass-two words. The pass-two walk of the die table has one entry in flight
 at a time and reads about one entry every 5 cycles. Pass two therefore waits
 for the wide segment of entry 5, behind the four entries of the lower die
 row, after it has finished the narrow segment of entry 0. Rows 11 to 17 take
-276 cycles with and without the hold. Row 10 took 276 before it and takes
-273 with it. This frame is printed but not failed.
+276 cycles with and without the hold, and rows 15 to 17 take 277 with the
+mend. Row 10 took 276 before the hold and takes 273 with it. This frame is
+printed but not failed.
 
 The last three are held to the model's pace (section 1.1) and meet it. The
 hold leaves their worst intervals as they were, but ``corner_tie`` rows 30 to

@@ -40,6 +40,7 @@ module hshear #(
     output wire [7:0]   ring_write_addr,
     output wire [31:0]  ring_write_data,
     output wire [16:0]  written_rows,
+    output wire [7:0]   ring_blank,
     input  wire [16:0]  vertical_rows,
 
     // Pass three: pass-two words
@@ -187,6 +188,8 @@ module hshear #(
             wire [1:0]  result_ready;
             wire [63:0] result_head;
             wire        assemble;
+            reg         skip;
+            wire [1:0]  blank_wait;
             wire [1:0]  reads;
             wire [1:0]  stand_back;
             wire [3:0]  flight [0:1];
@@ -241,6 +244,7 @@ module hshear #(
                 // ------------------------------------------------------------
                 wire [43:0] head         = landed[land_read];
                 wire        head_marker  = head[0];
+                wire        head_blank   = head[1];
                 wire [7:0]  head_first   = head[8:1];
                 wire [7:0]  head_last    = head[16:9];
                 wire [7:0]  head_width   = head[24:17];
@@ -283,6 +287,8 @@ module hshear #(
                 reg         next_known;
                 reg         next_valid;
                 reg         next_end;
+                reg         next_blank;
+                reg         waiting;
                 reg  [7:0]  next_last;
                 reg  [7:0]  next_width;
                 reg  [2:0]  next_slot;
@@ -297,7 +303,7 @@ module hshear #(
                 wire         in_row        = ~word[8];
                 wire         below_next    = ~next_known & ~head_valid & (word < next_bound);
                 wire         next_settled  = next_known & (current_valid | ~next_valid);
-                wire         settled       = row_ok & in_row & (next_settled | below_next);
+                wire         settled       = row_ok & in_row & ~next_blank & (next_settled | below_next);
                 wire         promote       = row_ok & in_row & ~current_valid & next_known & next_valid;
                 wire         tail_end      = row_ok & ~in_row & next_known & next_end;
                 wire         drop          = row_ok & ~in_row & next_known & next_valid;
@@ -341,7 +347,7 @@ module hshear #(
 
                 // A row ends with its last word when the marker is already in
                 // hand, and the next row's first segment loads in that cycle.
-                wire row_end      = tail_end | (advance & (word[7:0] == 8'd255) & next_end);
+                wire row_end      = tail_end | (advance & (word[7:0] == 8'd255) & next_end) | skip;
                 wire take_next    = row_end & next_row_ok & head_valid;
 
                 wire current_end  = advance & current_valid & (word[7:0] == current_last);
@@ -396,6 +402,19 @@ module hshear #(
                     end
                 end
 
+                // A row without a segment waits here until the ring writer
+                // passes it with the other datapath. The wait is registered
+                // and drops with the row end, so row ends stay two cycles
+                // apart for the row step.
+                always @(posedge datapath_clk) begin
+                    if (!rst_n || frame_start) begin
+                        waiting <= 1'b0;
+                    end else begin
+                        waiting <= row_ok & next_known & next_blank & ~row_end;
+                    end
+                end
+
+                assign blank_wait[d]          = waiting;
                 assign reads[d]               = job_ready & fetch;
                 assign fetch_request[d]       = reads[d] & ~stand_back[d];
                 assign fetch_slot[3*d +: 3]   = select_slot;
@@ -413,6 +432,7 @@ module hshear #(
                         next_known      <= 1'b0;
                         next_valid      <= 1'b0;
                         next_end        <= 1'b0;
+                        next_blank      <= 1'b0;
                     end else if (row_end) begin
                         row_index     <= row_after;
                         row_after     <= row_step;
@@ -423,6 +443,7 @@ module hshear #(
                         next_known    <= take_next;
                         next_valid    <= take_next & ~head_marker;
                         next_end      <= take_next & head_marker;
+                        next_blank    <= take_next & head_marker & head_blank;
                         next_last     <= head_last;
                         next_width    <= head_width;
                         next_slot     <= head_slot;
@@ -465,6 +486,7 @@ module hshear #(
                             next_known  <= 1'b1;
                             next_valid  <= ~head_marker;
                             next_end    <= head_marker;
+                            next_blank  <= head_marker & head_blank;
                             next_last   <= head_last;
                             next_width  <= head_width;
                             next_slot   <= head_slot;
@@ -473,6 +495,7 @@ module hshear #(
                         end else if (fill) begin
                             next_known <= 1'b0;
                             next_valid <= 1'b0;
+                            next_blank <= 1'b0;
                         end
                     end
                 end
@@ -701,12 +724,25 @@ module hshear #(
             reg  [1:0]  row_closing;
             reg  [16:0] rows_written;
             reg  [16:0] rows_walked;
+            reg  [7:0]  blank_buffers;
             reg  [31:0] larger;
             integer     q;
 
             // Row i overwrites row i-8, whose last reader is output row i-8
             wire ring_free = (write_row < ring_limit) & (write_row < total_rows);
             assign assemble = result_ready[0] & result_ready[1] & ring_free;
+
+            // Both datapaths wait at a row without a segment only once every
+            // word of the rows before it has been assembled. The pass is
+            // registered to keep the ring compares off the row end, which is
+            // safe because nothing else moves while both datapaths wait.
+            always @(posedge clk) begin
+                if (!rst_n || frame_start) begin
+                    skip <= 1'b0;
+                end else begin
+                    skip <= blank_wait[0] & blank_wait[1] & (write_word == 8'd0) & ring_free & ~skip;
+                end
+            end
 
             // Row bounds are registered off the adders, so the ring frees a
             // row one cycle after pass two has finished its reader.
@@ -743,7 +779,10 @@ module hshear #(
                     rows_walked  <= 17'd0;
                 end else begin
                     write_valid <= assemble;
-                    row_closing <= {row_closing[0], assemble & (write_word == 8'd255)};
+                    row_closing <= {row_closing[0], skip | (assemble & (write_word == 8'd255))};
+                    if (skip) begin
+                        write_row <= write_row + 17'd1;
+                    end
                     if (assemble) begin
                         write_word <= write_word + 8'd1;
                         if (write_word == 8'd255) begin
@@ -762,6 +801,19 @@ module hshear #(
                 write_data   <= larger;
             end
 
+            // A passed row reads as zeros in pass two. Its flag is set in
+            // place of the writes and cleared with the first write of the
+            // next row in that buffer, both while no reader uses it.
+            always @(posedge clk) begin
+                if (!rst_n || frame_start) begin
+                    blank_buffers <= 8'd0;
+                end else if (skip) begin
+                    blank_buffers[write_row[2:0]] <= 1'b1;
+                end else if (assemble & (write_word == 8'd0)) begin
+                    blank_buffers[write_row[2:0]] <= 1'b0;
+                end
+            end
+
             always @(posedge clk_second) begin
                 write_addr <= write_word;
             end
@@ -771,6 +823,7 @@ module hshear #(
             assign ring_write_addr   = write_addr;
             assign ring_write_data   = write_data;
             assign written_rows      = rows_written;
+            assign ring_blank        = blank_buffers;
             assign read_rows         = rows_walked;
 
             assign merge_valid  = 1'b0;
@@ -834,6 +887,7 @@ module hshear #(
             assign ring_write_addr   = 8'd0;
             assign ring_write_data   = 32'd0;
             assign written_rows      = 17'd0;
+            assign ring_blank        = 8'd0;
             assign read_rows         = 17'd0;
         end
     endgenerate

@@ -353,6 +353,7 @@ module limestone (
     wire [7:0]   ring_write_addr;
     wire [31:0]  ring_write_data;
     wire [16:0]  written_rows;
+    wire [7:0]   ring_blank;
     wire [16:0]  vertical_rows;
     wire [7:0]   ring_read_en;
     wire [7:0]   ring_read_addr;
@@ -385,6 +386,7 @@ module limestone (
         .ring_write_addr   (ring_write_addr),
         .ring_write_data   (ring_write_data),
         .written_rows      (written_rows),
+        .ring_blank        (ring_blank),
         .vertical_rows     (vertical_rows),
         .word_valid        (1'b0),
         .word_data         (32'd0),
@@ -453,6 +455,7 @@ module limestone (
         .segment_desc   (pass_two_desc),
         .segment_ready  (pass_two_ready),
         .written_rows   (written_rows),
+        .ring_blank     (ring_blank),
         .done_rows      (vertical_rows),
         .ring_read_en   (ring_read_en),
         .ring_read_addr (ring_read_addr),
@@ -494,6 +497,7 @@ module limestone (
         .ring_write_addr   (),
         .ring_write_data   (),
         .written_rows      (),
+        .ring_blank        (),
         .vertical_rows     (17'd0),
         .word_valid        (word_valid),
         .word_data         (word_data),

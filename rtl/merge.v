@@ -52,6 +52,13 @@ module merge (
     wire [31:0] head_data   = head[31:0];
     wire        not_empty   = (count != 4'd0);
 
+    // A paced marker stands for a row without an owned window that a later
+    // row follows. It is held like the first word of a row, and the cycles
+    // that it arrived late (head_addr[7:1]) count as held, though never from
+    // before the marker ahead of it left.
+    wire        head_paced  = not_empty & head_marker & head_addr[0];
+    wire [6:0]  head_late   = head_addr[7:1];
+
     // ------------------------------------------------------------------------
     // Row age
     // ------------------------------------------------------------------------
@@ -62,13 +69,19 @@ module merge (
     // arrives, 512 cycles on at the fastest pass-one pace.
     localparam [7:0] HOLD = 8'd250;
 
+    // A paced row may start this many cycles ahead of its pass-two
+    // schedule, so that a few cycles of pass one over 256 a ring row fall on
+    // the next owned row instead.
+    localparam [7:0] AHEAD = 8'd3;
+
     reg         holding;
     reg         held_buffer;
     reg         marker_busy;
     reg  [7:0]  row_age;
     reg         row_settled;
+    reg  [6:0]  idle_age;
 
-    wire        row_open = holding | (not_empty & ~head_marker);
+    wire        row_open = holding | (not_empty & (~head_marker | head_addr[0]));
 
     // ------------------------------------------------------------------------
     // Pop and buffer selection
@@ -76,7 +89,8 @@ module merge (
     wire        any_free      = buffer_free[0] | buffer_free[1];
     wire        chosen_buffer = ~buffer_free[0];
     wire        pop_word      = not_empty & ~head_marker & (holding | any_free);
-    wire        pop_marker    = not_empty & head_marker & ~marker_busy & row_space & (~holding | row_settled);
+    wire        pop_marker    = not_empty & head_marker & ~marker_busy & row_space &
+                                (~(holding | head_paced) | row_settled);
     wire        pop           = pop_word | pop_marker;
     wire        target_buffer = holding ? held_buffer : chosen_buffer;
 
@@ -173,18 +187,35 @@ module merge (
 
     // The count restarts the cycle after the marker left (s1_marker), and a
     // word at the head in that cycle is counted as its first.
+    wire [6:0] credited = (idle_age < head_late) ? idle_age : head_late;
+
     always @(posedge clk) begin
         if (!rst_n || frame_start) begin
             row_age     <= 8'd0;
             row_settled <= 1'b0;
         end else if (s1_marker) begin
-            row_age     <= {7'd0, row_open};
+            row_age     <= head_paced ? AHEAD + 8'd1 : {7'd0, row_open};
             row_settled <= 1'b0;
         end else if (row_open & ~row_settled) begin
-            row_age <= row_age + 8'd1;
+            if (head_paced & (row_age == 8'd0)) begin
+                row_age <= {1'b0, credited} + AHEAD + 8'd1;
+            end else begin
+                row_age <= row_age + 8'd1;
+            end
             if (row_age == HOLD - 8'd1) begin
                 row_settled <= 1'b1;
             end
+        end
+    end
+
+    // Cycles since the marker ahead left
+    always @(posedge clk) begin
+        if (!rst_n || frame_start) begin
+            idle_age <= 7'd0;
+        end else if (s1_marker) begin
+            idle_age <= 7'd1;
+        end else if (idle_age != 7'd127) begin
+            idle_age <= idle_age + 7'd1;
         end
     end
 

@@ -105,12 +105,26 @@ module sequencer (
     reg  [8:0]  one_free [0:1];
     wire        pick = (one_free[1] < one_free[0]);
 
+    // A ring row with no segment has both values at 0. Its marker sets bit
+    // 1, and both datapaths and the ring writer pass the row unwritten.
+    wire        one_blank = (one_free[0] == 9'd0) & (one_free[1] == 9'd0);
+
     // Lower bound on the first word of each datapath's next segment
     reg  [8:0]  one_bound [0:1];
     reg  [1:0]  one_drained;
 
     // An entry read while its queue was full is read again
     reg         one_held;
+
+    // A ring row that no owned output row reads takes no segment. The walk
+    // of each ring row finds whether the next one is read (rows r-3 to r+3
+    // of a die's owned window read ring row r).
+    reg         one_read;
+    reg         one_read_next;
+
+    // Owned segments of the output row so far, and a die owning a later row
+    reg         two_owned;
+    reg         two_later;
 
     wire [2:0]  scan_active;
     wire [2:0]  scan_want;
@@ -218,6 +232,8 @@ module sequencer (
     wire signed [17:0] local_row   = panel_row - $signed({2'b00, s2_y0});
     wire signed [17:0] row_low     = owned_walk ? $signed({12'd0, s2_ot}) : 18'sd0;
     wire signed [17:0] row_high    = owned_walk ? $signed({6'd0, s2_hm1}) - $signed({12'd0, s2_ob}) : $signed({6'd0, s2_hm1});
+    wire signed [17:0] owned_low   = $signed({12'd0, s2_ot});
+    wire signed [17:0] owned_high  = $signed({6'd0, s2_hm1}) - $signed({12'd0, s2_ob});
     wire [11:0]        half_height = {1'b0, s2_hm1[11:1]} + {11'd0, s2_hm1[0]};
     wire signed [12:0] centred     = local_row[12:0] - $signed({1'b0, half_height});
     wire [8:0]         width       = {1'b0, s2_wm1} + 9'd1;
@@ -226,6 +242,8 @@ module sequencer (
     reg                s3_valid;
     reg  [1:0]         s3_owner;
     reg                s3_take;
+    reg                s3_later;
+    reg                s3_read_next;
     reg  [11:0]        s3_pattern_row;
     reg  signed [12:0] s3_centred;
     reg  signed [12:0] s3_column;
@@ -252,6 +270,8 @@ module sequencer (
     always @(posedge clk_table) begin
         s3_owner       <= s2_owner;
         s3_take        <= s2_enabled & (local_row >= row_low) & (local_row <= row_high);
+        s3_later       <= s2_enabled & (local_row < row_high);
+        s3_read_next   <= s2_enabled & (local_row + 18'sd4 >= owned_low) & (local_row - 18'sd2 <= owned_high);
         s3_pattern_row <= local_row[11:0];
         s3_centred     <= centred;
         s3_column      <= column_from;
@@ -276,6 +296,8 @@ module sequencer (
     reg                s4_valid;
     reg  [1:0]         s4_owner;
     reg                s4_take;
+    reg                s4_later;
+    reg                s4_read_next;
     reg  [11:0]        s4_pattern_row;
     reg  [7:0]         s4_x0;
     reg  [7:0]         s4_wm1;
@@ -308,6 +330,8 @@ module sequencer (
     always @(posedge clk) begin
         s4_owner       <= s3_owner;
         s4_take        <= s3_take;
+        s4_later       <= s3_later;
+        s4_read_next   <= s3_read_next;
         s4_pattern_row <= s3_pattern_row;
         s4_wm1         <= s3_wm1;
         s4_first       <= s3_first;
@@ -363,8 +387,8 @@ module sequencer (
     // The walk reads an entry without waiting for room in its queue, since
     // most entries do not take part in the row. An entry that does take
     // part but finds the queue full is read again once there is room.
-    wire one_taken = done_one & s4_take & one_room[pick];
-    wire one_retry = done_one & s4_take & ~one_room[pick];
+    wire one_taken = done_one & s4_take & one_read & one_room[pick];
+    wire one_retry = done_one & s4_take & one_read & ~one_room[pick];
 
     // ------------------------------------------------------------------------
     // Sorted list of the rows a ring row needs
@@ -427,6 +451,10 @@ module sequencer (
             one_free[0]    <= 9'd0;
             one_free[1]    <= 9'd0;
             one_held       <= 1'b0;
+            two_owned      <= 1'b0;
+            two_later      <= 1'b0;
+            one_read       <= 1'b1;
+            one_read_next  <= 1'b0;
             one_bound[0]   <= 9'd0;
             one_bound[1]   <= 9'd0;
             list_present   <= 4'd0;
@@ -479,6 +507,12 @@ module sequencer (
                 scan_entry[ONE] <= scan_entry[ONE] - 5'd1;
             end
             if (scan_finish[ONE]) begin
+                one_read        <= one_read_next;
+                one_read_next   <= 1'b0;
+            end else if (done_one) begin
+                one_read_next <= one_read_next | s4_read_next;
+            end
+            if (scan_finish[ONE]) begin
                 one_free[0]     <= 9'd0;
                 one_free[1]     <= 9'd0;
                 scan_row[ONE]   <= scan_row[ONE] + 17'd1;
@@ -489,10 +523,12 @@ module sequencer (
             // sent to one datapath starts no later than any segment that the
             // other can still get in the row. Once the walk has passed the
             // last entry, neither gets another segment before the marker.
+            // A ring row without a segment keeps the bound at 0, because
+            // its datapaths write no word.
             if (scan_finish[ONE]) begin
                 one_bound[0] <= 9'd0;
                 one_bound[1] <= 9'd0;
-            end else if (one_walked) begin
+            end else if (one_walked & ~one_blank) begin
                 one_bound[0] <= 9'd256;
                 one_bound[1] <= 9'd256;
             end else if (one_taken) begin
@@ -503,6 +539,11 @@ module sequencer (
             if (scan_finish[TWO]) begin
                 scan_row[TWO]   <= scan_row[TWO] + 17'd1;
                 scan_entry[TWO] <= 5'd0;
+                two_owned       <= 1'b0;
+                two_later       <= 1'b0;
+            end else if (done_two) begin
+                two_owned <= two_owned | s4_take;
+                two_later <= two_later | s4_later;
             end
         end
     end
@@ -513,7 +554,7 @@ module sequencer (
     // A second entry lets a walk scan past the next row's first segment
     // while its consumer still works on the current row.
     wire [1:0]  one_push;
-    wire [87:0] one_entry = {2{scan_finish[ONE] ? {43'd0, 1'b1} : pass_one_entry}};
+    wire [87:0] one_entry = {2{scan_finish[ONE] ? {42'd0, one_blank, 1'b1} : pass_one_entry}};
 
     assign one_push[0] = scan_finish[ONE] | (one_taken & ~pick);
     assign one_push[1] = scan_finish[ONE] | (one_taken & pick);
@@ -576,7 +617,10 @@ module sequencer (
     reg  [86:0] two_tail;
 
     wire        two_push     = scan_finish[TWO] | (done_two & s4_take);
-    wire [86:0] two_incoming = scan_finish[TWO] ? {86'd0, 1'b1} : pass_two_entry;
+    // The marker of a row without an owned window sets bit 1 when a later
+    // row has one, so that the stream follows pass two on that row.
+    wire        two_paced    = ~two_owned & two_later;
+    wire [86:0] two_incoming = scan_finish[TWO] ? {85'd0, two_paced, 1'b1} : pass_two_entry;
     wire        two_shift    = pass_two_ready & two_tail_valid;
     wire        two_to_head  = two_push & (~two_head_valid | (pass_two_ready & ~two_tail_valid));
     wire        two_to_tail  = two_push & ~two_to_head;

@@ -16,6 +16,7 @@ module vshear (
 
     // Ring progress
     input  wire [16:0]  written_rows,
+    input  wire [7:0]   ring_blank,
     output reg  [16:0]  done_rows,
 
     // Ring reads, data two cycles after the request
@@ -43,6 +44,13 @@ module vshear (
     localparam       LANES        = 8;
     localparam [4:0] CREDITS      = 5'd12;
     localparam       CENTRE_LANES = 2;
+
+    // A paced marker leaves this many cycles after the row could have
+    // started, so that it reaches the merge with the first word that an
+    // owned row would send. A later marker carries its delay past that
+    // point, up to PACE_LIMIT, and the merge counts it as held already.
+    localparam [6:0] PACE_DELAY   = 7'd3;
+    localparam [6:0] PACE_LIMIT   = 7'd127;
 
     // ------------------------------------------------------------------------
     // Coefficient table, {-K3, K2, K1, -K0}
@@ -75,6 +83,7 @@ module vshear (
     // Segment descriptor fields
     // ------------------------------------------------------------------------
     wire               head_marker    = segment_desc[0];
+    wire               head_paced     = segment_desc[1];
     wire [7:0]         head_first     = segment_desc[8:1];
     wire [7:0]         head_last      = segment_desc[16:9];
     wire [7:0]         head_box_first = segment_desc[24:17];
@@ -106,6 +115,7 @@ module vshear (
     reg  [2:0]         offset;
     reg  [3:0]         phase;
     reg  [4:0]         outstanding;
+    reg  [6:0]         pace_count;
 
     wire rows_left = (row < frame_rows);
     wire row_go    = (written_rows >= ({1'b0, row} + 17'd7));
@@ -117,7 +127,10 @@ module vshear (
     wire segment_done = word_issue & (position == last_word);
     wire free_slot    = ~active | segment_done;
     wire load         = free_slot & segment_valid & ~head_marker & rows_left & row_go;
-    wire marker_issue = ~active & segment_valid & head_marker & rows_left & can_emit;
+    wire row_idle     = ~active & row_go & can_emit;
+    wire paced_ready  = (pace_count >= PACE_DELAY);
+    wire marker_issue = ~active & segment_valid & head_marker & rows_left & can_emit &
+                        (~head_paced | paced_ready);
 
     assign segment_ready = load | marker_issue;
 
@@ -149,6 +162,7 @@ module vshear (
             position    <= 10'sd0;
             lead        <= 2'd0;
             outstanding <= 5'd0;
+            pace_count  <= 7'd0;
         end else begin
             if (load) begin
                 active   <= 1'b1;
@@ -166,6 +180,13 @@ module vshear (
             if (marker_issue) begin
                 row       <= row + 16'd1;
                 done_rows <= done_rows + 17'd1;
+            end
+
+            // Cycles since the row could have started
+            if (marker_issue) begin
+                pace_count <= 7'd0;
+            end else if (row_idle & (pace_count != PACE_LIMIT)) begin
+                pace_count <= pace_count + 7'd1;
             end
 
             if ((word_issue & emits | marker_issue) & ~credit_return) begin
@@ -239,7 +260,7 @@ module vshear (
         s1_marker <= marker_issue;
         s1_emit   <= word_issue & emits;
         s1_in_box <= in_box;
-        s1_addr   <= center;
+        s1_addr   <= marker_issue ? {pace_count - PACE_DELAY, head_paced} : center;
         s1_offset <= offset;
         s1_phase  <= phase;
         s1_ring   <= row[2:0];
@@ -339,7 +360,8 @@ module vshear (
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_crossbar
             for (tap = 0; tap < 4; tap = tap + 1) begin : g_tap
-                wire [7:0] select = (s2_select[lane] << tap) | (s2_select[lane] >> (8 - tap));
+                wire [7:0] rotated = (s2_select[lane] << tap) | (s2_select[lane] >> (8 - tap));
+                wire [7:0] select  = rotated & ~ring_blank;
                 reg  [3:0] picked;
                 integer    source;
 

@@ -731,13 +731,12 @@ module limestone_tb;
   int frames_over = 0;
 
   // Row limits of a frame
-  typedef enum {PRINT_ONLY, THROUGHPUT, PACE, AFTER_BLANK} row_limit_t;
+  typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
 
-  // With PACE a row that has segments may also take the interval that pass
-  // one and ingest allow, which the case gives after the segment counts.
-  // AFTER_BLANK adds, for the first such row after rows without segments,
-  // the excess of those rows' intervals over the stream's row time, since
-  // the stream plays them at its own rate ahead of pass two.
+  // With PACE a row may also take the interval that pass one and ingest
+  // allow, which the case gives after the segment counts. That holds for a
+  // row without segments too, since the stream follows pass two on it where
+  // an owned row comes later.
   task automatic row_overhead(string name, int row_cycles, row_limit_t limit = PRINT_ONLY);
     int first_row = 0;
     int worst_row = 0;
@@ -746,7 +745,6 @@ module limestone_tb;
     int excess = -1000000;
     int excess_interval = 0;
     int excess_allowed = 0;
-    int blank_excess = 0;
 
     while (first_row < frame_rows - 1 && run_words[4 + first_row] == 0)
       first_row++;
@@ -757,14 +755,8 @@ module limestone_tb;
       int overhead = interval - row_cycles - 8 * segments;
       int allowed = row_cycles + 8 * segments;
 
-      if ((limit == PACE || limit == AFTER_BLANK) && segments > 0 && pace > allowed)
+      if (limit == PACE && pace > allowed)
         allowed = pace;
-      if (limit == AFTER_BLANK && segments > 0) begin
-        allowed += blank_excess;
-        blank_excess = 0;
-      end
-      if (segments == 0 && pace > row_cycles)
-        blank_excess += pace - row_cycles;
       if (overhead > 0)
         $display("row %0d: %0d cycles after row %0d, %0d segments, overhead %0d, allowed %0d",
                  y, interval, y - 1, segments, overhead, allowed);
@@ -828,17 +820,15 @@ module limestone_tb;
   // rows a ring row (wide_stack), are held to the pace of pass one and
   // ingest. The other frames are held to the throughput bound, including
   // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18),
-  // except the rows after rows without an owner and the known miss.
+  // except the known miss.
   task automatic test_basics();
     string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
     row_limit_t paced [5] = '{PACE, PACE, PACE, THROUGHPUT, THROUGHPUT};
     int         lanes = 8;
 
-    // Rows that no die owns stream in 256 cycles while pass one spends more
-    // on each of their ring rows, so the next owned row starts later by the
-    // sum of that excess. These frames are held to that bound, which is over
-    // the requirement's (unowned_16, unowned_top, trim_stack, the streets).
+    // Rows after rows that no die owns, trimmed rows and streets, are held
+    // to the pace of pass one and ingest like every other row.
     string      unowned [6] = '{"unowned_16", "unowned_top", "trim_stack", "street_4",
                                 "street_8", "street_narrow"};
 
@@ -855,7 +845,7 @@ module limestone_tb;
 
     foreach (unowned[i]) begin
       run_frame(unowned[i]);
-      row_overhead(unowned[i], (2048 + lanes - 1) / lanes, AFTER_BLANK);
+      row_overhead(unowned[i], (2048 + lanes - 1) / lanes, PACE);
     end
 
     foreach (misses[i]) begin

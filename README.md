@@ -19,11 +19,12 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 ## Status
 
 **Release 1.0 is commit 3a74e07**, which is **not signed off**: its
-release run read SIGNOFF FAIL. The RTL at the current commit, which has
-the merge's hold, was signed off by run r32 (below) with the constraints of
-its time; r32 is not a release. **The current commit is not signed off**:
-since r32 the shift and capture constraints time `scan_en` (below), and no
-layout has been built or signed off with them. Run r13 built commit 3a74e07 by `make signoff` in a
+release run read SIGNOFF FAIL. RTL 2d47264, which has the merge's hold,
+was signed off by run r32 (below) with the constraints of its time; r32 is
+not a release. **The current commit is not signed off**:
+since r32 the shift and capture constraints time `scan_en` and the RTL
+paces rows without an owned window (below), and no layout has been built or
+signed off with them. Run r13 built commit 3a74e07 by `make signoff` in a
 fresh clone with an empty build folder, through every stage in one pass
 (2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
 byte for byte that of run r12. The release run, `signoff run
@@ -91,9 +92,22 @@ load the same constraints, mend such pins. `runs/signoff.csv` holds r32's
 record, which counts fewer timed and excepted endpoints than the new
 constraints give, so `record` will flag it until the next layout's record
 runs. The specification and interface notes were corrected against the RTL
-(record of run r34), and four frames of rows after rows without an owned
-window joined the testbench, held to the bound that section 6.2 now gives
-(record of run r33).
+(record of run r34).
+
+**Rows without an owned window (RTL of this commit, not laid out).** The
+stream used to play rows without an owned window in 256 cycles ahead of
+pass two, and the merge's hold gathered the excess of their ring rows onto
+the next owned row (run r33: 436 cycles after four trimmed rows in a stacked
+overlap, 268 to 273 after streets and trimmed rows). Pass one now passes
+ring rows that no owned row reads without writing them, and a row without an
+owned window that an owned row follows now follows pass two (the
+specification, sections 5.2 and 5.3, review finding H-01). Four frames of
+the kind joined the testbench, and every row of the six is held to the
+larger of 256 + 8n and the model's pace; the testbench fails on the RTL
+before the change on four of them. The bench passes 14 of 14, coverage and
+mutants hold their figures, and the workload figure stays 0 (record of run
+r36). Gate level, equivalence, timing and layout of the change have not
+run.
 
 Runs r28 to r31 led there: r28 (commit 45ef8c1) was the first layout of
 the hold and failed `electrical` on that pin, with the scan subtrees
@@ -191,7 +205,7 @@ layout's. Release 1.0's figures are in its record,
 | Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.79 mW, worst 0.77% (9.23 mV), passes; shift workload: 53.76 mW, worst 0.24% (2.86 mV), passes | r32, f7d8c2a |
 | Hold buffers | under 10% of cell area | 2.48% (36,397 of 1,468,485 um2) | r32, f7d8c2a |
 | Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r32, f7d8c2a |
-| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench but the known misses meets the bound; misses: the first owned row after rows without an owned window, trimmed rows or a street, takes the excess of their ring rows over 256 cycles (trim_stack 436, unowned_16 273, street_narrow 268 against 264), pass two waiting for the table walk (walk_gap4 276 against 272, and by the specification, section 6.2, at most 335 cycles plus waits at the table port, 336 measured, for two segments 14 entries apart), pace-limited overlaps (wide_stack 292 against 264) | r32, f7d8c2a; bench r33, 2d47264 |
+| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 292 against 256, within the stacked overlap's pace of 301), a row of more pass-two words than the hold covers after a street (street_4 row 20: 267 against 264, pace 272), pass two waiting for the table walk (walk_gap4 277 against 272, and by the specification, section 6.2, at most 335 cycles plus waits at the table port, 336 measured, for two segments 14 entries apart), pace-limited overlaps (wide_stack 292 against 264) | bench r36 (RTL of this commit) |
 | Size | about 32,000 placed cells | 86,949 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r32, f7d8c2a |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r32, f7d8c2a |
 | Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r32, f7d8c2a |
