@@ -330,8 +330,6 @@ module sequencer (
     always @(posedge clk) begin
         s4_owner       <= s3_owner;
         s4_take        <= s3_take;
-        s4_later       <= s3_later;
-        s4_read_next   <= s3_read_next;
         s4_pattern_row <= s3_pattern_row;
         s4_wm1         <= s3_wm1;
         s4_first       <= s3_first;
@@ -348,8 +346,10 @@ module sequencer (
     end
 
     always @(posedge clk_table) begin
-        s4_sx <= s3_sx;
-        s4_x0 <= s3_x0;
+        s4_sx        <= s3_sx;
+        s4_x0        <= s3_x0;
+        s4_later     <= s3_later;
+        s4_read_next <= s3_read_next;
     end
 
     // ------------------------------------------------------------------------
@@ -451,10 +451,6 @@ module sequencer (
             one_free[0]    <= 9'd0;
             one_free[1]    <= 9'd0;
             one_held       <= 1'b0;
-            two_owned      <= 1'b0;
-            two_later      <= 1'b0;
-            one_read       <= 1'b1;
-            one_read_next  <= 1'b0;
             one_bound[0]   <= 9'd0;
             one_bound[1]   <= 9'd0;
             list_present   <= 4'd0;
@@ -507,12 +503,6 @@ module sequencer (
                 scan_entry[ONE] <= scan_entry[ONE] - 5'd1;
             end
             if (scan_finish[ONE]) begin
-                one_read        <= one_read_next;
-                one_read_next   <= 1'b0;
-            end else if (done_one) begin
-                one_read_next <= one_read_next | s4_read_next;
-            end
-            if (scan_finish[ONE]) begin
                 one_free[0]     <= 9'd0;
                 one_free[1]     <= 9'd0;
                 scan_row[ONE]   <= scan_row[ONE] + 17'd1;
@@ -539,8 +529,29 @@ module sequencer (
             if (scan_finish[TWO]) begin
                 scan_row[TWO]   <= scan_row[TWO] + 17'd1;
                 scan_entry[TWO] <= 5'd0;
-                two_owned       <= 1'b0;
-                two_later       <= 1'b0;
+            end
+        end
+    end
+
+    // Ring rows read by owned rows, and owned rows of each output row. These
+    // flags take group 3's clock with the table walk, to keep the scan groups
+    // equal.
+    always @(posedge clk_table) begin
+        if (!rst_n || frame_start) begin
+            one_read      <= 1'b1;
+            one_read_next <= 1'b0;
+            two_owned     <= 1'b0;
+            two_later     <= 1'b0;
+        end else begin
+            if (scan_finish[ONE]) begin
+                one_read      <= one_read_next;
+                one_read_next <= 1'b0;
+            end else if (done_one) begin
+                one_read_next <= one_read_next | s4_read_next;
+            end
+            if (scan_finish[TWO]) begin
+                two_owned <= 1'b0;
+                two_later <= 1'b0;
             end else if (done_two) begin
                 two_owned <= two_owned | s4_take;
                 two_later <= two_later | s4_later;

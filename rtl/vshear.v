@@ -162,7 +162,6 @@ module vshear (
             position    <= 10'sd0;
             lead        <= 2'd0;
             outstanding <= 5'd0;
-            pace_count  <= 7'd0;
         end else begin
             if (load) begin
                 active   <= 1'b1;
@@ -182,18 +181,23 @@ module vshear (
                 done_rows <= done_rows + 17'd1;
             end
 
-            // Cycles since the row could have started
-            if (marker_issue) begin
-                pace_count <= 7'd0;
-            end else if (row_idle & (pace_count != PACE_LIMIT)) begin
-                pace_count <= pace_count + 7'd1;
-            end
-
             if ((word_issue & emits | marker_issue) & ~credit_return) begin
                 outstanding <= outstanding + 5'd1;
             end else if (~(word_issue & emits | marker_issue) & credit_return) begin
                 outstanding <= outstanding - 5'd1;
             end
+        end
+    end
+
+    // Cycles since the row could have started. The count takes the centre
+    // branch's clock to keep the scan groups equal.
+    always @(posedge clk_second) begin
+        if (!rst_n || frame_start) begin
+            pace_count <= 7'd0;
+        end else if (marker_issue) begin
+            pace_count <= 7'd0;
+        end else if (row_idle & (pace_count != PACE_LIMIT)) begin
+            pace_count <= pace_count + 7'd1;
         end
     end
 
