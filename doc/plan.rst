@@ -823,7 +823,13 @@ group 2. Pass one's phase register of datapath 1 (4 flip-flops) therefore
 takes group 0's clock, and the vertical shear's left and right trims (6
 flip-flops) the centre branch. CI's global placement of that RTL holds
 2,516, 2,517, 2,518 and 2,516 (10,067 in all), and every chain holds 629 or
-630; so does the final database of run r28, its first layout.
+630; so does the final database of run r28, its first layout. The pacing of
+rows without an owned window (sections 5.2 and 5.3) adds 35 flip-flops,
+most of them to groups 1 and 2. Pass two's pace count (7 flip-flops)
+therefore takes the centre branch of group 1, and the sequencer's ring-row
+and owned-row flags with their stage-4 terms (6 flip-flops) take group 3's
+clock. CI's global placement of that RTL holds 2,527, 2,526, 2,525 and
+2,524 (10,102 in all), and every chain holds 631 or 632.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -1494,6 +1500,13 @@ is 1,467,362 um2 against 1,474,563 um2 in run r27, so the utilization moves
 from 54.6% to 54.5% and the outline stands. The design review of the hold
 (section 13) found two kinds of row that still exceed the bound, which
 section 6.2 lists.
+
+The pacing of rows without an owned window (sections 5.2 and 5.3) is the
+next such change, for finding H-01: the stream ran ahead of pass two on
+those rows, and the next owned row took the excess (436 cycles after four
+trimmed rows in a stacked overlap). It adds 35 flip-flops, 10,102 in CI's
+global placement, and 13 flip-flops change scan group (section 10.2). It
+has not yet been laid out, so the outline rests on run r32's area.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

@@ -37,7 +37,13 @@ as it holds the random frames; the excess term of r33's bound is gone. The
 full bench, coverage and mutants ran by ``signoff run --only
 lock,design,bench,coverage,mutants`` on the change: bench 14 of 14,
 coverage 3 of 3, mutants 26 of 30 and 18 of 20 (as before), workload figure
-0.
+0. CI's global placement of the change then held 2,527, 2,525, 2,532 and
+2,518 scan flip-flops, chains of 629 to 633, and the chain check failed.
+Pass two's pace count (7 flip-flops) now takes the centre branch of group 1
+and the sequencer's new flags (6) group 3's clock, and a CI-equivalent run
+of that commit (8da4d3d, ``.ci/run`` with an empty HOME, 17 min) passed:
+bench, coverage and mutants as above, chains of 631 or 632 in groups of
+2,527, 2,526, 2,525 and 2,524, ``X RESET PASS``.
 
 ================= ========== ============= =============
 Frame             Row        r33 (before)  r36
