@@ -798,3 +798,46 @@ and the constraints of the test modes against the scan protocol.
 * Pass one's lost cache reads stay without a derived bound; the
   specification's case of two columns of four stacked dies measures 394
   cycles against the model's 395 (record of run r34).
+
+18. Review of the pacing of rows without an owned window
+=========================================================
+
+The change of the specification, sections 5.2 and 5.3 (record of run r36),
+was reviewed against the requirements and the specification by a reviewer
+who had no part in it, with simulations of its own: the bench runs, 370
+random frames from the project's generator with extra trims and from a
+scatter generator (1 to 8 dies of 1 to 8 rows, frames of 1 to 64 rows),
+core resets at rows 0 to 30 of deep streets and trimmed boxes, stalls of 20
+to 75% on both streams, and one-row frames and dies of 1 to 3 rows. No
+pixel differed from the model and nothing stopped.
+
+* H-01 (serious): fixed. ``unowned_16``, ``unowned_top``, ``street_8`` and
+  ``street_narrow`` are within ``256 + 8n`` on every row, and ``trim_stack``
+  rows 12 to 15 take 292 cycles inside a stacked overlap of pace 301 in
+  place of 436 on row 16. The testbench fails on the RTL before the change
+  on four frames. The requirement's 256 cycles for rows without an owned
+  window are exceeded where their ring rows take more (second kind of
+  section 6.2).
+* The specification was first left describing the RTL before the change
+  (sections 5.2, 5.3, 6.2); it now describes the change.
+* ``walk_gap4`` rows 15 and 16 take 277 cycles against 276 before, because
+  pass one passes the ring rows below the last owned rows quickly and the
+  pass-two walk meets more waits at the table port. Listed in section 6.2.
+* New, R-07 (minor, open, older than the change): a frame can end before
+  ingest has taken all of its beats. One die (``X0`` 5, ``WM1`` 200, ``Y0``
+  0, ``HM1`` 29, ``OB`` 20), 30 rows, 101 beats, with the pattern stream
+  idle 85% of the time and ``pix_tready`` low 20%: 2,358 of 3,030 beats
+  taken (seed 3), because the frame ends with the stream and rows after the
+  last owned row do not wait for ingest. The same happens on the RTL before
+  the change. It passes with the pattern stream idle up to 70%. The next
+  frame discards the leftover beats up to its ``pat_tuser`` (specification,
+  section 4.3). No bench run holds it.
+* New, H-03 (minor, open, older than the change): the walk bound of section
+  6.2 does not hold for every table. A random frame (seed 901, frame 30)
+  has rows 29 and 30 at 291 and 295 cycles against 288, with pass two idle
+  for 25 to 29 cycles waiting for the walk while ``row_go`` is set. The
+  same figures come from the RTL before the change. No bench frame holds it.
+* Not examined: timing. The blank flags run from the pass-one ring writer
+  in the centre band to the 32 lane and tap selects of pass two's crossbar,
+  whose select register carried the worst setup paths of run r06. The next
+  layout decides it.

@@ -328,9 +328,10 @@ through_bus    ``xbus_i`` to ``xbus_o`` in two cycles
 5.2 Pass one
 ------------
 
-Pass one writes every word of each ring row once, in ascending order. Its two
-datapaths share the segments of a row, and a word that one datapath must
-resample for two segments costs one extra cycle.
+Pass one writes every word of each ring row that it does not pass (below)
+once, in ascending order. Its two datapaths share the segments of a row, and
+a word that one datapath must resample for two segments costs one extra
+cycle.
 
 The sequencer gives the segments of a row, in table order, to the datapath
 that frees first. For each datapath it keeps the word after the last word of
@@ -521,6 +522,9 @@ its datapath after the word where it starts. The derivation does not bound
 them, and no ring row of the testbench's cases loses more than three::
 
     P(r) = 260 + D(r)
+
+A ring row that pass one passes without writing it (section 5.2) takes a few
+cycles instead.
 
 Ingest writes the row set of ring row ``r+1``, ``F`` fresh rows and
 ``B = F * PAT_BEATS`` beats, while pass one works on ring row ``r``. It takes
