@@ -49,6 +49,14 @@ capture (130.6 um2, 0.009% of the cell area) and none in shift, and brought
 capture hold to +0.030 ns. No designed delay on the ``scan_en`` trunk is
 needed.
 
+The repair stage (``make eco``'s stage, three passes at twelve threads) then
+ran on r35's routed database with the new constraints in the same clone.
+Its second pass read, on its own extraction, ``capture`` hold +0.029 ns at
+fast and +0.212 ns at slow, ``shift`` hold +0.050 ns at fast, and ``func``
+setup +0.030 ns at slow and hold +0.051 ns at fast. Its third pass and the
+timing ECO had not ended when this record was written, and their results
+are not part of it.
+
 Sign-off's ``lock``, ``design``, ``sdc``, ``constrained`` and
 ``exceptions`` passed on ``6_final`` with the new constraints (5 of 5, 22
 min), with no unmatched object. Sign-off's own timing agrees with the
