@@ -59,6 +59,10 @@ module merge (
     wire        head_paced  = not_empty & head_marker & head_addr[0];
     wire [6:0]  head_late   = head_addr[7:1];
 
+    // A paced marker also gives (head_mask[2:0]) the words by which the next
+    // row exceeds what the hold covers, and is held that many cycles longer.
+    wire [2:0]  head_lag    = head_paced ? head_mask[2:0] : 3'd0;
+
     // ------------------------------------------------------------------------
     // Row age
     // ------------------------------------------------------------------------
@@ -202,7 +206,7 @@ module merge (
             end else begin
                 row_age <= row_age + 8'd1;
             end
-            if (row_age == HOLD - 8'd1) begin
+            if (row_age == HOLD - 8'd1 + {5'd0, head_lag}) begin
                 row_settled <= 1'b1;
             end
         end

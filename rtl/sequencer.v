@@ -150,7 +150,11 @@ module sequencer (
     assign scan_finish[ONE]  = one_walked & (one_room == 2'b11);
     assign scan_finish[TWO]  = scan_active[TWO] & ~in_flight[TWO] & scan_entry[TWO][4] & two_room;
 
-    wire [1:0] grant = scan_want[ONE] ? 2'd1 : scan_want[TWO] ? 2'd2 : 2'd0;
+    // The owned walk goes first. Pass one passes ring rows that no owned row
+    // reads in one walk each, back to back, and the owned walk would wait
+    // behind them. Each walk has one entry in flight, so the pass-one walk
+    // still gets every second read while both walk.
+    wire [1:0] grant = scan_want[TWO] ? 2'd2 : scan_want[ONE] ? 2'd1 : 2'd0;
     wire       grant_valid = |scan_want;
 
     // ------------------------------------------------------------------------
@@ -238,6 +242,12 @@ module sequencer (
     wire signed [12:0] centred     = local_row[12:0] - $signed({1'b0, half_height});
     wire [8:0]         width       = {1'b0, s2_wm1} + 9'd1;
     wire signed [12:0] column_from = $signed({7'd0, s2_ol[5:3], 3'b000}) - 13'sd8 - $signed({2'b00, width, 2'b00});
+
+    // Widest owned segment of the next output row, less one word
+    wire               next_owned  = s2_valid & owned_walk & s2_enabled &
+                                     (local_row + 18'sd1 >= row_low) & (local_row + 18'sd1 <= row_high);
+    wire [7:0]         next_span   = s2_wm1 - {5'd0, s2_ol[5:3]} - {5'd0, s2_or[5:3]};
+    reg  [7:0]         two_next_span;
 
     reg                s3_valid;
     reg  [1:0]         s3_owner;
@@ -533,10 +543,8 @@ module sequencer (
         end
     end
 
-    // Ring rows read by owned rows, and owned rows of each output row. These
-    // flags take group 3's clock with the table walk, to keep the scan groups
-    // equal.
-    always @(posedge clk_table) begin
+    // Ring rows read by owned rows, and owned rows of each output row
+    always @(posedge clk) begin
         if (!rst_n || frame_start) begin
             one_read      <= 1'b1;
             one_read_next <= 1'b0;
@@ -556,6 +564,16 @@ module sequencer (
                 two_owned <= two_owned | s4_take;
                 two_later <= two_later | s4_later;
             end
+        end
+    end
+
+    // The span takes group 3's clock with the table walk, to keep the scan
+    // groups equal.
+    always @(posedge clk_table) begin
+        if (!rst_n || frame_start || scan_finish[TWO]) begin
+            two_next_span <= 8'd0;
+        end else if (next_owned & (next_span > two_next_span)) begin
+            two_next_span <= next_span;
         end
     end
 
@@ -630,8 +648,16 @@ module sequencer (
     wire        two_push     = scan_finish[TWO] | (done_two & s4_take);
     // The marker of a row without an owned window sets bit 1 when a later
     // row has one, so that the stream follows pass two on that row.
+    // Bits 4:2 give the words by which the widest owned segment of the next
+    // row, with its two margin words, exceeds the 252 that the merge's hold
+    // covers (up to 6). The merge holds the marker that much longer, so that
+    // a wide row after it starts within its bound.
     wire        two_paced    = ~two_owned & two_later;
-    wire [86:0] two_incoming = scan_finish[TWO] ? {85'd0, two_paced, 1'b1} : pass_two_entry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]  next_excess  = two_next_span - 8'd249;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]  two_lag      = (two_paced & (two_next_span > 8'd249)) ? next_excess[2:0] : 3'd0;
+    wire [86:0] two_incoming = scan_finish[TWO] ? {82'd0, two_lag, two_paced, 1'b1} : pass_two_entry;
     wire        two_shift    = pass_two_ready & two_tail_valid;
     wire        two_to_head  = two_push & (~two_head_valid | (pass_two_ready & ~two_tail_valid));
     wire        two_to_tail  = two_push & ~two_to_head;

@@ -84,6 +84,7 @@ module vshear (
     // ------------------------------------------------------------------------
     wire               head_marker    = segment_desc[0];
     wire               head_paced     = segment_desc[1];
+    wire [2:0]         head_lag       = segment_desc[4:2];
     wire [7:0]         head_first     = segment_desc[8:1];
     wire [7:0]         head_last      = segment_desc[16:9];
     wire [7:0]         head_box_first = segment_desc[24:17];
@@ -205,6 +206,7 @@ module vshear (
     always @(posedge clk) begin
         if (load) begin
             first       <= head_first;
+            left_trim   <= head_left;
             last        <= head_last;
             box_first   <= head_box_first;
             box_last    <= head_box_last;
@@ -220,7 +222,6 @@ module vshear (
         if (load) begin
             shift_y    <= head_shift;
             phase      <= head_phase;
-            left_trim  <= head_left;
             right_trim <= head_right;
         end
     end
@@ -268,7 +269,8 @@ module vshear (
         s1_offset <= offset;
         s1_phase  <= phase;
         s1_ring   <= row[2:0];
-        s1_mask   <= ((center == first) ? left_mask : 8'hff) & ((center == last) ? right_mask : 8'hff);
+        s1_mask   <= marker_issue ? {5'd0, head_lag} :
+                     ((center == first) ? left_mask : 8'hff) & ((center == last) ? right_mask : 8'hff);
         s2_marker  <= s1_marker;
         s2_emit    <= s1_emit;
         s2_in_box  <= s1_in_box;
