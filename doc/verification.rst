@@ -84,10 +84,12 @@ The ``unowned_16``, ``unowned_top``, ``trim_stack``, ``street_4``,
 ``street_8`` and ``street_narrow`` frames of the ``basics`` run hold rows
 without an owned window before owned rows, and every row of them, with or
 without an owned window, may take the model's interval where that is
-larger, as in the random frames. The ``walk_gap4`` frame is a known miss of
-the current RTL (section 4). Its rows over ``256 + 8n`` are printed but do
-not fail the run, because CI must pass while it stands. The pixels of all
-these frames are compared with the model like those of every other frame.
+larger, as in the random frames. In ``street_4`` only the rows without an
+owned window may take it. The ``walk_gap4`` frame is a known miss of the
+current RTL (section 4). Its rows over ``256 + 8n`` are printed, and it fails
+only where row 10 takes more than 273 cycles or one of rows 11 to 17 more
+than 276. The pixels of all these frames are compared with the model like
+those of every other frame.
 
 The ``narrow_wide`` frame places a stacked seam where pass-two time grows
 sharply while the allowance stays at one or two segments. Its die rows are

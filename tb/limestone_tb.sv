@@ -731,12 +731,13 @@ module limestone_tb;
   int frames_over = 0;
 
   // Row limits of a frame
-  typedef enum {PRINT_ONLY, THROUGHPUT, PACE} row_limit_t;
+  typedef enum {PRINT_ONLY, THROUGHPUT, PACE, BLANK_PACE} row_limit_t;
 
   // With PACE a row may also take the interval that pass one and ingest
   // allow, which the case gives after the segment counts. That holds for a
   // row without segments too, since the stream follows pass two on it where
-  // an owned row comes later.
+  // an owned row comes later. With BLANK_PACE only rows without segments may
+  // take that interval.
   task automatic row_overhead(string name, int row_cycles, row_limit_t limit = PRINT_ONLY);
     int first_row = 0;
     int worst_row = 0;
@@ -755,7 +756,7 @@ module limestone_tb;
       int overhead = interval - row_cycles - 8 * segments;
       int allowed = row_cycles + 8 * segments;
 
-      if (limit == PACE && pace > allowed)
+      if ((limit == PACE || (limit == BLANK_PACE && segments == 0)) && pace > allowed)
         allowed = pace;
       if (overhead > 0)
         $display("row %0d: %0d cycles after row %0d, %0d segments, overhead %0d, allowed %0d",
@@ -780,6 +781,17 @@ module limestone_tb;
       frames_over++;
       fail($sformatf("%s: row %0d takes %0d cycles after row %0d, allowed %0d, %0d over",
                      name, excess_row, excess_interval, excess_row - 1, excess_allowed, excess));
+    end
+  endtask
+
+  // Rows first to last of the frame last run must not exceed a fixed interval
+  task automatic row_ceiling(string name, int first, int last, int ceiling);
+    for (int y = first; y <= last; y++) begin
+      int interval = row_start[y] - row_start[y - 1];
+
+      if (interval > ceiling)
+        fail($sformatf("%s: row %0d takes %0d cycles after row %0d, ceiling %0d, %0d over",
+                       name, y, interval, y - 1, ceiling, interval - ceiling));
     end
   endtask
 
@@ -820,7 +832,7 @@ module limestone_tb;
   // rows a ring row (wide_stack), are held to the pace of pass one and
   // ingest. The other frames are held to the throughput bound, including
   // rows whose pass-two words grow (edges at row 2, narrow_wide at row 18),
-  // except the known miss.
+  // except the known miss and the rows after rows that no die owns.
   task automatic test_basics();
     string      cases [7] = '{"basics", "edges", "small", "seam", "tall", "stacked", "narrow_wide"};
     string      schedule [5] = '{"corner_tie", "overlap_wide", "wide_stack", "spaced_five", "spaced_six"};
@@ -828,14 +840,11 @@ module limestone_tb;
     int         lanes = 8;
 
     // Rows after rows that no die owns, trimmed rows and streets, are held
-    // to the pace of pass one and ingest like every other row.
+    // to the pace of pass one and ingest like every other row. In street_4
+    // only the street rows may take that pace.
     string      unowned [6] = '{"unowned_16", "unowned_top", "trim_stack", "street_4",
                                 "street_8", "street_narrow"};
-
-    // A known miss, printed and compared pixel by pixel but not failed. Pass
-    // two reads the table at about one entry in five cycles, and the wide
-    // segment waits behind four entries of the lower die row.
-    string      misses [1] = '{"walk_gap4"};
+    row_limit_t unowned_paced [6] = '{PACE, PACE, PACE, BLANK_PACE, PACE, PACE};
 
     void'($value$plusargs("lanes=%d", lanes));
     foreach (cases[i]) begin
@@ -845,13 +854,17 @@ module limestone_tb;
 
     foreach (unowned[i]) begin
       run_frame(unowned[i]);
-      row_overhead(unowned[i], (2048 + lanes - 1) / lanes, PACE);
+      row_overhead(unowned[i], (2048 + lanes - 1) / lanes, unowned_paced[i]);
     end
 
-    foreach (misses[i]) begin
-      run_frame(misses[i]);
-      row_overhead(misses[i], (2048 + lanes - 1) / lanes, PRINT_ONLY);
-    end
+    // A known miss, compared pixel by pixel and held to its measured
+    // intervals instead of the bound. Pass two reads the table at about one
+    // entry in five cycles, and the wide segment waits behind four entries of
+    // the lower die row.
+    run_frame("walk_gap4");
+    row_overhead("walk_gap4", (2048 + lanes - 1) / lanes, PRINT_ONLY);
+    row_ceiling("walk_gap4", 10, 10, 273);
+    row_ceiling("walk_gap4", 11, 17, 276);
 
     // nested segments outside the table rules
     load_nested();
