@@ -103,15 +103,28 @@ specified.
 * Entries whose box rows overlap stand in the table in ascending ``X0``.
 * At most four segments cover any word of any row.
 * Any row needs at most four distinct pattern rows (section 4.2).
+* ``F * PAT_BEATS <= 128`` for every ring row ``r``, where ``F`` counts the
+  rows of ``need(r)`` that are not in ``need(r-1)`` (section 4.2). Ring rows
+  of a stacked overlap are excepted, that is rows ``r`` inside the boxes of
+  two entries of which one owns only rows above every row that the other
+  owns (``Y0+H-OB`` of the one is at most ``Y0+OT`` of the other).
 * ``|SH| <= 1049`` and ``|SV| <= 1049`` (1 mrad).
 * With the segments of each row given to the pass-one datapaths as section
   5.2 describes, no three segments of one datapath cover one word.
+
+Dies side by side whose ``Y0`` differ by two rows or more each need a fresh
+pattern row in every ring row, so ``F`` such dies allow ``PAT_BEATS`` of at
+most ``128 / F``.
 
 Guard bands of neighbouring dies may overlap by up to 32 pixels (4 words) side
 by side. Whole rows may overlap where the lower guard band of one die row
 meets the upper guard band of the next (stacked segments). The host sets the
 trims so that owned windows tile each overlap, normally at its middle. Owned
-windows of different entries may also overlap each other (section 3.5).
+windows of different entries may also overlap each other (section 3.5). Pass
+two spends a cycle on every word of each window, so ``M`` (section 6.2)
+counts the shared words once for each window. Where pass two sets the pace,
+a row in which owned windows overlap takes ``max(256, M + 2)`` cycles and may
+exceed ``256 + 8n``.
 
 3. Resampling
 =============
@@ -523,8 +536,10 @@ them, and no ring row of the testbench's cases loses more than three::
 
     P(r) = 260 + D(r)
 
-A ring row that pass one passes without writing it (section 5.2) takes a few
-cycles instead.
+A ring row that pass one passes without writing it (section 5.2) takes at
+most one walk of the table instead, 81 cycles, unless it waits longer for its
+pattern rows. The ring row written after passed ones also waits for its own
+walk and pattern rows, which ``pace(y)`` does not count.
 
 Ingest writes the row set of ring row ``r+1``, ``F`` fresh rows and
 ``B = F * PAT_BEATS`` beats, while pass one works on ring row ``r``. It takes
@@ -588,7 +603,7 @@ interval that this schedule gives the row while pass one sets the pace::
     pace(y) + max(0, M(y) - 252)
 
 The testbench reads it as the row's pace. The requirement's ``256 + 8n``
-cycles hold wherever it stays within them. Four kinds of valid table exceed
+cycles hold wherever it stays within them. Five kinds of valid table exceed
 them:
 
 * Side-by-side overlaps that the schedule of section 5.2 puts on one
@@ -605,7 +620,8 @@ them:
 * Stacked overlaps of wide dies, where each ring row needs a fresh row of
   each die row. With two dies as wide as the pattern row,
   ``I = 13 + 3 * PAT_BEATS``, so rows of one segment exceed the bound from
-  ``PAT_BEATS`` 84. The schedule plays no part.
+  ``PAT_BEATS`` 84. The schedule plays no part. Section 2.3 excepts the ring
+  rows of stacked overlaps from its limit on fresh pattern rows.
 * Rows without an owned window that an owned row follows, where pass one
   spends more than 256 cycles on the ring rows that they read: rows that
   trims leave without an owner inside an overlap, and the last rows of a
@@ -636,13 +652,16 @@ them:
   Rows of 252 words in two segments, a 1-word die in entry 0 and a 247-word
   die in entry 5, take 276 to 277 cycles (up to 5 over ``256 + 8n``), with or without the
   hold.
+* Rows where owned windows overlap (section 2.3). Two entries that both own
+  every word of a row give ``M`` = 516, and the row takes 518 cycles against
+  272.
 
-The model leaves out the fourth kind. The table below gives the
-testbench's cases of the first three kinds, whose rows, with or without an
-owned window, the testbench holds to the larger of ``256 + 8n`` and the
-model's interval. It prints the rows of its case of the fourth kind
-(``walk_gap4``) without holding them to a bound. The measured figures are
-those of run r36.
+The model leaves out the fourth kind, and the testbench has no case of the
+fifth. The table below gives the testbench's cases of the first three kinds,
+whose rows, with or without an owned window, the testbench holds to the
+larger of ``256 + 8n`` and the model's interval. It prints the rows of its
+case of the fourth kind (``walk_gap4``) without holding them to a bound. The
+measured figures are those of run r36.
 
 =================  ================================  =====  =====  ========
 Case               Dies                              Pace   Bound  Measured

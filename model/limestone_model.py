@@ -312,6 +312,17 @@ def row_pace(dies, y, pat_beats):
 # ----------------------------------------------------------------------------
 # Table rules
 # ----------------------------------------------------------------------------
+# Beats of fresh pattern rows that a ring row may take outside stacked overlaps
+FRESH_BEATS = 128
+
+
+def stacked_overlap(dies, r):
+    """Ring row r has two dies taking part, one of which owns only rows above
+    every row that the other owns."""
+    part = [d for d in dies if d.covers_row(r)]
+    return any(d is not e and d.y0 + d.h - d.ob <= e.y0 + e.ot for d in part for e in part)
+
+
 def table_faults(dies, frame_rows, pat_beats):
     """pat_beats is the number of beats in a pattern row."""
     faults = []
@@ -331,10 +342,6 @@ def table_faults(dies, frame_rows, pat_beats):
             rows = d.y0 < e.y0 + e.h and e.y0 < d.y0 + d.h
             if rows and e.x0 < d.x0:
                 faults.append(f"entries {i}, {j}: overlapping rows out of X0 order")
-            (dl, dr), (el, er) = d.owned_columns(), e.owned_columns()
-            owned_rows = (d.y0 + d.ot < e.y0 + e.h - e.ob) and (e.y0 + e.ot < d.y0 + d.h - d.ob)
-            if owned_rows and dl < er and el < dr:
-                faults.append(f"entries {i}, {j}: owned windows overlap")
 
     for r in range(-3, frame_rows + 3):
         cover = datapath_cover([d for _, d in valid], r)
@@ -344,6 +351,9 @@ def table_faults(dies, frame_rows, pat_beats):
             faults.append(f"row {r}: three segments of one datapath on a word")
         if len(need(dies, r)) > 4:
             faults.append(f"row {r}: more than four pattern rows")
+        fresh = len(need(dies, r) - need(dies, r - 1))
+        if fresh * pat_beats > FRESH_BEATS and not stacked_overlap([d for _, d in valid], r):
+            faults.append(f"row {r}: {fresh} fresh pattern rows of {pat_beats} beats")
     return faults
 
 
@@ -403,6 +413,14 @@ def self_check():
     tall_pair = [Die(0, 191, 0, 15, ob=4), Die(0, 191, 8, 15, ot=4)]
     assert ring_row_cycles(tall_pair, 10, 96) == (ROW_WORDS + 4, 6 + 192 + 1 + 96 + 2 + 4)
     assert row_pace(tall_pair, 8, 96) == 301
+    assert not table_faults(tall_pair, 24, 96)
+
+    # Two 127-word dies side by side, two rows apart, fetch a fresh row of
+    # each in every ring row: 256 beats at 128 beats a row (383 cycles a
+    # row), 128 at 64.
+    side_by_side = [Die(0, 126, 2, 19), Die(128, 126, 4, 19)]
+    assert "row 4: 2 fresh pattern rows of 128 beats" in table_faults(side_by_side, 28, 128)
+    assert not table_faults(side_by_side, 28, 64)
 
     # A 20-word die over a full-width one: ingest of the 128-beat rows sets
     # 266 cycles, and the wide rows walk 258 words in pass two, 6 more than
