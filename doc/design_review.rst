@@ -626,7 +626,8 @@ frame keeps the rules of section 2.3 of the specification.
      - serious
      - Not fixed. The walk predates the hold. Listed in the specification,
        section 6.2, as the fourth kind.
-     - ``basics``: walk_gap4, printed only
+     - ``basics``: walk_gap4, held to 273 cycles on row 10 and 276 on rows
+       11 to 17
    * - H-03
      - The merge's comment said that the row age's restart keeps the queue
        head's select off the counter, but the row-open term that enables
@@ -787,14 +788,14 @@ and the constraints of the test modes against the scan protocol.
   ``PAT_ERR``. A write accepted on the third ``clk_cfg`` edge with
   ``rst_cfg_n`` low gets no response. The interface specification, section
   4, states the edges. No test holds it.
-* New, D-01 (serious, open): dies side by side whose ``Y0`` differ by two
-  rows or more, with pattern rows longer than the dies need, fetch a full
-  fresh row for each die in every ring row (two 127-word dies, ``PAT_BEATS``
-  128: 383 cycles a row against 272, record of run r34). A rule that keeps pattern rows no
-  longer than every die needs, ``16 (PAT_BEATS - 1) < 8W <= 16 PAT_BEATS``
-  for each valid entry, would close it, but 20 of the testbench's 25
-  frames, the workload among them, break that rule, so it has not been
-  added. Not tested.
+* New, D-01 (serious, closed by a table rule): dies side by side whose
+  ``Y0`` differ by two rows or more, with pattern rows longer than the dies
+  need, fetch a full fresh row for each die in every ring row (two 127-word
+  dies, ``PAT_BEATS`` 128: 383 cycles a row against 272, record of run
+  r34). Section 2.3 of the specification now limits the fresh pattern-row
+  beats of every ring row outside stacked overlaps to 128, and the reference
+  model's rule check flags that table. No frame of the testbench breaks the
+  rule.
 * Pass one's lost cache reads stay without a derived bound; the
   specification's case of two columns of four stacked dies measures 394
   cycles against the model's 395 (record of run r34).
@@ -803,8 +804,8 @@ and the constraints of the test modes against the scan protocol.
 =========================================================
 
 The change of the specification, sections 5.2 and 5.3 (record of run r36),
-was reviewed against the requirements and the specification by a reviewer
-who had no part in it, with simulations of its own: the bench runs, 370
+was reviewed against the requirements and the specification apart from its
+design, with simulations of its own: the bench runs, 370
 random frames from the project's generator with extra trims and from a
 scatter generator (1 to 8 dies of 1 to 8 rows, frames of 1 to 64 rows),
 core resets at rows 0 to 30 of deep streets and trimmed boxes, stalls of 20
@@ -841,3 +842,27 @@ pixel differed from the model and nothing stopped.
   in the centre band to the 32 lane and tap selects of pass two's crossbar,
   whose select register carried the worst setup paths of run r06. The next
   layout decides it.
+
+19. Walk order at the table port and wide rows after paced rows
+===============================================================
+
+Two misses of the pacing of section 18 were mended in the RTL (sequencer,
+vshear and merge), and the testbench now fails on the RTL before the mend on
+both (record of run r37).
+
+* ``walk_gap4`` rows 15 to 17 took 277 cycles. Pass one's walks of the ring
+  rows that it passes ran back to back and held the table port ahead of the
+  pass-two walk. The table port now serves the pass-two walk first, and the
+  rows take 276 again, row 10 273. The testbench holds them to those figures.
+* ``street_4`` row 20, 258 pass-two words after a 4-row street, took 267
+  cycles against 264. The paced marker of the row before a wide row now
+  carries the words by which the next row's widest owned segment exceeds
+  the hold (up to 6), and the merge holds it that much longer. Row 20 takes
+  262 and row 19 takes 261 against its pace of 266. The testbench holds the
+  frame's rows with segments to ``256 + 8n``.
+* The excess comes from the widest segment alone. A row of two or more
+  segments gets the lag of its widest one, and its other segments' words
+  count against the 8 cycles that each segment adds to the bound. Reasoned,
+  not simulated beyond the testbench's frames.
+* Timing of the new paths (the span register at the table walk's stage 2,
+  and the lag into the merge's row age) is judged by the next layout.

@@ -427,7 +427,11 @@ could have started the row, that is once pass one has written the ring rows
 that the row reads, and the merge holds the marker like the first word of a
 row, 3 cycles (``AHEAD``) less. The stream then takes such a row at the
 distance from its pass-two start at which it takes an owned row, and does not
-run ahead of pass two. A marker that leaves pass two later than that, because
+run ahead of pass two. Where the widest owned segment of the next row holds
+more pass-two words (its owned words and two margin words) than the 252 that
+the hold covers, the marker carries the excess, up to 6, and the merge holds
+it that many cycles longer. A row as wide as the output row then starts
+within its bound after such a row. A marker that leaves pass two later than that, because
 the table walk had not yet reached the row's end, carries its delay (up to
 124 cycles) in its address field, and the merge counts the delay as held,
 but never from before the marker ahead of it left. After the frame's last
@@ -627,7 +631,9 @@ them:
   trims leave without an owner inside an overlap, and the last rows of a
   street, whose ring rows hold the next die row. Such a row follows pass two
   (section 5.3) and takes up to ``pace(y)``, where the requirement allows it
-  256 cycles, and the owned row after it takes at most ``pace(y) + 3``. Where
+  256 cycles. The owned row after it meets ``256 + 8n`` after a street
+  (``street_4`` row 20 takes 262 cycles, with 258 pass-two words), and
+  inside a stacked overlap it takes the pace of the second kind. Where
   pass one passes the ring rows (section 5.2), as on most of a street, rows
   without an owned window keep 256 cycles. In ``trim_stack`` rows 12 to 15 lie
   without an owner inside a stacked overlap whose ring rows take 292 cycles,
@@ -650,8 +656,8 @@ them:
   14 entries that do not take part, and a segment over the rest of the row.
   Without port waits, rows of ten or more segments stay within ``256 + 8n``.
   Rows of 252 words in two segments, a 1-word die in entry 0 and a 247-word
-  die in entry 5, take 276 to 277 cycles (up to 5 over ``256 + 8n``), with or without the
-  hold.
+  die in entry 5, take 273 to 276 cycles (up to 4 over ``256 + 8n``), with or
+  without the hold.
 * Rows where owned windows overlap (section 2.3). Two entries that both own
   every word of a row give ``M`` = 516, and the row takes 518 cycles against
   272.
@@ -659,9 +665,11 @@ them:
 The model leaves out the fourth kind, and the testbench has no case of the
 fifth. The table below gives the testbench's cases of the first three kinds,
 whose rows, with or without an owned window, the testbench holds to the
-larger of ``256 + 8n`` and the model's interval. It prints the rows of its
-case of the fourth kind (``walk_gap4``) without holding them to a bound. The
-measured figures are those of run r36.
+larger of ``256 + 8n`` and the model's interval, except that in
+``street_4`` only the rows without an owned window may take the model's
+interval. It holds its case of the fourth kind (``walk_gap4``) to 273 cycles
+on row 10 and 276 on rows 11 to 17. The measured figures are those of run
+r37.
 
 =================  ================================  =====  =====  ========
 Case               Dies                              Pace   Bound  Measured
@@ -675,14 +683,14 @@ Case               Dies                              Pace   Bound  Measured
 ``wide_stack``     two 192-word dies stacked over    301    264    292
                    8 rows, ``PAT_BEATS`` 96,
                    ``B`` = 192
-``trim_stack``     as ``wide_stack``, rows 12 to 15  301    256    292
-                   without an owner
+``trim_stack``     as ``wide_stack``, rows 12 to 15  301    256    289 to
+                   without an owner                                292
 ``trim_stack``     row 16 after them                 301    264    295
 ``unowned_16``     120-word die, 16 trimmed rows,    260    264    256
                    row 34
 ``unowned_top``    10 rows before a 2-word die's     260    264    256
                    owned rows, row 22
-``street_4``       4-row street between dies as      272    264    267
+``street_4``       4-row street between dies as      272    264    262
                    wide as the row, row 20
 ``street_8``       8-row street, row 24              272    264    256
 ``street_narrow``  3-row street between 249-word     263    264    259

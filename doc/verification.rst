@@ -387,16 +387,15 @@ a copy of it that prints every row, and the figures before the hold from the
 same copy on the RTL of commit 47cdc28.
 
 The misses that remain are listed below with the worst rows of the
-``basics`` run of run r36. The bound is ``256 + 8n``, the pace is the
+``basics`` run of run r37. The bound is ``256 + 8n``, the pace is the
 model's interval for the row, and the excess is counted against the bound.
 
 ================= ======== ======== ======== ===== ======== ==== ===========
 Frame             Rows     Segments Interval Bound Pace     Over Before mend
 ================= ======== ======== ======== ===== ======== ==== ===========
-``trim_stack``    12 to 15 0        292      256   301      36   256
+``trim_stack``    12 to 15 0        289, 292 256   301      36   256
 ``trim_stack``    16       1        295      264   301      31   436
-``street_4``      20       1        267      264   272      3    267
-``walk_gap4``     11 to 17 2        277      272   260      5    276
+``walk_gap4``     11 to 17 2        276      272   260      4    276
 ``corner_tie``    30 to 46 1        265      264   268      1    265
 ``overlap_wide``  18 to 22 1        270      264   272      6    270
 ``wide_stack``    7 to 14  1        292      264   300, 301 28   292
@@ -412,18 +411,22 @@ row 22 267, ``trim_stack`` row 16 436 and ``street_narrow`` row 19 268
 four frames. With the mend every row of ``unowned_16``, ``unowned_top``,
 ``street_8`` and ``street_narrow`` is within ``256 + 8n``. In
 ``trim_stack`` rows 12 to 15 have no owner inside a stacked overlap whose
-ring rows take 292 cycles, and they now take 292 instead of row 16 taking
-the excess. ``street_4`` row 20 holds 258 pass-two words, more than the
-hold covers, after a street, and takes 267.
+ring rows take 292 cycles, and they now take 289 to 292 instead of row 16
+taking the excess. ``street_4`` row 20 holds 258 pass-two words, 6 more than
+the hold covers, after a street. It took 267 cycles until the marker of the
+row before it carried that excess (specification, section 5.3), and it now
+takes 262.
 
 In ``walk_gap4`` rows 10 to 17 hold a 1-word and a 247-word segment, 252
 pass-two words. The pass-two walk of the die table has one entry in flight
-at a time and reads about one entry every 5 cycles. Pass two therefore waits
-for the wide segment of entry 5, behind the four entries of the lower die
-row, after it has finished the narrow segment of entry 0. Rows 11 to 17 take
-276 cycles with and without the hold, and rows 15 to 17 take 277 with the
-mend. Row 10 took 276 before the hold and takes 273 with it. This frame is
-printed but not failed.
+at a time and reads one entry every 5 cycles, ahead of the pass-one walk at
+the table port. Pass two therefore waits for the wide segment of entry 5,
+behind the four entries of the lower die row, after it has finished the
+narrow segment of entry 0. Rows 11 to 17 take 276 cycles with and without
+the hold, and row 10 takes 273. The frame fails where row 10 takes more than
+273 cycles or one of rows 11 to 17 more than 276. With the pass-one walk
+ahead at the table port, rows 15 to 17 took 277, because pass one's walks of
+the ring rows that it passes ran back to back.
 
 The last three are held to the model's pace (section 1.1) and meet it. The
 hold leaves their worst intervals as they were, but ``corner_tie`` rows 30 to

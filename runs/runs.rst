@@ -117,3 +117,6 @@ the specification and interface notes, also with no layout.
 Run r35 (``r35_scan_enable.rst``) rebuilt commit fcb8304 through the flow's
 stages at eight threads and timed ``scan_en`` on its databases with the new
 shift and capture constraints.
+Run r36 (``r36_unowned_mend.rst``) and run r37 (``r37_walk_order.rst``)
+are simulation runs of RTL changes to the row pacing, with no layout and no
+row of their own.

@@ -1,0 +1,67 @@
+.. ==========================================================================
+.. r37_walk_order.rst  Walk order and wide rows after paced rows
+.. ==========================================================================
+
+==============================================================
+r37: pass two's walk first, and the lag of paced markers
+==============================================================
+
+Run r36's pacing of rows without an owned window left two rows over their
+figures. ``walk_gap4`` rows 15 to 17 took 277 cycles against the 276 that
+the frame took before, and ``street_4`` row 20 took 267 against 264.
+
+``walk_gap4``: pass one now passes the empty ring rows below the die row,
+each in one walk of the table (81 cycles), so its walks ran back to back.
+The sequencer's grant served the pass-one walk first, and the pass-two walk
+lost reads at the table port while pass two waited for the wide segment of
+entry 5. The grant now serves the pass-two walk first. Each walk has one
+entry in flight, so pass one still gets the port between two pass-two reads.
+
+``street_4``: row 20 holds 258 pass-two words, 6 more than the merge's
+hold covers, and follows four paced rows that start 3 cycles (``AHEAD``)
+ahead of their pass-two schedule. The pass-two walk of each row now also
+finds the widest owned segment of the next row (an 8-bit span register at
+the walk's stage 2). The paced marker carries the words by which that
+segment, with its two margin words, exceeds 252 (up to 6, in the marker's
+mask field), and the merge holds the marker that many cycles longer
+(specification, section 5.3). Five registers changed clock to keep the scan
+groups even: four sequencer flags to ``clk`` and vshear's left trim to the
+east branch.
+
+The testbench gained two checks (verification, section 1.1):
+``walk_gap4`` is held to 273 cycles on row 10 and 276 on rows 11 to 17, and
+``street_4``'s rows with segments to ``256 + 8n`` while its street rows may
+take the model's pace. On the RTL before the change both fail::
+
+    ERROR ... street_4: row 20 takes 267 cycles after row 19, allowed 264, 3 over
+    ERROR ... walk_gap4: row 15 takes 277 cycles after row 14, ceiling 276, 1 over
+
+Results of ``signoff run --only lock,design,bench,coverage,mutants`` on the
+change: bench 14 of 14, coverage 3 of 3 (lines 99.2%, branches 98.6%),
+mutants 26 of 30 and 18 of 20, the same survivors as run r36, workload
+figure 0. The row intervals below come from a fast Verilator build of the
+same RTL with a copy of the testbench that prints every row.
+
+================  ===================  =========  ========
+Frame             Rows                 Before     After
+================  ===================  =========  ========
+``walk_gap4``     10                   273        273
+``walk_gap4``     11 to 14             276        276
+``walk_gap4``     15 to 17             277        276
+``street_4``      16 to 19             256        256, 256,
+                                                  256, 261
+``street_4``      20                   267        262
+``street_8``      24                   256        256
+``street_narrow`` 19                   259        259
+``trim_stack``    12 to 15             292        289, 292,
+                                                  292, 292
+``trim_stack``    16                   295        295
+``unowned_16``    34                   256        256
+================  ===================  =========  ========
+
+The figures before are those of run r36 and of the testbench's failures on
+its RTL. Row 19 of ``street_4`` takes 261 against its pace of 266. The lag comes from
+the widest segment alone, so a row of two or more segments can still start
+up to the other segments' margin words late; each segment adds 8 cycles to
+the bound, which covers them. That was reasoned, not simulated beyond the
+testbench's frames. The layout of this RTL is run r38.
