@@ -834,33 +834,15 @@ the configuration registers, which write it.
 
 The groups are balanced by clock assignment alone, because every group root
 selects ``clk`` (or ``clk_cfg``) in ``func`` and a flip-flop's group therefore
-only matters in test mode. The sequencer's table walk (stages 1 to 3 and the
-die's first word and horizontal shift in stage 4, 281 flip-flops) takes group
-3's clock, next to the die table that it reads. Pass one's ring write
-address (8 flip-flops) and the pass-two interpolators of lanes 0 and 1 with
-the row shift and phase (32 flip-flops) take the centre branch of group 1.
-Pass one's cache-read lead flag took group 1's clock too until the register
-cleanup of section 12, which took 9 flip-flops out of group 0, and it now
-takes group 0's clock again. A synthesis and floorplan of the RTL of
-section 12 then holds 2,520, 2,517, 2,517 and 2,516 scan flip-flops in
-groups 0 to 3 (10,070 in all, each 25.0%), so every chain holds 629 or 630.
-Run r11, on the RTL before the fix of section 12, held 2,507, 2,506, 2,508
-and 2,508 (chains of 626 or 627). Run r12, on the RTL of section 12, held
-2,520, 2,517, 2,517 and 2,516 in its final database (chains of 629 or 630).
-The global placement of CI's flow on the RTL after the register cleanup of
-section 12 holds 2,512, 2,515, 2,515 and 2,516 (10,058 in all), so every
-chain holds 628 or 629. The merge's hold (section 5.3) adds 9 flip-flops to
-group 2. Pass one's phase register of datapath 1 (4 flip-flops) therefore
-takes group 0's clock, and the vertical shear's left and right trims (6
-flip-flops) the centre branch. CI's global placement of that RTL holds
-2,516, 2,517, 2,518 and 2,516 (10,067 in all), and every chain holds 629 or
-630; so does the final database of run r28, its first layout. The pacing of
-rows without an owned window (sections 5.2 and 5.3) adds 35 flip-flops,
-most of them to groups 1 and 2. Pass two's pace count (7 flip-flops)
-therefore takes the centre branch of group 1, and the sequencer's ring-row
-and owned-row flags with their stage-4 terms (6 flip-flops) take group 3's
-clock. CI's global placement of that RTL holds 2,527, 2,526, 2,525 and
-2,524 (10,102 in all), and every chain holds 631 or 632.
+only matters in test mode. The sequencer's table walk (stages 1 to 3, the
+die's first word, horizontal shift and row flags in stage 4, and the span of
+the next row's widest owned segment) takes group 3's clock, next to the die
+table that it reads. Pass one's ring write address, the pass-two
+interpolators of lanes 0 and 1 with the row shift and phase, the vertical
+shear's right trim and pass two's pace count take the centre branch of group
+1. Pass one's phase register of datapath 1 takes group 0's clock. The global
+placement of run r38 holds 2,527, 2,527, 2,528 and 2,528 scan flip-flops in
+groups 0 to 3 (10,110 in all, each 25.0%), so every chain holds 631 or 632.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
