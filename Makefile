@@ -119,11 +119,14 @@ else
 final: teco
 endif
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same two runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k final x_reset x_reset_case views final_checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL_VARIANT) $(SHIFT_IR) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
