@@ -768,9 +768,10 @@ and the constraints of the test modes against the scan protocol.
   row 19, 268). The specification, section 6.2, now gives the bound that the
   design meets, and the testbench holds six frames to it. Making the blank
   rows follow pass two fails the workload figure (record of run r33).
-* H-02 (minor, open): the walk's cost is now a bound, 335 cycles plus
-  table-port waits (section 6.2); a 2-word and a 255-word die 14 entries
-  apart measure 336 (record of run r34).
+* H-02 (minor, open): the walk's cost has a derived figure in section 6.2,
+  at most ``max(339, pace(y) + 81)`` where owned windows do not overlap,
+  and 339 is reached (record of run r37). The rows of the kind remain a
+  listed miss of ``256 + 8n``.
 * New, S-01 (serious, fixed in the constraints, not yet laid out): ``scan_en`` was held by
   case analysis in ``shift`` and ``capture``, so no mode timed its 10,327
   scan-enable pins, and a tester could lower it just after ``clk_scan0``'s
@@ -864,5 +865,13 @@ both (record of run r37).
   segments gets the lag of its widest one, and its other segments' words
   count against the 8 cycles that each segment adds to the bound. Reasoned,
   not simulated beyond the testbench's frames.
+* H-03 (section 18) is closed in the specification. With the owned walk
+  served first, pass two no longer waits at the table port, and section 6.2
+  now derives the walk's figure from the entry of each row's first segment
+  as well: at most ``max(339, pace(y) + 81)`` where owned windows do not
+  overlap, against the 335 given before, which a row that waits a whole
+  walk of the table exceeds (339 measured). The frame of seed 901 takes 294
+  and 295 cycles against its figure of 304. The walk terms of rows after a
+  row without an owned window are not derived.
 * Timing of the new paths (the span register at the table walk's stage 2,
   and the lag into the merge's row age) is judged by the next layout.

@@ -532,11 +532,16 @@ datapath resamples twice, counted on the datapath with more of them (``D``).
 By section 5.2 such a word is covered by more than two segments, so it lies
 in a side-by-side overlap, and each overlap of one datapath's segments adds
 at most 4 to ``D``. A cache read that meets a read of the other datapath on
-one macro costs one of them a cycle, and the datapath that sets the pace
-loses such reads only while the two are about level (section 5.2). Three
-cycles a ring row are allowed for these reads and for a segment that reaches
-its datapath after the word where it starts. The derivation does not bound
-them, and no ring row of the testbench's cases loses more than three::
+one macro costs the datapath that is not served a cycle. While both
+datapaths walk a segment at a word a cycle, their reads fall every second
+cycle on the macros in turn, and once one read has been lost they no longer
+meet, so a read is lost only after a segment starts or a datapath waits. A
+loss costs the ring row a cycle only where the datapath that loses sets the
+pace. Three cycles a ring row are allowed for these reads and for a segment
+that reaches its datapath after the word where it starts. The allowance is
+measured, not derived: no ring row of the testbench's cases loses more than
+three, and in the case of two columns of four stacked dies datapath 1 loses
+up to 238 reads a ring row at no cost, because it is ahead::
 
     P(r) = 260 + D(r)
 
@@ -639,25 +644,31 @@ them:
   without an owner inside a stacked overlap whose ring rows take 292 cycles,
   and they take 292, within the pace of the second kind. A trim that tiles
   an overlap, as section 2.3 describes, leaves no such row.
-* Rows where pass two waits for the table walk. The walk for passes two and
-  three reads one table entry in 5 cycles, or 6 where it meets the pass-one
-  walk at the table port, and holds at most two segments ahead of pass two. A
-  segment therefore reaches pass two at most ``5(g + 1)`` cycles after pass
-  two loaded the segment before it, plus those port waits, where ``g`` is the
-  number of table entries between the two. For a row's first segment, ``g``
-  counts from the previous row's last owner across the table's end, and the
-  end marker adds no cycle. With ``c`` the pass-two words of a segment (its
-  owned words and two margin words) and ``g`` the entries after it, a row
-  takes at most ``2 + sum(max(c, 5(g + 1)))`` cycles over its segments, plus
-  the port waits, which were measured at up to two a row. Over a row the
-  values of ``g + 1`` add up to 16, and ``M`` is at most ``255 + 3n`` where
-  owned windows do not overlap, so no row takes more than 335 cycles besides
-  the port waits. That worst case is a segment of one owned word followed by
-  14 entries that do not take part, and a segment over the rest of the row.
-  Without port waits, rows of ten or more segments stay within ``256 + 8n``.
-  Rows of 252 words in two segments, a 1-word die in entry 0 and a 247-word
-  die in entry 5, take 273 to 276 cycles (up to 4 over ``256 + 8n``), with or
-  without the hold.
+* Rows where pass two waits for the table walk. The owned walk is served
+  first at the table port, reads one entry every 5 cycles and one more
+  cycle at each end marker, and stops while two segments or markers wait
+  for pass two. With ``c`` the pass-two words of a segment and ``g + 1`` the
+  entries after it up to and including the row's next segment, or up to the
+  table's end for the last, pass two spends at most
+  ``E(y) = 1 + sum(max(c, 5(g + 1)))`` cycles from a row's first segment to
+  its end marker. It loads the first segment at most
+  ``D(y) = max(1, min(5(16 - e' + e) - c', 5(e + 1)))`` cycles after the
+  end marker of the row before, where ``e`` is the entry of the first
+  segment and ``e'`` and ``c'`` are the entry and words of the last segment
+  of the row before. A row that follows a row with an owned window
+  therefore starts at most
+  ``max(256, D(y) + max(253, E(y)), pace(y) + max(0, E(y) - 253))`` cycles
+  after it. Without walk waits ``E(y) = M + 1`` and ``D(y) = 1``, and the
+  figure is the model's interval above. Where owned windows do not overlap
+  it is at most ``max(339, pace(y) + 81)``. The 339 cycles are taken by the
+  first row of a die as wide as the row in entry 15, after rows of a
+  254-word die in entry 2 and 1-word dies in entries 7 and 14. Rows of 252
+  words in two segments, a 1-word die in entry 0 and a 247-word die in
+  entry 5, take 273 to 276 cycles (up to 4 over ``256 + 8n``, within their
+  figure of 282), with or without the hold. For rows after a row without an
+  owned window, and for the first owned row of a frame, only the pace term
+  is derived. The walk terms of those rows rest on simulation (record of
+  run r37).
 * Rows where owned windows overlap (section 2.3). Two entries that both own
   every word of a row give ``M`` = 516, and the row takes 518 cycles against
   272.

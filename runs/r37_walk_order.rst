@@ -65,3 +65,44 @@ the widest segment alone, so a row of two or more segments can still start
 up to the other segments' margin words late; each segment adds 8 cycles to
 the bound, which covers them. That was reasoned, not simulated beyond the
 testbench's frames. The layout of this RTL is run r38.
+
+Walk bound
+----------
+
+With the owned walk served first, pass two no longer waits at the table
+port, and the specification, section 6.2, now derives a figure for rows
+where pass two waits for the walk, ``max(339, pace(y) + 81)`` where owned
+windows do not overlap. The earlier figure of 335 cycles was not a bound,
+because a row can wait a whole walk of the table before its first segment
+where the row before ends early in the table. Tables built for the bound
+with the case generator's helpers (in a scratch folder, outside
+``tests/cases``) were run on this RTL in the testbench:
+
+==============================================  ======  ======  ======
+Table                                           Row     Figure  RTL
+==============================================  ======  ======  ======
+254-word die in entry 2, 1-word dies in         18      339     339
+entries 7 and 14, then a 256-word die in
+entry 15
+248-word die in entry 0, 1-word die in entry    10      339     336
+1, then a 256-word die in entry 15
+half-word die in entry 0 and a 256-word die     3 to 17 347     335
+(``OL`` 4) in entry 15
+``walk_gap4``                                   10, 11  282     273,
+                                                to 17           276
+random frame of seed 901, frame 30              24 to   304     294,
+                                                30              295
+==============================================  ======  ======  ======
+
+No pixel differed from the model. A cycle model of the walk, its queue,
+pass two, the merge and the stream, written for this check and not kept in
+the repository, gave the same interval as the RTL on every row compared, and
+no row over the figure in about 20,000 rows of random and adversarial valid
+tables. Rows after a row without an owned window met the pace term alone in
+732 rows of that search. For those rows and the first owned row of a frame
+the walk terms are not derived.
+
+Pass one's lost cache reads are still not bounded. A probe counted them on
+every ring row of the bench's ``basics``, ``workload`` and ``random`` runs
+and the specification's case of two columns of four stacked dies: 188 ring
+rows lost reads, at a cost of 0 cycles in 69, 1 in 107, 2 in 9 and 3 in 3.

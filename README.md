@@ -205,7 +205,7 @@ layout's. Release 1.0's figures are in its record,
 | Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.79 mW, worst 0.77% (9.23 mV), passes; shift workload: 53.76 mW, worst 0.24% (2.86 mV), passes | r32, f7d8c2a |
 | Hold buffers | under 10% of cell area | 2.48% (36,397 of 1,468,485 um2) | r32, f7d8c2a |
 | Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r32, f7d8c2a |
-| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 289 to 292 against 256, within the stacked overlap's pace of 301), pass two waiting for the table walk (walk_gap4 276 against 272, a random frame of seed 901 295 against 288, and by the specification, section 6.2, at most 335 cycles plus waits at the table port, 336 measured, for two segments 14 entries apart), pace-limited overlaps (wide_stack 292 against 264), rows where owned windows overlap (by the specification, section 6.2, max(256, M + 2): 518 against 272 where two entries own the whole row; no bench frame) | bench r37 (RTL of this commit) |
+| Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 289 to 292 against 256, within the stacked overlap's pace of 301), pass two waiting for the table walk (walk_gap4 276 against 272, a random frame of seed 901 295 against 288, and by the specification, section 6.2, at most max(339, pace + 81) cycles where owned windows do not overlap; 339 measured for the first row of a full-width die in entry 15 after rows whose last segment is in entry 14), pace-limited overlaps (wide_stack 292 against 264), rows where owned windows overlap (by the specification, section 6.2, max(256, M + 2): 518 against 272 where two entries own the whole row; no bench frame) | bench r37 (RTL of this commit) |
 | Size | about 32,000 placed cells | 86,949 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r32, f7d8c2a |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r32, f7d8c2a |
 | Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r32, f7d8c2a |
