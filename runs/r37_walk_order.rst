@@ -42,22 +42,22 @@ mutants 26 of 30 and 18 of 20, the same survivors as run r36, workload
 figure 0. The row intervals below come from a fast Verilator build of the
 same RTL with a copy of the testbench that prints every row.
 
-================  ===================  =========  ========
-Frame             Rows                 Before     After
-================  ===================  =========  ========
-``walk_gap4``     10                   273        273
-``walk_gap4``     11 to 14             276        276
-``walk_gap4``     15 to 17             277        276
-``street_4``      16 to 19             256        256, 256,
-                                                  256, 261
-``street_4``      20                   267        262
-``street_8``      24                   256        256
-``street_narrow`` 19                   259        259
-``trim_stack``    12 to 15             292        289, 292,
-                                                  292, 292
-``trim_stack``    16                   295        295
-``unowned_16``    34                   256        256
-================  ===================  =========  ========
+=================  =========  ======  =====
+Frame              Rows       Before  After
+=================  =========  ======  =====
+``walk_gap4``      10         273     273
+``walk_gap4``      11 to 14   276     276
+``walk_gap4``      15 to 17   277     276
+``street_4``       16 to 18   256     256
+``street_4``       19         256     261
+``street_4``       20         267     262
+``street_8``       24         256     256
+``street_narrow``  19         259     259
+``trim_stack``     12         292     289
+``trim_stack``     13 to 15   292     292
+``trim_stack``     16         295     295
+``unowned_16``     34         256     256
+=================  =========  ======  =====
 
 The figures before are those of run r36 and of the testbench's failures on
 its RTL. Row 19 of ``street_4`` takes 261 against its pace of 266. The lag comes from
@@ -78,21 +78,20 @@ where the row before ends early in the table. Tables built for the bound
 with the case generator's helpers (in a scratch folder, outside
 ``tests/cases``) were run on this RTL in the testbench:
 
-==============================================  ======  ======  ======
-Table                                           Row     Figure  RTL
-==============================================  ======  ======  ======
-254-word die in entry 2, 1-word dies in         18      339     339
+============================================  ========  ======  ========
+Table                                         Row       Figure  RTL
+============================================  ========  ======  ========
+254-word die in entry 2, 1-word dies in       18        339     339
 entries 7 and 14, then a 256-word die in
 entry 15
-248-word die in entry 0, 1-word die in entry    10      339     336
+248-word die in entry 0, 1-word die in entry  10        339     336
 1, then a 256-word die in entry 15
-half-word die in entry 0 and a 256-word die     3 to 17 347     335
+half-word die in entry 0 and a 256-word die   3 to 17   347     335
 (``OL`` 4) in entry 15
-``walk_gap4``                                   10, 11  282     273,
-                                                to 17           276
-random frame of seed 901, frame 30              24 to   304     294,
-                                                30              295
-==============================================  ======  ======  ======
+``walk_gap4``                                 10        282     273
+``walk_gap4``                                 11 to 17  282     276
+random frame of seed 901, frame 30            24 to 30  304     294, 295
+============================================  ========  ======  ========
 
 No pixel differed from the model. A cycle model of the walk, its queue,
 pass two, the merge and the stream, written for this check and not kept in
