@@ -81,6 +81,16 @@ from   = ["rst_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins enter through two-flop synchronizers of their own domain"
 
+# In shift every flip-flop takes its scan input, and no chain crosses a
+# group, so a path between two groups carries no shift data. shift.sdc bounds
+# those paths at 30 ns and does not check hold on them (its paths between
+# scan groups), which leaves the four scan clocks untimed together in shift.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+modes  = ["shift"]
+reason = "shift: scan_en high selects every flip-flop's scan input and no chain crosses a group, so paths between scan groups carry no shift data; shift.sdc bounds them at 30 ns without hold"
+
 
 # ----------------------------------------------------------------------------
 # Scan
