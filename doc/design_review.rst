@@ -874,4 +874,11 @@ both (record of run r37).
   and 295 cycles against its figure of 304. The walk terms of rows after a
   row without an owned window are not derived.
 * Timing of the new paths (the span register at the table walk's stage 2,
-  and the lag into the merge's row age) is judged by the next layout.
+  and the lag into the merge's row age) is judged by the layout. Run r38's
+  flow and repair stage meet setup on them; the layout is not signed off.
+* S-01's constraints, laid out by run r38, leave ``scan_en`` free in
+  ``shift``, so sign-off's ``crossings`` check found the functional paths
+  between the scan groups there (66,818 with no entry). They carry no shift
+  data and ``shift.sdc`` bounds them at 30 ns. The sign-off configuration
+  lists them for ``shift`` with scheme ``other``, which sign-off prints as
+  not verified. Covered by run r38's ``crossings`` run, 8 of 8.

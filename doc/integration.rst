@@ -14,31 +14,18 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 2,714.40 x 1,946.70 um (specification, section 12). Signals use Metal1 to
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
-Figures of the routed design come from the final database of run r26, the
-timing ECO's result on the layout of the RTL frozen at 7217674 (commit
-03f0e4a; record ``runs/r21_r26_timing_eco.rst``), whose views ``make
-signoff`` built and read back. Run r27 (commit 9119838) rebuilt the same
-database from an empty build folder, byte for byte in its DEF, and its
-views read back as run r26's did. The RTL frozen after it (the merge's hold,
-commit 2d47264) is laid out by run r28 (commit 45ef8c1), whose views
-``make signoff`` built and read back (three modes at three corners, all
-nine passing), and by run r29, the timing ECO's scan chain step on
-r28's repaired database; neither is signed off (the README's status). Run
-r32 built the same RTL from an empty build folder with the timing ECO's
-scan chain and slew steps, and is signed off in both configurations
-(record ``runs/r32_clean_signoff.rst``); its views, built by its ``make
-signoff``, read back in three modes at three corners, and its floorplan,
-scan and clock-tree checks pass. The tables below stay run r26's except
-where they name another run: r28 holds 2,516, 2,517, 2,518 and 2,516 scan
-flip-flops in groups 0 to 3 and chains of 629
-or 630, its pins and supply taps stand where r26's do (the floorplan check
-passes on it), and its timing, clock and power figures are in its record;
-r32 holds the same groups and chains, and its figures are in its record
-and the README's target table. Release 1.0 (commit 3a74e07, run r13) is
-the layout of run r12, whose views ``make views`` builds from that commit;
-its figures were given in these notes until run r26 and stand in the
-records of runs r12 and r13. Where a table of the views folder is not
-transcribed here, the text says so.
+The current RTL (commit 80d6e3b), with the constraints that time
+``scan_en``, is laid out by run r38, which is not signed off: the flow and the second pass of its repair stage meet setup and hold in
+every mode at both corners on the stage's own extraction, and its timing
+ECO, views and sign-off have not run (record ``runs/r38_walk_layout.rst``).
+The last signed-off layout is run r32 (RTL 2d47264, record
+``runs/r32_clean_signoff.rst``), whose views its ``make signoff`` built and
+read back in three modes at three corners. Tables that name run r26 come
+from the layout of RTL 7217674 on the same floorplan, and the floorplan
+check passes on r32's final database, so its pins and supply taps stand
+where r26's do. Release 1.0 (commit 3a74e07, run r13) is the layout of run
+r12, whose figures stand in the records of runs r12 and r13. Where a table
+of the views folder is not transcribed here, the text says so.
 
 The pins stand on the edges that the data flow gives them, as listed below.
 Pins are placed at the floorplan; the edges and counts below are those of
@@ -202,29 +189,31 @@ gates, at the slow and the fast corner.
 4.2 Chains
 ----------
 
-The chains below are those of the final database of run r32, the delivered
-layout, whose scan groups hold 2,516, 2,517, 2,518 and 2,516 scan
-flip-flops (record ``runs/r32_clean_signoff.rst``). The scan groups are
-equalized by clock assignment in the RTL, and the chains of a group differ
-by one flip-flop at most, so every chain holds 629 or 630 flip-flops (10,067
-in all). A load takes as many shift cycles as the longest chain, 630.
+The chains below are those that the flow stitched by placement for run
+r38, the layout of the current RTL, whose scan groups hold 2,527, 2,527,
+2,528 and 2,528 scan flip-flops. The scan groups are equalized by clock
+assignment in the RTL (specification, section 10.2), and the chains of a
+group differ by one flip-flop at most, so every chain holds 631 or 632
+flip-flops (10,110 in all). A load takes as many shift cycles as the longest
+chain, 632.
 
 ========= ==================== =============== ======================
 Chains    Ports                Group, clock    Flops
 ========= ==================== =============== ======================
-0 to 3    ``scan_in[3:0]``,    0,              629 each
-          ``scan_out[3:0]``    ``clk_scan0``
-4 to 7    ``scan_in[7:4]``,    1,              three of 629, one of
-          ``scan_out[7:4]``    ``clk_scan1``   630
-8 to 11   ``scan_in[11:8]``,   2,              two of 629, two of 630
+0 to 3    ``scan_in[3:0]``,    0,              three of 632, one of
+          ``scan_out[3:0]``    ``clk_scan0``   631 (chain 3)
+4 to 7    ``scan_in[7:4]``,    1,              three of 632, one of
+          ``scan_out[7:4]``    ``clk_scan1``   631 (chain 7)
+8 to 11   ``scan_in[11:8]``,   2,              632 each
           ``scan_out[11:8]``   ``clk_scan2``
-12 to 15  ``scan_in[15:12]``,  3,              629 each
-          ``scan_out[15:12]``  ``clk_scan3``
+12 to 15  ``scan_in[15:12]``,  3,              632 each, chain 13 with
+          ``scan_out[15:12]``  ``clk_scan3``   the block's one lockup
+                                               latch
 ========= ==================== =============== ======================
 
-Which chains of groups 1 and 2 hold 630, and where the lockup latches
-stand, is given in ``limestone_scan_chains.tsv`` of the views (section 11).
-A lockup latch adds no shift cycle.
+The final database's chains, with their element order and the place of the
+lockup latch, are given in ``limestone_scan_chains.tsv`` of its views
+(section 11). A lockup latch adds no shift cycle.
 
 A chain that passes from a group's ``clk`` subtree to its ``clk_cfg``
 subtree does so once, through a lockup latch, and both subtrees take the same

@@ -1528,9 +1528,12 @@ section 6.2 lists.
 The pacing of rows without an owned window (sections 5.2 and 5.3) is the
 next such change, for finding H-01: the stream ran ahead of pass two on
 those rows, and the next owned row took the excess (436 cycles after four
-trimmed rows in a stacked overlap). It adds 35 flip-flops, 10,102 in CI's
-global placement, and 13 flip-flops change scan group (section 10.2). It
-has not yet been laid out, so the outline rests on run r32's area.
+trimmed rows in a stacked overlap). The table port's walk order and the
+lag of paced markers (section 5.3, review section 19) follow it. The RTL
+stands frozen at commit 80d6e3b, which holds both, with 10,110 scan
+flip-flops (section 10.2). Run r38 lays it out. Its flow routes 1,471,072 um2 of standard cells, 55% of
+the core with the macros, against 1,467,362 um2 in run r32, so the outline
+stands.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r32](runs/r32_teco_routed.png)
+![Routed layout of run r38](runs/r38_flow_routed.png)
 
-*Routed layout of run r32 after the post-route repair and the timing ECO (RTL 2d47264, signed off; see the status): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The earlier signed-off layout of run r27 (RTL 7217674) is [runs/r26_teco_routed.png](runs/r26_teco_routed.png), which r27 rebuilt byte for byte.*
+*Routed layout of run r38, the flow's database of the current RTL before the post-route repair (not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The last signed-off layout, run r32, is [runs/r32_teco_routed.png](runs/r32_teco_routed.png).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -18,200 +18,103 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-**Release 1.0 is commit 3a74e07**, which is **not signed off**: its
-release run read SIGNOFF FAIL. RTL 2d47264, which has the merge's hold,
-was signed off by run r32 (below) with the constraints of its time; r32 is
-not a release. **The current commit is not signed off**:
-since r32 the shift and capture constraints time `scan_en` and the RTL
-paces rows without an owned window (below), and no layout has been built or
-signed off with them. Run r13 built commit 3a74e07 by `make signoff` in a
-fresh clone with an empty build folder, through every stage in one pass
-(2 h 06 min from synthesis to GDS at twelve threads), and its final DEF is
-byte for byte that of run r12. The release run, `signoff run
-signoff/limestone.toml --release`, then judged that database once:
+**Release 1.0 is commit 3a74e07**, which is **not signed off**: its release
+run read SIGNOFF FAIL on slack, clocks, electrical and record (record
+[runs/r13_release.rst](runs/r13_release.rst)).
 
-    SIGNOFF FAIL limestone-func (not signed off): 26 passed; failed: slack,
-    clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+**The current commit is not signed off.** Its RTL (commit 80d6e3b) and
+constraints are laid out by run r38 (record
+[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The flow routed it with no overflow and no router violation, and the
+second pass of the repair stage met setup and hold in every mode at both
+corners on its own extraction (`func` setup +0.097 ns at slow, hold +0.029
+ns and more at fast) with no slew, capacitance or fanout violator.
+The repair stage's third pass had not ended when this commit was made.
+Sign-off checks run with `--only` on the flow's database passed
+(`structure`, `equiv`, `gatesim`, `crossings`, `power`, `ir`, `sdc`,
+`constrained` and `exceptions`), but the timing ECO, the views, the own
+checks on the final database and the two sign-off runs have not run.
 
-The kit's DRC deck found no marker, LVS found no open or short, the router
-ended with no violation, no net is over the antenna ratio, and every check
-of function, logic, layout, power and IR passed. Timing is open in every
-mode: setup -2.453 ns in `func`, where the pattern-cache BIST compare runs
-through size-1 cells on long nets, and hold by up to 0.278 ns, most of it in
-`capture`. Clock slew at the typical corner, the electrical limits, the own
-clock-tree limits and the throughput bound are missed too. `record` failed
-because `runs/signoff.csv` still held run r11's figures, and it now holds
-r13's. Every miss stands in [signoff/pending](signoff/pending) with its
-figure and the attempts made, the release run's record is
-[runs/r13_release.rst](runs/r13_release.rst), and the figures of the
-layout are in [runs/r12_fourth_full_pass.rst](runs/r12_fourth_full_pass.rst).
+Three changes since the last signed-off layout are in it:
 
-**Latest layout, r32 (RTL 2d47264, the merge's hold): SIGNOFF PASS
-limestone-func and SIGNOFF PASS limestone-shift.** Run r32 built every
-stage from an empty build folder at twelve threads (flow GDS at 1 h 06,
-repair stage 2 h 40, timing ECO 3 h 57), then the record runs (commit
-f7d8c2a) and `make signoff`. The clone started at commit cac7828 and moved
-to 1557c6f once the repair stage had ended; the commits between them change
-the timing ECO, the `make signoff` target and documents, none an input of
-the stages before the ECO, whose stamps stood. The shift configuration
-read
+- The shift and capture constraints time `scan_en` (review finding S-01).
+  Shift times it against `clk_scan3` with the tester's 16 ns, and capture
+  against every group clock with 23.5 ns, so setup and hold are checked at
+  every scan-enable pin. The integration notes, section 4.1, give its
+  switching window. With `scan_en` free in shift, sign-off's `crossings`
+  check finds the functional paths between the scan groups there, which
+  carry no shift data; the sign-off configuration lists them for `shift`
+  with scheme `other` and its reason, and sign-off prints them as not
+  verified.
+- Rows without an owned window that an owned row follows now follow pass
+  two, and pass one passes ring rows that no owned row reads (the
+  specification, sections 5.2 and 5.3, review finding H-01, run r36). The
+  row after four trimmed rows in a stacked overlap went from 436 to 295
+  cycles, and streets and trimmed rows no longer gather a lag.
+- The table port serves pass two's walk ahead of pass one's, and the marker
+  of a row without an owned window carries the excess of a wide row after
+  it (section 5.3, review section 19, run r37). `walk_gap4` is back at 276
+  cycles and `street_4` row 20 meets 264.
 
-    SIGNOFF PASS limestone-shift: 30 passed; not applicable: frozen,
-    rebuilt, levels, faults
+No ECO script or patch was needed for them: the layout is a new run of the
+flow, the repair stage and the timing ECO from an empty build folder.
 
-and the functional one
+**The last signed-off layout is run r32 (RTL 2d47264): SIGNOFF PASS
+limestone-func and SIGNOFF PASS limestone-shift**, with the constraints of
+its time, which held `scan_en` constant in `shift` and `capture` (record
+[runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Runs r26 and r27
+signed off earlier RTL, and every run is listed in
+[runs/runs.rst](runs/runs.rst).
 
-    SIGNOFF PASS limestone-func: 30 passed; not applicable: frozen,
-    rebuilt, levels, faults
-
-with DRC 3 of 3 (no marker), LVS 11 of 11, `slack` 45 of 45 and `electrical`
-28 of 28 in both.
-
-In that `make signoff` the two sign-off runs ran side by side with the own
-checks, and the kernel stopped the functional run for want of memory
-twenty minutes in; it ran again on its own with the same command on the
-same database. `make signoff` now runs them one after another. Every own
-check passed, the scan subtrees' spread among them (0.127 ns at slow, limit
-0.150; 0.060 ns at fast, limit 0.075). The timing ECO now buffers load pins
-over their slew limit on its extraction and takes a round only with no
-electrical violator (commit fb637ff, the specification, section 11.7),
-which mended the one pin that failed run r28's sign-off, line-buffer
-macro 3's `A_MEN` (0.657 ns against 0.5952 ns). Record
-[runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst); the target
-table below is r32's.
-
-**Since r32 (not laid out).** The shift and capture constraints no longer
-hold `scan_en` by case analysis. Shift times it against `clk_scan3` with
-the tester's 16 ns, and capture against every group clock with 23.5 ns (16
-ns after group 3's last shift edge), so setup and hold are checked at all
-10,327 scan-enable pins; the integration notes, section 4.1, give its
-switching window (review finding S-01). On run r35, r32's RTL rebuilt by the
-flow without the ECO, capture hold at fast reads -0.036 ns at 2 pins and
-every other `scan_en` check passes; the repair stage's hold rounds, which
-load the same constraints, mend such pins. `runs/signoff.csv` holds r32's
-record, which counts fewer timed and excepted endpoints than the new
-constraints give, so `record` will flag it until the next layout's record
-runs. The specification and interface notes were corrected against the RTL
-(record of run r34).
-
-**Rows without an owned window (RTL of this commit, not laid out).** The
-stream used to play rows without an owned window in 256 cycles ahead of
-pass two, and the merge's hold gathered the excess of their ring rows onto
-the next owned row (run r33: 436 cycles after four trimmed rows in a stacked
-overlap, 268 to 273 after streets and trimmed rows). Pass one now passes
-ring rows that no owned row reads without writing them, and a row without an
-owned window that an owned row follows now follows pass two (the
-specification, sections 5.2 and 5.3, review finding H-01). Four frames of
-the kind joined the testbench, and every row of the six is held to the
-larger of 256 + 8n and the model's pace; the testbench fails on the RTL
-before the change on four of them. The bench passes 14 of 14, coverage and
-mutants hold their figures, and the workload figure stays 0 (record of run
-r36). Gate level, equivalence, timing and layout of the change have not
-run.
-
-Runs r28 to r31 led there: r28 (commit 45ef8c1) was the first layout of
-the hold and failed `electrical` on that pin, with the scan subtrees
-spread 0.135 ns at fast; r29 and r30 ran the timing ECO's scan chain
-trials at both corners on r28's repaired database; r31 probed the slew
-step on r30's result (records in [runs/](runs/)).
-
-**Earlier signed-off layout, r27 (commit 9119838, RTL 7217674): `SIGNOFF PASS
-limestone-func` and `SIGNOFF PASS limestone-shift` from one `make signoff`
-in a fresh clone with an empty build folder** (4 h 55 min at twelve
-threads; record [runs/r27_clean_signoff.rst](runs/r27_clean_signoff.rst)).
-It lays out the RTL before the merge's hold, whose rows after a growing
-pass-two row ran up to 176 cycles over the throughput bound.
-
-Run r26 (commit 03f0e4a) was the first `SIGNOFF PASS`, on the flow and
-repair results of runs r19 and r20 (record
-[runs/r21_r26_timing_eco.rst](runs/r21_r26_timing_eco.rst)).
-
-**The merge's hold (RTL 2d47264).** The merge holds each row's end marker
-until 250 cycles after the row's first word, so that the pixel stream
-starts every row a fixed distance after its pass-two start (the
-specification, sections 5.3 and 6.2, review finding C-09). The rows whose
-pass-two words grow over the row before, which ran up to 176 cycles over
-the throughput bound (edges row 2: 319 cycles against 280), now meet it.
-The change adds nine flip-flops (10,067), and ten flip-flops change scan
-group to keep the chains within one (run r28: 2,516, 2,517, 2,518 and
-2,516 a group, chains of 629 or 630). The bench passes 10 of 10 runs, and
-the mutants and coverage hold their figures. The design review of the hold
-found two kinds of row that still miss the bound, one of them made worse
-by it (review findings H-01 and H-02), and they stand with the pace-limited
-overlaps in the pending throughput row.
-
-**Run r20 (commit 2551a20), not signed off**: `SIGNOFF FAIL
-limestone-func`, setup in `func` at slow -0.425 ns and group 3's `clk_cfg`
-balance at fast -0.083 ns (record
-[runs/r19_hold_mend_feeds.rst](runs/r19_hold_mend_feeds.rst)).
-
-The post-route repair stage (`make eco`, or `make signoff
-FINAL_VARIANT=eco` to sign off the repaired database) repairs every mode on
-the extracted parasitics and routes the changed nets again. Its third
-version ran on run r12's routed database and is recorded in
-[runs/r12_eco.rst](runs/r12_eco.rst): on that database it took setup from -2.453 to -2.076 ns, met hold in
-`func` at every corner and in `shift` and `capture` at slow (-0.088 and
--0.132 ns left at fast), halved the clock slew (315 ps), cut the slew and
-capacitance pins to 30 and 16 and buffered all 22 ports, but it raised the
-utilization to 55.5%, past the floorplan limit, and its nets routed slower
-than the estimates that it repaired on. The kit's DRC deck and LVS passed on the repaired database. It is not part of
-release 1.0. On r12's layout the stage, the views and own checks on its
-database, and its sign-off ran one after another in work trees of run r12's
-folder; run r15 is the first `make signoff` that runs them as one command.
-
-After the release, the RTL no longer declares the 106 flip-flops that the
-flow's floorplan removed as unread, nor 12 more that fed only funnel offsets
-outside the table rules (the specification, section 12). The layout of
-release 1.0 lacks the 106 as well, since the flow removed them, but holds
-the other 12. The next layout carries the cleaned RTL.
+The post-route repair stage (`make eco`) repairs every mode on extracted
+parasitics and routes the changed nets again, and the timing ECO (`make
+teco`) runs rounds of the same repair on its result until its extraction
+meets the targets with no electrical violator. `make signoff` builds both,
+the views and the own checks, then runs the functional and the shift
+sign-off one after another; `make signoff SIGNOFF_FLAGS=--record` also
+renews [runs/signoff.csv](runs/signoff.csv) from those two runs.
 
 The design is flat, so flat timing across a hierarchy does not apply: it has
 no hardened sub-block whose views a top would time.
 
-**RTL freeze.** Release 1.0 lays out the RTL of commit 41aeee1, the fix of
-review finding C-04. Runs r14 to r27 lay out the register cleanup of commit
-7217674. The RTL now stands frozen at commit 2d47264, the merge's hold,
-which runs r28 to r32 lay out (the specification, section 12). The outline is
-the core of 2,683.68 x 1,916.46 um and die of 2,714.40 x 1,946.70 um
-(5.284 mm2) derived in [doc/plan.rst](doc/plan.rst), section 12.
+**RTL freeze.** The RTL stands frozen at commit 80d6e3b (the specification,
+section 12). The outline is the core of 2,683.68 x 1,916.46 um and die of
+2,714.40 x 1,946.70 um (5.284 mm2) derived in
+[doc/plan.rst](doc/plan.rst), section 12.
 
-The table gives each target against its measured figure from run r32
-(RTL 2d47264, from an empty build folder, `make signoff` at commit f7d8c2a;
-record [runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Figures of
-the flow, the own checks and sign-off come from that run, and those of the
-bench from the RTL named. Run r32's timing of `shift` and `capture` held
-`scan_en` constant; the constraints of the current commit time it, and its
-row below gives the rebuilt flow database's figures, not a signed-off
-layout's. Release 1.0's figures are in its record,
-[runs/r13_release.rst](runs/r13_release.rst).
+The table gives each target against its measured figure. Rows that name run
+r38 give the current RTL's layout, from the flow, the repair stage and
+sign-off checks run with `--only` on the flow's database, none of them a
+signed-off result. Rows that name run r32 give the last signed-off layout
+(RTL 2d47264, `make signoff` at commit f7d8c2a), and a row that names a
+bench run gives the RTL of this commit in simulation.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.112 ns (`_267185_` to `u_hshear1.ring_write_data[10]`), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (+2.802 and +12.602 ns at slow) | r32, f7d8c2a |
 | Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.050 ns fast | r32, f7d8c2a |
 | Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in both at fast | r32, f7d8c2a |
-| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | not yet laid out with the new constraints; on run r35 (r32's RTL rebuilt by the flow without the ECO), setup +4.364 / +9.632 ns in `shift` and +6.664 / +11.888 ns in `capture` at slow / fast, hold +0.547 ns in `shift` at fast and -0.036 ns in `capture` at fast (2 pins) | r35, flow database, not signed off |
+| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | timed in `shift` and `capture` on run r38; the repair stage's extraction of its first pass reads hold -0.006 ns in `shift` and -0.013 ns in `capture` at fast, setup met at both corners; its second pass reads hold +0.056 ns in `shift` and +0.029 ns in `capture` at fast, and setup +3.317 and +5.423 ns at slow | r38, repair stage, not signed off |
 | Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r32, f7d8c2a |
 | Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.061, 2.175 and 1.708 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r32, f7d8c2a |
 | Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r32, f7d8c2a |
-| Scan groups | each under 30% of scan flops | 25.0% each: 2,516, 2,517, 2,518 and 2,516 of 10,067 | r32, f7d8c2a |
-| Chains | balanced, none crosses a group | 16 chains of 629 or 630 flops, none crosses; shift simulation through all 16 on the final netlist passes | r32, f7d8c2a |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,527, 2,527, 2,528 and 2,528 of 10,110 | r38, flow |
+| Chains | balanced, none crosses a group | 16 chains of 631 or 632 flops, none crosses; the shift simulation through all 16 passes on CI's placed netlist of this commit | r38, flow; CI equivalent of commit 36a31a5 |
 | Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.5% routed (limit +2 points) | r32, f7d8c2a |
 | Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.589, 0.269, 0.730, 0.320 ns at slow (clk_cfg 0.266); clk_cfg +0.108 ns in group 3 and +0.059 ns over the block at slow, -0.023 and -0.025 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.386 to 0.596 ns at slow and 0.159 to 0.266 ns at fast; scan subtrees spread 0.127 ns at slow and 0.060 ns at fast; sign-off `clocks` 36 of 36 | r32, f7d8c2a |
-| Routing | Metal1 to Metal5, clean | zero global-route overflow; 0 router violations; sign-off `routing` passes | r32, f7d8c2a |
+| Routing | Metal1 to Metal5, clean | r38: zero global-route overflow and 0 router violations after the flow; r32: sign-off `routing` passes | r38, flow; r32, f7d8c2a |
 | Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r32, f7d8c2a |
 | Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r32, f7d8c2a |
 | Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r32, f7d8c2a |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload: 171.79 mW, worst 0.77% (9.23 mV), passes; shift workload: 53.76 mW, worst 0.24% (2.86 mV), passes | r32, f7d8c2a |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | r38's flow database (`--only power,ir`): functional workload 174.9 mW, worst 0.78% (9.3 mV), passes; r32: functional 171.79 mW, 0.77%, and shift workload 53.76 mW, 0.24%, pass | r38, flow; r32, f7d8c2a |
 | Hold buffers | under 10% of cell area | 2.48% (36,397 of 1,468,485 um2) | r32, f7d8c2a |
 | Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r32, f7d8c2a |
 | Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 289 to 292 against 256, within the stacked overlap's pace of 301), pass two waiting for the table walk (walk_gap4 276 against 272, a random frame of seed 901 295 against 288, and by the specification, section 6.2, at most max(339, pace + 81) cycles where owned windows do not overlap; 339 measured for the first row of a full-width die in entry 15 after rows whose last segment is in entry 14), pace-limited overlaps (wide_stack 292 against 264), rows where owned windows overlap (by the specification, section 6.2, max(256, M + 2): 518 against 272 where two entries own the whole row; no bench frame) | bench r37 (RTL of this commit) |
 | Size | about 32,000 placed cells | 86,949 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r32, f7d8c2a |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.5%; 26 of 30 and 18 of 20 | r32, f7d8c2a |
-| Gate level | every bench run on the final netlist | sign-off `gatesim` 20 of 20: every run passes on the synthesised and the final netlist, from three random starts and from all ones | r32, f7d8c2a |
-| RTL to netlist | proof of every register | `rtl` 6 of 6; `equiv` 6 of 6 | r32, f7d8c2a |
-| Four-state reset | no control output unknown after reset | `X RESET PASS` | r32, f7d8c2a |
-| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`, 30 passed; `SIGNOFF PASS limestone-shift`, 30 passed (the functional run repeated on its own after the kernel stopped it for want of memory, see the status) | r32, f7d8c2a |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.6%; 26 of 30 and 18 of 20 | bench r37 (RTL of this commit) |
+| Gate level | every bench run on the final netlist | r38's flow database: `gatesim` 20 of 20 on the synthesised and the routed netlist; r32: 20 of 20 on its final netlist | r38, flow; r32, f7d8c2a |
+| RTL to netlist | proof of every register | r38's flow database: `equiv` 6 of 6 and `structure` 7 of 7; r32: `rtl` and `equiv` 6 of 6 | r38, flow; r32, f7d8c2a |
+| Four-state reset | no control output unknown after reset | `X RESET PASS` | CI equivalent of commit 36a31a5 |
+| Sign-off | SIGNOFF PASS at every corner in every mode | not signed off for the current RTL (run r38 reached the repair stage; see the status); r32: `SIGNOFF PASS limestone-func`, 30 passed, and `SIGNOFF PASS limestone-shift`, 30 passed | r38; r32, f7d8c2a |
 
 The misses that remain (throughput and size) stand in
 [signoff/pending](signoff/pending). Run records are in
