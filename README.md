@@ -24,8 +24,8 @@ run read SIGNOFF FAIL on slack, clocks, electrical and record (record
 
 **The current commit is not signed off.** Its RTL (commit 80d6e3b) and
 constraints are laid out by run r38 (record
-[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The flow routed it with no overflow and no router violation, and the
-second pass of the repair stage met setup and hold in every mode at both
+[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The flow routed it
+with no overflow and no router violation, and the second pass of the repair stage met setup and hold in every mode at both
 corners on its own extraction (`func` setup +0.097 ns at slow, hold +0.029
 ns and more at fast) with no slew, capacitance or fanout violator.
 The repair stage's third pass had not ended when this commit was made.
@@ -33,8 +33,11 @@ Sign-off checks run with `--only` on the flow's database passed
 (`structure`, `equiv`, `gatesim`, `crossings`, `power`, `ir`, `sdc`,
 `constrained` and `exceptions`), but the timing ECO, the views, the own
 checks on the final database and the two sign-off runs have not run.
+[runs/signoff.csv](runs/signoff.csv) still holds run r32's record, whose
+counts of timed and excepted endpoints the new constraints do not give, so
+sign-off's `record` check needs the run with `--record` below.
 
-Three changes since the last signed-off layout are in it:
+The layout holds three changes made since the last signed-off layout:
 
 - The shift and capture constraints time `scan_en` (review finding S-01).
   Shift times it against `clk_scan3` with the tester's 16 ns, and capture
