@@ -15,7 +15,7 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
 The current RTL (commit 80d6e3b), with the constraints that time
-``scan_en``, is laid out by run r38, which is not signed off: the flow and the second pass of its repair stage meet setup and hold in
+``scan_en``, is laid out by run r38, which is not signed off: the flow and the third pass of its repair stage meet setup and hold in
 every mode at both corners on the stage's own extraction, and its timing
 ECO, views and sign-off have not run (record ``runs/r38_walk_layout.rst``).
 The last signed-off layout is run r32 (RTL 2d47264, record

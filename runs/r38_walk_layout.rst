@@ -57,6 +57,7 @@ Pass     func setup   func hold    shift setup  shift hold   capture      captur
 before   +0.067       -0.068       +4.205       -0.045       +6.510       -0.200
 pass 1   +0.078       -0.006       +3.534       -0.006       +5.633       -0.013
 pass 2   +0.097       +0.053       +3.317       +0.056       +5.423       +0.029
+pass 3   +0.119       +0.053       +3.316       +0.056       +5.424       +0.049
 ======== ============ ============ ============ ============ ============ ============
 
 Sign-off checks on the flow's database
@@ -87,11 +88,12 @@ new RTL and constraints before the repair stage ended:
 State
 =====
 
-The second pass meets every target of the stage: setup in every mode at
-slow, hold of at least +0.029 ns at fast, and no slew, capacitance or
-fanout violator on its extraction. The third pass, the timing ECO, the
-views, the own checks on the final database and the two sign-off runs had
-not run to their end when this record was written, so run r38 is not
-signed off. ``make signoff SIGNOFF_FLAGS=--record`` in a checkout with the
-same build folder goes on from the stages whose content stamps stand.
-
+The third pass meets every target of the stage: setup in every mode at
+slow (``func`` +0.119 ns), hold of at least +0.049 ns at fast, and no slew,
+capacitance or fanout violator on its extraction. The stage wrote its final database and GDS
+(``eco/6_final``, picture ``r38_eco_routed.png``), and its content stamp
+stands. The timing
+ECO was running, and the views, the own checks on the final database and
+the two sign-off runs had not run when this record was written, so run r38 is not signed
+off. ``make signoff SIGNOFF_FLAGS=--record`` in a checkout with the same
+build folder goes on from the stages whose content stamps stand.

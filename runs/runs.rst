@@ -44,7 +44,7 @@ r29 2d47264    teco   +0.089   0.00     +0.046    0           0   --     54.5%
 r30 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 r31 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 r32 2d47264    teco   +0.112   0.00     +0.050    0           0   86,949 54.5%
-r38 80d6e3b    eco 2  +0.097   0.00     +0.029    0           0   87,314 54.6%
+r38 80d6e3b    eco    +0.119   0.00     +0.049    0           0   87,314 54.6%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -123,5 +123,5 @@ are simulation runs of RTL changes to the row pacing, with no layout and no
 row of their own.
 Run r38 (``r38_walk_layout.rst``) lays out the RTL of commit 80d6e3b from an
 empty build folder. It is not signed off, and its row is the repair stage's
-own extraction of its second pass (hold the worst of every mode at fast,
+own extraction of its third pass (hold the worst of every mode at fast,
 capture), with the cells and utilization of the flow's routed database.

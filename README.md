@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r38](runs/r38_flow_routed.png)
+![Routed layout of run r38](runs/r38_eco_routed.png)
 
-*Routed layout of run r38, the flow's database of the current RTL before the post-route repair (not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The last signed-off layout, run r32, is [runs/r32_teco_routed.png](runs/r32_teco_routed.png).*
+*Routed layout of run r38, the current RTL after the post-route repair stage (not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The last signed-off layout, run r32, is [runs/r32_teco_routed.png](runs/r32_teco_routed.png).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -25,10 +25,11 @@ run read SIGNOFF FAIL on slack, clocks, electrical and record (record
 **The current commit is not signed off.** Its RTL (commit 80d6e3b) and
 constraints are laid out by run r38 (record
 [runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The flow routed it
-with no overflow and no router violation, and the second pass of the repair stage met setup and hold in every mode at both
-corners on its own extraction (`func` setup +0.097 ns at slow, hold +0.029
-ns and more at fast) with no slew, capacitance or fanout violator.
-The repair stage's third pass had not ended when this commit was made.
+with no overflow and no router violation, and the third and last pass of
+the repair stage met setup and hold in every mode at both corners on its
+own extraction (`func` setup +0.119 ns at slow, hold +0.049 ns and more at
+fast) with no slew, capacitance or fanout violator. The repair stage wrote its final database and GDS,
+and the timing ECO on its result was running when this commit was made.
 Sign-off checks run with `--only` on the flow's database passed
 (`structure`, `equiv`, `gatesim`, `crossings`, `power`, `ir`, `sdc`,
 `constrained` and `exceptions`), but the timing ECO, the views, the own
@@ -96,7 +97,7 @@ bench run gives the RTL of this commit in simulation.
 | Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.112 ns (`_267185_` to `u_hshear1.ring_write_data[10]`), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (+2.802 and +12.602 ns at slow) | r32, f7d8c2a |
 | Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.050 ns fast | r32, f7d8c2a |
 | Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in both at fast | r32, f7d8c2a |
-| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | timed in `shift` and `capture` on run r38; the repair stage's extraction of its first pass reads hold -0.006 ns in `shift` and -0.013 ns in `capture` at fast, setup met at both corners; its second pass reads hold +0.056 ns in `shift` and +0.029 ns in `capture` at fast, and setup +3.317 and +5.423 ns at slow | r38, repair stage, not signed off |
+| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | timed in `shift` and `capture` on run r38; the repair stage's extraction of its first pass reads hold -0.006 ns in `shift` and -0.013 ns in `capture` at fast, setup met at both corners; its third pass reads hold +0.056 ns in `shift` and +0.049 ns in `capture` at fast, and setup +3.316 and +5.424 ns at slow | r38, repair stage, not signed off |
 | Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r32, f7d8c2a |
 | Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.061, 2.175 and 1.708 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r32, f7d8c2a |
 | Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r32, f7d8c2a |
