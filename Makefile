@@ -97,7 +97,12 @@ final_checks: views
 # process held 8.9 GB of the machine's 47 GB) twenty minutes in.
 SHIFT_IR := -D ir=shift -D ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns
 
-.PHONY: signoff views eco teco final
+.PHONY: signoff views finish_stamped eco teco final
+# The flow runs again only when the content of its inputs has changed
+# (flow/teco.mk); 'make finish' runs ORFS's own date-driven make.
+finish_stamped:
+	$(FLOW) finish_stamped
+
 views: final
 	$(FLOW) views
 
@@ -105,14 +110,14 @@ views: final
 # and the timing ECO on its result (TECO_VARIANT, flow/teco.mk). Each runs
 # again only when the content of its inputs has changed. FINAL_VARIANT names
 # the final database: base, eco or teco.
-eco: finish
+eco: finish_stamped
 	$(FLOW) eco_stamped
 
 teco: eco
 	$(FLOW) teco_stamped
 
 ifeq ($(FINAL_VARIANT),base)
-final: finish
+final: finish_stamped
 else ifeq ($(FINAL_VARIANT),eco)
 final: eco
 else

@@ -71,6 +71,20 @@ STAGE_CONFIG  = $(addprefix $(PROJECT_ROOT)/flow/,config.mk backend.mk modes.tcl
                 cts_clock_groups.tcl cell_padding.tcl route_layers.tcl parasitics.tcl) \
                 $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
 
+# The flow itself (synthesis to the routed, filled database): the RTL, the
+# constraints, the configuration and every script it sources, with the
+# versions of OpenROAD and Yosys. ORFS's own make still decides by dates
+# which of its steps run once the stamp differs; with the stamp unchanged,
+# a new checkout whose files are newer than the build runs none of them.
+FLOW_RESULTS     = $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/base
+FLOW_STAMP       = $(FLOW_RESULTS)/flow.stamp
+FLOW_STAMP_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v) $(STAGE_CONFIG) \
+                   $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,checks_placed.tcl layout_image.tcl), \
+                     $(filter-out $(PROJECT_ROOT)/flow/eco% $(PROJECT_ROOT)/flow/teco% $(PROJECT_ROOT)/flow/views%, \
+                       $(sort $(wildcard $(PROJECT_ROOT)/flow/*.tcl)))))
+YOSYS_VERSION   := $(shell yosys -V 2>/dev/null | head -1)
+FLOW_STAMP_TEXT  = $(TOOL_VERSION) | $(YOSYS_VERSION) | $(FLOW_HOME) | finish
+
 ECO_RESULTS     = $(WORK_HOME)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
 ECO_STAMP       = $(ECO_RESULTS)/eco.stamp
 ECO_STAMP_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_extract.tcl eco.mk) \
@@ -91,7 +105,17 @@ TECO_STAMP_TEXT  = $(TOOL_VERSION) | $(TECO_RUN)
 # eco_stamped and teco_stamped run their stage unless the stamp of its
 # inputs is unchanged and its final database exists. The stamp is removed
 # before the stage runs and written after it has ended without error.
-.PHONY: eco_stamped teco teco_finish teco_stamped
+.PHONY: finish_stamped eco_stamped teco teco_finish teco_stamped
+finish_stamped:
+	@if [ -f $(FLOW_RESULTS)/6_1_fill.odb ] && [ -f $(FLOW_RESULTS)/6_final.odb ] && \
+	  [ -f $(FLOW_RESULTS)/6_final.gds ] && \
+	  $(STAGE_STAMP) check $(FLOW_STAMP) --text '$(FLOW_STAMP_TEXT)' --files $(FLOW_STAMP_FILES); then \
+	  echo "finish: flow skipped, its inputs are unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMP) && $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile finish && \
+	  $(STAGE_STAMP) write $(FLOW_STAMP) --text '$(FLOW_STAMP_TEXT)' --files $(FLOW_STAMP_FILES); \
+	fi
+
 eco_stamped:
 	@if [ -f $(ECO_RESULTS)/6_final.odb ] && [ -f $(ECO_RESULTS)/6_final.gds ] && \
 	  $(STAGE_STAMP) check $(ECO_STAMP) --text '$(ECO_STAMP_TEXT)' --files $(ECO_STAMP_FILES); then \
