@@ -882,3 +882,37 @@ both (record of run r37).
   data and ``shift.sdc`` bounds them at 30 ns. The sign-off configuration
   lists them for ``shift`` with scheme ``other``, which sign-off prints as
   not verified. Covered by run r38's ``crossings`` run, 8 of 8.
+
+20. Findings in the sign-off of run r38
+=======================================
+
+Run r38 laid out the current RTL (commit 80d6e3b) with the constraints
+that time ``scan_en``, through the repair stage and the timing ECO, and its
+functional sign-off read ``SIGNOFF PASS limestone-func`` (record of run
+r38). The shift configuration had not ended when this section was written.
+
+* S-01 (serious): closed. Sign-off times every one of the 10,370
+  scan-enable pins. Setup is met by +3.762 ns in ``shift`` and +5.636 ns in
+  ``capture`` at slow, and hold by +1.144 ns in ``shift`` and +0.638 ns in
+  ``capture`` at fast, with no ECO of its own: the repair stage's hold
+  rounds took ``capture`` hold at fast from -0.200 ns, the worst of the
+  mode on the flow's database, to +0.049 ns.
+* R-05: ``capture`` hold is met at every corner (+0.049 ns at fast). The
+  repair stage's database met every timing target, but its scan subtrees
+  spread 0.076 ns at fast against the own limit of 0.075 ns; the timing
+  ECO's round 1 edited the scan clock chains, and the own clock-tree check
+  on the views' extraction then read 0.113 ns at slow (limit 0.150) and
+  0.028 ns at fast (limit 0.075). Closed, with 0.037 ns of margin at slow
+  and 0.047 ns at fast.
+* The new paths of the RTL (the span register at the table walk's stage 2,
+  ``ring_blank`` into pass two's crossbar select, and the lag into the
+  merge's row age) are not among the worst: ``func`` setup is +0.123 ns at
+  slow, on ``u_sequencer.frame_rows[14]`` to
+  ``u_output_row.rows_started[15]``. Closed.
+* DR-11 and DR-16: setup in ``func`` is met at every corner and hold at
+  +0.060 ns at fast; hold buffers take 2.61% of the cell area, group skews
+  are 0.237 to 0.649 ns at slow, the 14 SRAM clock leads lie in their
+  window at both corners, and the ``clk_cfg`` balances pass (group 3
+  +0.114 and -0.031 ns, the block +0.108 and -0.006 ns at slow and fast).
+* R-06, R-07, H-01, H-02 and the walk terms of section 19 are unchanged:
+  this run changed no RTL.

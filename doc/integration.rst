@@ -15,14 +15,15 @@ one flat hard macro in IHP SG13G2 with 14 SRAM macros inside. The die is
 Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
 The current RTL (commit 80d6e3b), with the constraints that time
-``scan_en``, is laid out by run r38, which is not signed off: the flow and the third pass of its repair stage meet setup and hold in
-every mode at both corners on the stage's own extraction, and its timing
-ECO, views and sign-off have not run (record ``runs/r38_walk_layout.rst``).
-The last signed-off layout is run r32 (RTL 2d47264, record
-``runs/r32_clean_signoff.rst``), whose views its ``make signoff`` built and
-read back in three modes at three corners. Tables that name run r26 come
+``scan_en``, is laid out by run r38 (record ``runs/r38_walk_layout.rst``),
+whose functional sign-off reads SIGNOFF PASS in every mode at every corner
+and whose views ``make signoff`` built and read back in three modes at
+three corners. Its shift configuration, which judges the same layout with
+the shift workload's power and static IR, had not ended when these notes
+were written. The signed-off layout before it is run r32 (RTL 2d47264,
+record ``runs/r32_clean_signoff.rst``). Tables that name run r26 come
 from the layout of RTL 7217674 on the same floorplan, and the floorplan
-check passes on r32's final database, so its pins and supply taps stand
+check passes on r38's final database, so its pins and supply taps stand
 where r26's do. Release 1.0 (commit 3a74e07, run r13) is the layout of run
 r12, whose figures stand in the records of runs r12 and r13. Where a table
 of the views folder is not transcribed here, the text says so.
@@ -189,9 +190,11 @@ gates, at the slow and the fast corner.
 4.2 Chains
 ----------
 
-The chains below are those that the flow stitched by placement for run
-r38, the layout of the current RTL, whose scan groups hold 2,527, 2,527,
-2,528 and 2,528 scan flip-flops. The scan groups are equalized by clock
+The chains below are those of run r38's final database, the layout of the
+current RTL, as its views' ``limestone_scan_chains.tsv`` traces them from
+``scan_out`` to ``scan_in``; they are the chains that the flow stitched by
+placement. Its scan groups hold 2,527, 2,527, 2,528 and 2,528 scan
+flip-flops. The scan groups are equalized by clock
 assignment in the RTL (specification, section 10.2), and the chains of a
 group differ by one flip-flop at most, so every chain holds 631 or 632
 flip-flops (10,110 in all). A load takes as many shift cycles as the longest
@@ -374,7 +377,7 @@ capture  fast    +0.058 ns                 -0.059 ns                 994     pas
 Each ``scan_out`` is driven by its chain's gate at the chain's last flip-flop
 across the block, and its net's allowance reached 0.102 ns. The estimate
 scales no resistance by corner, so these allowances are equal at every
-corner. On the final views of run r26 every model read back within this margin:
+corner. On the final views of runs r26 and r38 every model read back within this margin:
 926 checks in ``func`` and 994 in ``shift`` and ``capture`` at each of the
 slow, typical and fast corners (``make -f flow/Makefile views_readback``).
 
@@ -391,8 +394,8 @@ flat, for each mode and corner. For setup at an output the chip adds the
 delay of the port net's resistance into its own load (column ``allowed``
 less 5 ps, at 20 fF), and for hold at an output it adds the output spread
 (column ``output_spread``), because the model holds only the latest arrival.
-Both columns are in ``readback/MODE_CORNER.tsv``. On the final views of run
-r26 all nine read-backs passed. The reset bound of
+Both columns are in ``readback/MODE_CORNER.tsv``. On the final views of runs
+r26 and r38 all nine read-backs passed. The reset bound of
 section 3 is set at the chip.
 
 9. Power
@@ -500,21 +503,21 @@ Activ 32.0%, GatPoly 21.7%, Metal1 25.1%, Metal2 16.2%, Metal3 20.8%, Metal4
 14.4%, Metal5 9.5%, TopMetal1 10.3% and TopMetal2 15.1%. Metal2 to Metal5 lay
 under the deck's window minimum in 17 to 24 of its 24 windows, and the
 emptiest Metal4 window held 1.5%, so the chip's fill must reach into the
-block's channels and over its macros. The routed block of run r26 gives the
-figures below (``limestone_density.tsv``, windows of 800 um at 400 um steps;
-``limestone_density_windows.tsv`` lists every window).
+block's channels and over its macros. The routed block of run r38 gives the
+figures below (``limestone_density.tsv`` of its views, windows of 800 um at
+400 um steps; ``limestone_density_windows.tsv`` lists every window).
 
 =========== ========= ============ ============ ======================
 Layer       Die       Emptiest     Fullest      Windows under the
             density   window       window       deck's minimum
 =========== ========= ============ ============ ======================
-Activ       32.1%     29.3%        36.7%        0
-GatPoly     21.6%     17.4%        27.7%        --
-Metal1      25.4%     20.4%        29.7%        6
-Metal2      16.5%     7.0%         23.4%        24
-Metal3      21.5%     9.8%         30.6%        17
-Metal4      14.3%     1.2%         24.0%        24
-Metal5      9.5%      4.2%         15.6%        24
+Activ       32.2%     29.3%        36.9%        0
+GatPoly     21.5%     17.6%        27.9%        --
+Metal1      25.5%     20.5%        30.0%        5
+Metal2      16.5%     6.9%         23.1%        24
+Metal3      21.5%     9.6%         30.4%        16
+Metal4      14.3%     1.7%         23.9%        24
+Metal5      9.3%      3.6%         15.4%        24
 TopMetal1   10.3%     10.2%        10.8%        --
 TopMetal2   15.1%     14.6%        16.1%        --
 =========== ========= ============ ============ ======================

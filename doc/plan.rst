@@ -852,8 +852,10 @@ table that it reads. Pass one's ring write address, the pass-two
 interpolators of lanes 0 and 1 with the row shift and phase, the vertical
 shear's right trim and pass two's pace count take the centre branch of group
 1. Pass one's phase register of datapath 1 takes group 0's clock. The global
-placement of run r38 holds 2,527, 2,527, 2,528 and 2,528 scan flip-flops in
-groups 0 to 3 (10,110 in all, each 25.0%), so every chain holds 631 or 632.
+placement and the final database of run r38 hold 2,527, 2,527, 2,528 and
+2,528 scan flip-flops in groups 0 to 3 (10,110 in all, each 25.0%). Its
+final chains hold 632 flip-flops each except chains 3 and 7 (631), with the
+block's one lockup latch in chain 13, so a load takes 632 shift cycles.
 
 The tester drives the scan clocks with edges 2.5 ns apart in shift and
 aligned in capture. In capture the SDC adds 0.2 ns to the setup and hold
@@ -1531,9 +1533,10 @@ those rows, and the next owned row took the excess (436 cycles after four
 trimmed rows in a stacked overlap). The table port's walk order and the
 lag of paced markers (section 5.3, review section 19) follow it. The RTL
 stands frozen at commit 80d6e3b, which holds both, with 10,110 scan
-flip-flops (section 10.2). Run r38 lays it out. Its flow routes 1,471,072 um2 of standard cells, 55% of
-the core with the macros, against 1,467,362 um2 in run r32, so the outline
-stands.
+flip-flops (section 10.2). Run r38 lays it out: its final database holds
+1,487,030 um2 of standard cells, 54.9% of the core with the macros, against
+1,468,485 um2 in run r32's, and its functional sign-off passes, so the
+outline stands.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

@@ -44,7 +44,7 @@ r29 2d47264    teco   +0.089   0.00     +0.046    0           0   --     54.5%
 r30 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 r31 2d47264    teco   +0.116   0.00     +0.050    0           0   --     --
 r32 2d47264    teco   +0.112   0.00     +0.050    0           0   86,949 54.5%
-r38 80d6e3b    eco    +0.119   0.00     +0.049    0           0   87,314 54.6%
+r38 80d6e3b    teco   +0.123   0.00     +0.049    0           0   88,363 54.9%
 === ========== ====== ======== ======== ========= =========== === ====== =====
 
 Run r13 is release 1.0 (commit 3a74e07), whose layout is byte for byte that
@@ -122,6 +122,7 @@ Run r36 (``r36_unowned_mend.rst``) and run r37 (``r37_walk_order.rst``)
 are simulation runs of RTL changes to the row pacing, with no layout and no
 row of their own.
 Run r38 (``r38_walk_layout.rst``) lays out the RTL of commit 80d6e3b from an
-empty build folder. It is not signed off, and its row is the repair stage's
-own extraction of its third pass (hold the worst of every mode at fast,
-capture), with the cells and utilization of the flow's routed database.
+empty build folder through the repair stage and the timing ECO. Its row is
+its functional sign-off's, ``SIGNOFF PASS limestone-func`` (setup ``func``
+at slow, hold the worst of every mode at fast, ``capture``), with the placed
+cells and utilization that sign-off counts.

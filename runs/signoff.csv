@@ -1,22 +1,22 @@
 name,figure,value
 limestone-func,bench_frame_from_ns,8811
-limestone-func,bench_frame_to_ns,159201
+limestone-func,bench_frame_to_ns,151352
 limestone-func,bench_row_overhead_cycles,0
 limestone-func,bench_shift_from_ns,32085
 limestone-func,bench_shift_to_ns,44085
-limestone-func,cell_area_um2,1.46848e+06
+limestone-func,cell_area_um2,1.48703e+06
 limestone-func,core_area_um2,5.14317e+06
 limestone-func,die_area_um2,5.28412e+06
-limestone-func,excepted_endpoints,12558
-limestone-func,exceptions,12
-limestone-func,hold_slack_ns,0.050177
+limestone-func,excepted_endpoints,28246
+limestone-func,exceptions,10
+limestone-func,hold_slack_ns,0.048853
 limestone-func,max_delays_ns,37.518
 limestone-func,period_ns,7.518
-limestone-func,power_mw,171.788
-limestone-func,setup_slack_ns,0.111955
-limestone-func,synth_cells,144617
-limestone-func,timed_endpoints,63442
-limestone-func,wire_length_um,5.89916e+06
+limestone-func,power_mw,175.428
+limestone-func,setup_slack_ns,0.123434
+limestone-func,synth_cells,146279
+limestone-func,timed_endpoints,84440
+limestone-func,wire_length_um,5.95344e+06
 limestone-shift,bench_frame_from_ns,8811
 limestone-shift,bench_frame_to_ns,159201
 limestone-shift,bench_row_overhead_cycles,0

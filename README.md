@@ -8,9 +8,9 @@ per cycle at 133 MHz. The block is one flat hardened level in IHP SG13G2 with
 14 SRAM macros: a four-macro pattern cache, an eight-row line-buffer ring and
 two output row buffers.
 
-![Routed layout of run r38](runs/r38_eco_routed.png)
+![Routed layout of run r38](runs/r38_teco_routed.png)
 
-*Routed layout of run r38, the current RTL after the post-route repair stage (not signed off): pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east. The last signed-off layout, run r32, is [runs/r32_teco_routed.png](runs/r32_teco_routed.png).*
+*Routed layout of run r38, the current RTL after the timing ECO: pattern cache at the north-west, line-buffer ring at the south-west, output rows at the south-east.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -22,23 +22,17 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 run read SIGNOFF FAIL on slack, clocks, electrical and record (record
 [runs/r13_release.rst](runs/r13_release.rst)).
 
-**The current commit is not signed off.** Its RTL (commit 80d6e3b) and
-constraints are laid out by run r38 (record
-[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The flow routed it
-with no overflow and no router violation, and the third and last pass of
-the repair stage met setup and hold in every mode at both corners on its
-own extraction (`func` setup +0.119 ns at slow, hold +0.049 ns and more at
-fast) with no slew, capacitance or fanout violator. The repair stage wrote its final database and GDS,
-and the timing ECO on its result was running when this commit was made.
-Sign-off checks run with `--only` on the flow's database passed
-(`structure`, `equiv`, `gatesim`, `crossings`, `power`, `ir`, `sdc`,
-`constrained` and `exceptions`), but the timing ECO, the views, the own
-checks on the final database and the two sign-off runs have not run.
-[runs/signoff.csv](runs/signoff.csv) still holds run r32's record, whose
-counts of timed and excepted endpoints the new constraints do not give, so
-sign-off's `record` check needs the run with `--record` below.
+**Run r38 lays out the current RTL (commit 80d6e3b) and constraints:
+SIGNOFF PASS limestone-func**, with 29 checks passed (record
+[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The shift
+configuration, `limestone-shift`, which judges the same layout with the
+shift workload's power and static IR, was running when this commit was
+made; until it reads SIGNOFF PASS the current commit is not signed off in
+full. [runs/signoff.csv](runs/signoff.csv) holds run r38's functional
+figures and run r32's shift figures until then.
 
-The layout holds three changes made since the last signed-off layout:
+The layout holds three changes made since run r32, the signed-off layout
+before it:
 
 - The shift and capture constraints time `scan_en` (review finding S-01).
   Shift times it against `clk_scan3` with the tester's 16 ns, and capture
@@ -60,14 +54,16 @@ The layout holds three changes made since the last signed-off layout:
   cycles and `street_4` row 20 meets 264.
 
 No ECO script or patch was needed for them: the layout is a new run of the
-flow, the repair stage and the timing ECO from an empty build folder.
+flow, the repair stage and the timing ECO from an empty build folder. The
+scripts of the earlier layouts' ECOs are the stages `make eco` and `make
+teco`, which run on every layout; no other ECO script or patch is in the
+tree.
 
-**The last signed-off layout is run r32 (RTL 2d47264): SIGNOFF PASS
-limestone-func and SIGNOFF PASS limestone-shift**, with the constraints of
-its time, which held `scan_en` constant in `shift` and `capture` (record
-[runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Runs r26 and r27
-signed off earlier RTL, and every run is listed in
-[runs/runs.rst](runs/runs.rst).
+Run r32 (RTL 2d47264) read SIGNOFF PASS limestone-func and SIGNOFF PASS
+limestone-shift with the constraints of its time, which held `scan_en`
+constant in `shift` and `capture` (record
+[runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)). Every run is
+listed in [runs/runs.rst](runs/runs.rst).
 
 The post-route repair stage (`make eco`) repairs every mode on extracted
 parasitics and routes the changed nets again, and the timing ECO (`make
@@ -85,40 +81,39 @@ section 12). The outline is the core of 2,683.68 x 1,916.46 um and die of
 2,714.40 x 1,946.70 um (5.284 mm2) derived in
 [doc/plan.rst](doc/plan.rst), section 12.
 
-The table gives each target against its measured figure. Rows that name run
-r38 give the current RTL's layout, from the flow, the repair stage and
-sign-off checks run with `--only` on the flow's database, none of them a
-signed-off result. Rows that name run r32 give the last signed-off layout
-(RTL 2d47264, `make signoff` at commit f7d8c2a), and a row that names a
-bench run gives the RTL of this commit in simulation.
+The table gives each target against its measured figure. Rows that name
+run r38 give the current RTL's layout, from its functional sign-off run
+(`signoff run signoff/limestone.toml -D final=teco --record` at commit
+e98b051) or from the own checks of `make signoff` on its final database;
+a row that names a bench run gives the RTL of this commit in simulation.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.112 ns (`_267185_` to `u_hshear1.ring_write_data[10]`), +1.710 ns at typical, +2.337 ns at fast; met in `shift` and `capture` at every corner (+2.802 and +12.602 ns at slow) | r32, f7d8c2a |
-| Hold, `func` | 50 ps uncertainty, slow and fast | +0.169 ns slow, +0.105 ns typical, +0.050 ns fast | r32, f7d8c2a |
-| Hold, `shift` and `capture` | at every corner | met at every corner: +0.050 ns in both at fast | r32, f7d8c2a |
-| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | timed in `shift` and `capture` on run r38; the repair stage's extraction of its first pass reads hold -0.006 ns in `shift` and -0.013 ns in `capture` at fast, setup met at both corners; its third pass reads hold +0.056 ns in `shift` and +0.049 ns in `capture` at fast, and setup +3.316 and +5.424 ns at slow | r38, repair stage, not signed off |
-| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r32, f7d8c2a |
-| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 2.061, 2.175 and 1.708 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r32, f7d8c2a |
-| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r32, f7d8c2a |
-| Scan groups | each under 30% of scan flops | 25.0% each: 2,527, 2,527, 2,528 and 2,528 of 10,110 | r38, flow |
-| Chains | balanced, none crosses a group | 16 chains of 631 or 632 flops, none crosses; the shift simulation through all 16 passes on CI's placed netlist of this commit | r38, flow; CI equivalent of commit 36a31a5 |
-| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.5% routed (limit +2 points) | r32, f7d8c2a |
-| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.589, 0.269, 0.730, 0.320 ns at slow (clk_cfg 0.266); clk_cfg +0.108 ns in group 3 and +0.059 ns over the block at slow, -0.023 and -0.025 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.386 to 0.596 ns at slow and 0.159 to 0.266 ns at fast; scan subtrees spread 0.127 ns at slow and 0.060 ns at fast; sign-off `clocks` 36 of 36 | r32, f7d8c2a |
-| Routing | Metal1 to Metal5, clean | r38: zero global-route overflow and 0 router violations after the flow; r32: sign-off `routing` passes | r38, flow; r32, f7d8c2a |
-| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r32, f7d8c2a |
-| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r32, f7d8c2a |
-| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r32, f7d8c2a |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | r38's flow database (`--only power,ir`): functional workload 174.9 mW, worst 0.78% (9.3 mV), passes; r32: functional 171.79 mW, 0.77%, and shift workload 53.76 mW, 0.24%, pass | r38, flow; r32, f7d8c2a |
-| Hold buffers | under 10% of cell area | 2.48% (36,397 of 1,468,485 um2) | r32, f7d8c2a |
-| Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r32, f7d8c2a |
+| Core clock | 7.518 ns (133 MHz) at slow, 1.08 V, 125 C | `func` at slow +0.123 ns (`u_sequencer.frame_rows[14]` to `u_output_row.rows_started[15]`), +1.725 ns at typical, +2.343 ns at fast; met in `shift` and `capture` at every corner (+3.532 and +5.636 ns at slow) | r38, sign-off |
+| Hold, `func` | 50 ps uncertainty, slow and fast | +0.181 ns slow, +0.108 ns typical, +0.060 ns fast | r38, sign-off |
+| Hold, `shift` and `capture` | at every corner | met at every corner: +0.060 ns in `shift` and +0.049 ns in `capture` at fast | r38, sign-off |
+| Scan enable | 16 ns budget in shift and capture, setup and hold at every scan-enable pin | timed at all 10,370 scan-enable pins: setup +3.762 ns in `shift` and +5.636 ns in `capture` at slow; hold +1.144 ns in `shift` (the 2,785 pins of group 3, against whose clock `shift.sdc` times it) and +0.638 ns in `capture` at fast, read from the run's timing tables | r38, sign-off |
+| Configuration clock | 15.036 ns, divided, synchronous | sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass | r38, sign-off |
+| Scan shift | 40 ns, four groups 2.5 ns apart | shift setup met; stagger 1.958, 2.196 and 1.891 ns from latest to earliest between groups at slow (own limit 1.25 ns) | r38, own checks |
+| Port budgets | pattern 3.8, pixels 3.0, through bus 3.4, AXI4-Lite 6.0, scan 16 ns | sign-off `sdc` 30 of 30 and `constrained` 26 of 26 pass | r38, sign-off |
+| Scan groups | each under 30% of scan flops | 25.0% each: 2,527, 2,527, 2,528 and 2,528 of 10,110 | r38, own checks |
+| Chains | balanced, none crosses a group | 16 chains, 632 flops except chains 3 and 7 (631), one lockup latch (chain 13), none crosses; the shift simulation through all 16 passes on the final netlist | r38, own checks |
+| Outline | 1.4:1, long side east-west, 53% | core 2,683.68 x 1,916.46 um (1.400), 54.9% routed (limit +2 points) | r38, sign-off and own checks |
+| Clock trees | skew 0.752 ns a group, clk_cfg within 0.150 ns of clk, SRAM lead 0.3 to 0.8 ns, scan subtrees within 0.150 ns (half at fast) | group skews 0.649, 0.251, 0.583, 0.237 ns at slow (clk_cfg 0.335); clk_cfg +0.114 ns in group 3 and +0.108 ns over the block at slow, -0.031 and -0.006 ns at fast (limit 0.075); all 14 SRAM leads in the window, 0.437 to 0.650 ns at slow and 0.187 to 0.287 ns at fast; scan subtrees spread 0.113 ns at slow and 0.028 ns at fast; sign-off `clocks` 36 of 36 | r38, own checks and sign-off |
+| Routing | Metal1 to Metal5, clean | sign-off `routing` 6 of 6: 0 opens of 88,117 signal nets, 0 violations, no net above Metal5 | r38, sign-off |
+| Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r38, sign-off |
+| Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r38, own checks |
+| Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r38, sign-off |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload 175.4 mW, worst 0.778% (9.34 mV), passes; the shift workload's run on r38 was running (r32: 53.76 mW, 0.24%) | r38, sign-off; r32 for shift |
+| Hold buffers | under 10% of cell area | 2.61% (38,776 of 1,487,030 um2) | r38, own checks |
+| Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r38, sign-off |
 | Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 289 to 292 against 256, within the stacked overlap's pace of 301), pass two waiting for the table walk (walk_gap4 276 against 272, a random frame of seed 901 295 against 288, and by the specification, section 6.2, at most max(339, pace + 81) cycles where owned windows do not overlap; 339 measured for the first row of a full-width die in entry 15 after rows whose last segment is in entry 14), pace-limited overlaps (wide_stack 292 against 264), rows where owned windows overlap (by the specification, section 6.2, max(256, M + 2): 518 against 272 where two entries own the whole row; no bench frame) | bench r37 (RTL of this commit) |
-| Size | about 32,000 placed cells | 86,949 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (68,672 cells without buffers and ties) | r32, f7d8c2a |
+| Size | about 32,000 placed cells | 88,363 placed cells (miss; the plan's size is corrected to the measured synthesized cells); sign-off `size` passes (69,483 cells without buffers and ties) | r38, sign-off |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 14 of 14 sign-off items; 99.2% and 98.6%; 26 of 30 and 18 of 20 | bench r37 (RTL of this commit) |
-| Gate level | every bench run on the final netlist | r38's flow database: `gatesim` 20 of 20 on the synthesised and the routed netlist; r32: 20 of 20 on its final netlist | r38, flow; r32, f7d8c2a |
-| RTL to netlist | proof of every register | r38's flow database: `equiv` 6 of 6 and `structure` 7 of 7; r32: `rtl` and `equiv` 6 of 6 | r38, flow; r32, f7d8c2a |
+| Gate level | every bench run on the final netlist | `gatesim` 20 of 20 on the synthesised and the final netlist | r38, sign-off |
+| RTL to netlist | proof of every register | `rtl` 7 of 7, `equiv` 6 of 6 and `structure` 7 of 7 | r38, sign-off |
 | Four-state reset | no control output unknown after reset | `X RESET PASS` | CI equivalent of commit 36a31a5 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | not signed off for the current RTL (run r38 reached the repair stage; see the status); r32: `SIGNOFF PASS limestone-func`, 30 passed, and `SIGNOFF PASS limestone-shift`, 30 passed | r38; r32, f7d8c2a |
+| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`, 29 passed (every mode at every corner); `limestone-shift` was running | r38, sign-off |
 
 The misses that remain (throughput and size) stand in
 [signoff/pending](signoff/pending). Run records are in
@@ -144,7 +139,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again, in full, on the shift workload (`limestone-shift`, whose power and static IR differ), one after another (side by side they ran out of memory on run r32); fails at the end if any of them failed. The post-route repair and the timing ECO run after the flow, each again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
+| `make signoff` | rebuilds everything from a clean checkout: the flow to GDS, the four-state check, the hand-off views, the own checks on the routed design, then `signoff run` on the functional workload and again, in full, on the shift workload (`limestone-shift`, whose power and static IR differ), one after another (side by side they ran out of memory on run r32); fails at the end if any of them failed. The flow (`make finish_stamped`; `make finish` is ORFS's own make, which decides by dates), the post-route repair and the timing ECO each run again only when the content of its inputs has changed, and the views, own checks and sign-off read the timing ECO's database (`FINAL_VARIANT=eco` takes the repair stage's, `FINAL_VARIANT=base` the flow's own) |
 | `make test` | lock, design and bench checks with the testbench on RTL (`make bench`) |
 | `make cases` | rebuilds `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/` |
