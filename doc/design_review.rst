@@ -888,8 +888,8 @@ both (record of run r37).
 
 Run r38 laid out the current RTL (commit 80d6e3b) with the constraints
 that time ``scan_en``, through the repair stage and the timing ECO, and its
-functional sign-off read ``SIGNOFF PASS limestone-func`` (record of run
-r38). The shift configuration had not ended when this section was written.
+sign-off read ``SIGNOFF PASS limestone-func`` and ``SIGNOFF PASS
+limestone-shift`` (record of run r38).
 
 * S-01 (serious): closed. Sign-off times every one of the 10,370
   scan-enable pins. Setup is met by +3.762 ns in ``shift`` and +5.636 ns in

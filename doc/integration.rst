@@ -16,11 +16,9 @@ Metal5, the supply grid uses TopMetal1 and TopMetal2, and the block carries
 no metal fill. Each figure in these notes names the run that it comes from.
 The current RTL (commit 80d6e3b), with the constraints that time
 ``scan_en``, is laid out by run r38 (record ``runs/r38_walk_layout.rst``),
-whose functional sign-off reads SIGNOFF PASS in every mode at every corner
-and whose views ``make signoff`` built and read back in three modes at
-three corners. Its shift configuration, which judges the same layout with
-the shift workload's power and static IR, had not ended when these notes
-were written. The signed-off layout before it is run r32 (RTL 2d47264,
+which reads SIGNOFF PASS in its functional and its shift configuration,
+every mode at every corner, and whose views ``make signoff`` built and
+read back in three modes at three corners. The signed-off layout before it is run r32 (RTL 2d47264,
 record ``runs/r32_clean_signoff.rst``). Tables that name run r26 come
 from the layout of RTL 7217674 on the same floorplan, and the floorplan
 check passes on r38's final database, so its pins and supply taps stand

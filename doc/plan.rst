@@ -1535,8 +1535,7 @@ lag of paced markers (section 5.3, review section 19) follow it. The RTL
 stands frozen at commit 80d6e3b, which holds both, with 10,110 scan
 flip-flops (section 10.2). Run r38 lays it out: its final database holds
 1,487,030 um2 of standard cells, 54.9% of the core with the macros, against
-1,468,485 um2 in run r32's, and its functional sign-off passes, so the
-outline stands.
+1,468,485 um2 in run r32's, and it is signed off, so the outline stands.
 
 The outline that 53% utilization gives is derived from the cell area of the
 routed design of run r09, measured by ``scripts/check_floorplan.py`` (fill

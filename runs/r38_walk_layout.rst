@@ -221,3 +221,24 @@ capture  fast    +11.872                                 +0.049 (``u_sequencer.s
   ``mutants`` 26 of 30 and 18 of 20, ``gatesim`` 20 of 20, ``equiv`` 6 of
   6, ``rtl`` 7 of 7, ``structure`` 7 of 7.
 
+The shift configuration ran in a second checkout of the same commit whose
+``build`` links to the same build folder, from 11:55 to 13:35. At 11:53 the
+shell of ``make signoff`` was stopped and its functional run left to end
+alone, so that the shift run could start beside that run's last deck, one
+KLayout process, rather than after it; the two runs' full check sets did
+not run side by side, which ran out of memory on run r32. Its command is
+the one that ``make signoff`` gives:
+``signoff run signoff/limestone.toml -D final=teco -D ir=shift -D
+ir_run=test=scan -D ir_from=shift_from_ns -D ir_to=shift_to_ns --record``.
+It read **SIGNOFF PASS limestone-shift**, 29 checks passed, with the same
+timing, layout and decks as the functional run (``drc`` 6,075 s) and the
+shift workload's ``power`` 54.73 mW and ``ir`` 0.234% (2.81 mV) on ``VDD``
+and 0.234% on ``VSS``. Its 18 figures were taken into ``runs/signoff.csv``
+beside the functional run's.
+
+State
+=====
+
+Run r38 is signed off: SIGNOFF PASS limestone-func and SIGNOFF PASS
+limestone-shift on the timing ECO's database of RTL 80d6e3b, every mode at
+every corner, with every own check passing on the same database.

@@ -123,6 +123,7 @@ are simulation runs of RTL changes to the row pacing, with no layout and no
 row of their own.
 Run r38 (``r38_walk_layout.rst``) lays out the RTL of commit 80d6e3b from an
 empty build folder through the repair stage and the timing ECO. Its row is
-its functional sign-off's, ``SIGNOFF PASS limestone-func`` (setup ``func``
+its sign-off's, ``SIGNOFF PASS limestone-func`` and ``SIGNOFF PASS
+limestone-shift`` (setup ``func``
 at slow, hold the worst of every mode at fast, ``capture``), with the placed
 cells and utilization that sign-off counts.

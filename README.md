@@ -22,14 +22,11 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 run read SIGNOFF FAIL on slack, clocks, electrical and record (record
 [runs/r13_release.rst](runs/r13_release.rst)).
 
-**Run r38 lays out the current RTL (commit 80d6e3b) and constraints:
-SIGNOFF PASS limestone-func**, with 29 checks passed (record
-[runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). The shift
-configuration, `limestone-shift`, which judges the same layout with the
-shift workload's power and static IR, was running when this commit was
-made; until it reads SIGNOFF PASS the current commit is not signed off in
-full. [runs/signoff.csv](runs/signoff.csv) holds run r38's functional
-figures and run r32's shift figures until then.
+**The current commit is signed off. Run r38 lays out its RTL (commit
+80d6e3b) and constraints: SIGNOFF PASS limestone-func and SIGNOFF PASS
+limestone-shift**, 29 checks passed in each, every mode at every corner
+(record [runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)).
+[runs/signoff.csv](runs/signoff.csv) holds the figures of both runs.
 
 The layout holds three changes made since run r32, the signed-off layout
 before it:
@@ -82,9 +79,10 @@ section 12). The outline is the core of 2,683.68 x 1,916.46 um and die of
 [doc/plan.rst](doc/plan.rst), section 12.
 
 The table gives each target against its measured figure. Rows that name
-run r38 give the current RTL's layout, from its functional sign-off run
-(`signoff run signoff/limestone.toml -D final=teco --record` at commit
-e98b051) or from the own checks of `make signoff` on its final database;
+run r38 give the current RTL's layout, from its sign-off runs
+(`signoff run signoff/limestone.toml -D final=teco --record` and the shift
+configuration's run, at commit e98b051) or from the own checks of `make
+signoff` on its final database;
 a row that names a bench run gives the RTL of this commit in simulation.
 
 | Target | Required | Measured | Run, commit |
@@ -104,7 +102,7 @@ a row that names a bench run gives the RTL of this commit in simulation.
 | Layout and decks | DRC, LVS, antenna clean | DRC 3 of 3, no marker (layer density not judged by the deck run); LVS 11 of 11; antenna: no net over the ratio | r38, sign-off |
 | Pin edges and layers | as the plan, signals Metal1 to Metal5 | floorplan check passes on the final database | r38, own checks |
 | Supply taps | five per rail on TopMetal2, north and south | 5 and 5 per rail; sign-off `grid` 7 of 7 | r38, sign-off |
-| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload 175.4 mW, worst 0.778% (9.34 mV), passes; the shift workload's run on r38 was running (r32: 53.76 mW, 0.24%) | r38, sign-off; r32 for shift |
+| Static IR drop | 1.6% at the workload (2% at 1.25 x power) | functional workload 175.4 mW, worst 0.778% (9.34 mV), and shift workload 54.73 mW, 0.234% (2.81 mV), pass | r38, sign-off |
 | Hold buffers | under 10% of cell area | 2.61% (38,776 of 1,487,030 um2) | r38, own checks |
 | Electrical | Liberty and SDC limits, a buffer at every port | sign-off `electrical` 28 of 28; every port buffered | r38, sign-off |
 | Throughput | `row_overhead_cycles` <= 0, and 256 + 8 cycles a segment on every row | 0 on the workload; every frame of the bench meets 256 + 8n or the model's pace for the row; misses: rows without an owned window that follow pass two where their ring rows take more than 256 cycles (trim_stack rows 12 to 15: 289 to 292 against 256, within the stacked overlap's pace of 301), pass two waiting for the table walk (walk_gap4 276 against 272, a random frame of seed 901 295 against 288, and by the specification, section 6.2, at most max(339, pace + 81) cycles where owned windows do not overlap; 339 measured for the first row of a full-width die in entry 15 after rows whose last segment is in entry 14), pace-limited overlaps (wide_stack 292 against 264), rows where owned windows overlap (by the specification, section 6.2, max(256, M + 2): 518 against 272 where two entries own the whole row; no bench frame) | bench r37 (RTL of this commit) |
@@ -113,7 +111,7 @@ a row that names a bench run gives the RTL of this commit in simulation.
 | Gate level | every bench run on the final netlist | `gatesim` 20 of 20 on the synthesised and the final netlist | r38, sign-off |
 | RTL to netlist | proof of every register | `rtl` 7 of 7, `equiv` 6 of 6 and `structure` 7 of 7 | r38, sign-off |
 | Four-state reset | no control output unknown after reset | `X RESET PASS` | CI equivalent of commit 36a31a5 |
-| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func`, 29 passed (every mode at every corner); `limestone-shift` was running | r38, sign-off |
+| Sign-off | SIGNOFF PASS at every corner in every mode | `SIGNOFF PASS limestone-func` and `SIGNOFF PASS limestone-shift`, 29 passed in each (every mode at every corner) | r38, sign-off |
 
 The misses that remain (throughput and size) stand in
 [signoff/pending](signoff/pending). Run records are in
