@@ -25,8 +25,12 @@ run read SIGNOFF FAIL on slack, clocks, electrical and record (record
 **The current commit is signed off. Run r38 lays out its RTL (commit
 80d6e3b) and constraints: SIGNOFF PASS limestone-func and SIGNOFF PASS
 limestone-shift**, 29 checks passed in each, every mode at every corner
-(record [runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)).
-[runs/signoff.csv](runs/signoff.csv) holds the figures of both runs.
+(record [runs/r38_walk_layout.rst](runs/r38_walk_layout.rst)). Both runs
+ran at commit e98b051; the commits after it change only documents, run
+records, the pending list's wording and
+[runs/signoff.csv](runs/signoff.csv), which holds the figures of both
+runs. The misses that remain (throughput and size) are listed below and in
+[signoff/pending](signoff/pending).
 
 The layout holds three changes made since run r32, the signed-off layout
 before it:
